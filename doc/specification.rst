@@ -1,0 +1,410 @@
+Specification
+=============
+
+Copperhead-AMO is the combining atomic-put engine of a 400G NIC. It takes
+put-with-accumulate messages from the transport layer on a 512-bit stream,
+splits them into 64-bit elements, combines updates to the same 64-byte line,
+and performs one read-modify-write of a line per cycle on an AXI4 port to the
+NIC's line cache. It is built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C.
+
+The block has two levels. The top, ``amo_top``, holds the stream parser, the
+element distribution, the completion unit, the AXI4 port, the register port,
+the TAP and the BIST collection. It places eight copies of the hardened slice
+``amo_slice`` (``u_slice_0`` to ``u_slice_7``). What is seen at the top's
+ports is defined in the Interface chapter; this chapter defines how the block
+meets it.
+
+Data flow
+---------
+
+The parser frames messages and issues up to four elements a cycle. An
+element is accepted when it is issued. Each element goes to the slice chosen
+by a hash of its line address. The slice checks the element's key and
+bounds, finds or allocates a combining entry for its line, and merges the
+operand into the entry's staging line. A closed entry reads its line over
+AXI4, applies the staged operands in the RMW ALU, and writes the line back.
+When every element of a message has been written or rejected in every slice,
+the completion unit sends its completion.
+
+Elements and hashing
+--------------------
+
+The element's line address is address bits 47:6 (42 bits) and its word is
+bits 5:3. The slice is the XOR of the fourteen 3-bit groups of the line
+address: ``line[2:0] ^ line[5:3] ^ ... ^ line[41:39]``. Addresses with bits
+63:48 or 2:0 set are marked bad and go to the slice that the hash gives, which
+rejects them.
+
+The parser issues the elements of a message in groups of four, elements
+``4g`` to ``4g+3``. A group never holds elements of two messages. Every group
+carries the message's tag (its completion slot, 0 to 63), opcode and key, and
+a last flag on the message's final group. A message with an invalid opcode is
+issued as one group with no elements and the last flag set.
+
+Parser
+------
+
+The parser keeps two address buffers of 16 entries, used alternately by
+successive messages, and one operand buffer of eight entries. Hash, word and
+bad flag are computed as an address beat is taken. Issue of a message starts
+in the cycle after its first operand beat is taken, from that beat and the
+operand buffer, and overlaps the header and address beats of the next
+message. With 16-element messages the stream moves one beat a cycle and the
+parser issues four elements in four of every five cycles.
+
+The parser stalls the stream, not the issue, when the next message would
+need an address buffer that is still issuing, or when 64 messages are open.
+Issue stalls when a slice named by the group lacks credit.
+
+Element distribution
+--------------------
+
+``element_dist`` loads the group into the broadcast register, with a 4-bit
+lane mask for each slice, and drives it to all eight slices through repeated
+wires with no further register. It keeps a credit count for each slice, 16 at
+reset, which is the depth of the slice's ingress queue. A group is issued
+only when every slice that it names has credit for its lanes; a slice returns
+one credit for each element its queue releases.
+
+Slice interface
+---------------
+
+All slice ports are in ``clk``. The slice takes ``rst_n`` already
+synchronized and uses it synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Rule
+   * - elements in
+     - ``el_group``, ``el_last``, ``el_tag``, ``el_op``, ``el_key``,
+       ``el_valid[3:0]``, ``el_line``, ``el_word``, ``el_bad``, ``el_operand``
+     - ``el_group`` marks a group in this cycle, shown to every slice.
+       ``el_valid`` is this slice's lane mask. Lane ``i`` uses
+       ``el_line[42i+41:42i]``, ``el_word[3i+2:3i]``, ``el_bad[i]`` and
+       ``el_operand[64i+63:64i]``.
+   * - credit out
+     - ``el_credit``
+     - high for one cycle for each element that leaves the ingress queue
+   * - key write
+     - ``key_valid``, ``key_index``, ``key_data[92:0]``
+     - ``key_data`` is ``{valid, tag[7:0], limit[41:0], base[41:0]}``, taken
+       in any cycle
+   * - control
+     - ``close_age[7:0]``, ``slice_id[2:0]``
+     - static during traffic; ``slice_id`` is tied at the top
+   * - read requests
+     - ``ar_in_*``, ``ar_out_*``, ``ar_hold``
+     - a stage of the read request chain, described below
+   * - write requests
+     - ``wr_in_*``, ``wr_out_*``, ``wr_hold``
+     - a stage of the write chain
+   * - read data
+     - ``rd_valid``, ``rd_slot``, ``rd_data``, ``rd_credit``
+     - ``rd_valid`` is for this slice only. The slice buffers two beats and
+       pulses ``rd_credit`` as each leaves its buffer.
+   * - write response
+     - ``bresp_valid``, ``bresp_slot``
+     - for this slice only, taken in any cycle
+   * - retire ring
+     - ``ret_in_*``, ``ret_out_*``
+     - a stage of the retire ring
+   * - BIST
+     - ``bist_start``, ``bist_done``, ``bist_shift``, ``bist_sin``,
+       ``bist_sout``
+     - described under Memory BIST
+   * - scan
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains, stitched by the flow
+
+Request chains
+~~~~~~~~~~~~~~
+
+Read requests and writes travel to ``axi_port`` along chains through the
+slices, in the order ``u_slice_5``, ``u_slice_0``, ``u_slice_6``,
+``u_slice_1``, ``u_slice_7``, ``u_slice_2``, ``u_slice_3``, ``u_slice_4``.
+Each slice holds one register stage of each chain. In every cycle in which
+``hold`` is low, a stage loads the upstream request if there is one, and
+otherwise its own, if it has one ready. While ``hold`` is high every stage
+keeps its contents and the slice inserts nothing. A slice nearer the head of
+the chain therefore has priority; a slice further down waits at most until
+the slices ahead of it run out of work, which the credit stall at the parser
+bounds. The chain's first stage has its inputs tied off.
+
+``axi_port`` raises ``ar_hold`` and ``wr_hold`` from registers, when its
+queue for that channel has room for no more than the one request that may
+already be on its way.
+
+Retire ring
+~~~~~~~~~~~
+
+The completion unit sends a token for each message, in tag order, into a
+ring through all eight slices and back: ``u_slice_0`` to ``u_slice_4``, then
+``u_slice_7``, ``u_slice_6``, ``u_slice_5``. A token holds the tag, a count
+and an error count. Each slice holds a token until every element of that
+message in the slice has retired, adds its own counts and passes it on. A
+stage takes a token only while its input register is empty, so the ring's
+ready signals are registered at every slice boundary.
+
+Slice
+-----
+
+Ingress and key check
+~~~~~~~~~~~~~~~~~~~~~
+
+``slice_ingress`` writes the valid lanes of a group into a 16-entry queue in
+lane order and releases one element a cycle to the key stage. An element that
+meets an empty queue passes through its bypass in the same cycle. The slice
+also records, for each tag, how many of its elements entered the slice, in
+the pending table.
+
+``key_check`` reads the key entry in the key stage, from two 32x46 SRAMs that
+hold ``{tag[3:0], base}`` and ``{tag[7:4], limit}``; valid bits are
+registers. A key write takes the SRAMs for one cycle and stalls the key stage
+if an element needed them. The check of the Interface chapter is made in the
+next stage.
+
+Line slots
+~~~~~~~~~~
+
+A slice has 64 line slots. Slot ``s`` is row ``s`` of both line banks: bank 0
+holds words 0 to 3, bank 1 words 4 to 7. Each slot has a tag (line address),
+an opcode, a word mask, the tag of its oldest element, a predecessor pointer
+and a tail bit, and is in one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - free
+     - unused
+     - allocated by an element
+   * - open
+     - combining; takes merges of its line and opcode
+     - closed by the close policy
+   * - closed
+     - waits for its predecessor to be freed and for the read chain
+     - its read request enters the chain
+   * - reading
+     - read outstanding
+     - read data is taken and the result is parked
+   * - parked
+     - result in the banks, waits for the write chain
+     - its write enters the chain
+   * - writing
+     - write outstanding
+     - write response: freed
+
+At most 16 slots are open and at most 16 are reading. The others hold lines
+that wait for their read, their write or its response.
+
+Hazard lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hazard_lookup`` takes one element a cycle. It compares the element's line
+against the tags of every slot that is not free and is the tail of its line,
+which is at most one slot. A slot is the tail of its line while no later slot
+has been allocated for the same line.
+
+- The element merges when the tail slot is open and has the element's
+  opcode. The word's mask bit is set.
+- Otherwise it allocates a free slot: open, with the element's line, opcode
+  and word, the element's tag as oldest, and the matched slot, if any, as
+  predecessor. The new slot becomes the tail.
+- A rejected element neither merges nor allocates.
+
+The tags are registers, so an element allocated in one cycle is matched by
+the next element in the following cycle. Allocation needs a free slot and
+fewer than 16 open slots; otherwise the element waits in the stage and the
+oldest open slot is closed at once.
+
+This compares against all 64 slots rather than only open and reading ones.
+It orders every entry of a line behind every older entry of that line, so a
+read never passes an earlier read or write of its line, and no second compare
+is needed when an entry closes.
+
+Close policy
+~~~~~~~~~~~~
+
+Open slots are kept in allocation order. The oldest closes when it has been
+open for ``CLOSE_AGE`` cycles, or at once when an element is waiting for a
+slot. A slot does not close while an element that merged into it is still in
+the staging loop.
+
+Staging loop
+~~~~~~~~~~~~
+
+``staging_merge`` reads the element's half-line from its bank in the read
+stage, merges the operand into the word in the merge stage, and writes the
+half-line back in the write stage. If the word's mask bit was clear before
+this element, the merged word is the operand. Otherwise it is the operation
+applied to the staged word and the operand, where swap keeps the operand.
+
+When the element in the write stage is for the same slot and bank as the
+element in the merge stage, the merge stage takes the half-line from the
+write stage instead of from the bank. An element enters the read stage only
+when its bank is not written in that cycle, so that no other forwarding is
+needed.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank is single-port. In each cycle the order of priority is: the
+staging write; an access of the RMW engine, which uses both banks at once;
+the staging read. The RMW engine is granted a cycle only when no staging
+write falls into it, and while it is waiting no element enters the read
+stage, so it waits at most two cycles.
+
+RMW engine
+~~~~~~~~~~
+
+``rmw_engine`` issues the read of a closed slot whose predecessor has been
+freed, lowest slot first, with ID ``{slice_id, slot}``. When read data is
+taken from the buffer it reads the slot's staged line from both banks, and
+the ALU computes each word as the operation of the slot applied to the read
+word and the staged word, where the mask bit is set; other words keep the
+read data. ``ALU_LANES`` lanes each handle one word, so a line takes
+``8/ALU_LANES`` cycles. The result is written into the slot (parked). A
+parked slot is read out into the slice's write register, which enters the
+write chain with strobes from the mask. The write response frees the slot,
+and any slot whose predecessor it was may then issue its read.
+
+Retire and the pending table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pending_table`` counts the elements of each tag that enter the slice at the
+input register and writes the count into row ``tag`` of the 64x64 SRAM when
+the message's last group passes, also for a count of zero. Rejected elements
+set a count of errors, kept in registers. An element retires when it is
+rejected, or when the write response of its slot arrives.
+
+A message is retired in the slice when its last group has passed the input
+register and no element of its tag is held in the input register, the
+queue, the key and hazard stages, or as the oldest element of a slot. Only a
+slot's oldest element needs a compare, because a slot never holds elements of
+a tag older than its oldest. When the token of a retired message is at the
+slice, the slice reads the row, adds the count and the errors to the token
+and passes it on.
+
+Completion unit
+~~~~~~~~~~~~~~~
+
+The completion unit holds the 64 open messages in a circular buffer, indexed
+by tag, with the message identifier, the count and any opcode error. When a
+token returns from the ring, its counts must equal the message's count. The
+completion is then sent in tag order.
+
+AXI4 port
+~~~~~~~~~
+
+``axi_port`` queues the read requests and writes from the chains, three deep,
+and offers them on AR, and on AW and W together. Read data and write
+responses are registered, decoded by the ID's slice field, and broadcast
+along the spine with a valid for the named slice. ``axi_port`` keeps two read
+credits for each slice and takes a read beat only when its slice has one.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: One register load a row, for a lone element
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at the end of the cycle
+   * - 0
+     - broadcast register, as the parser issues the element
+   * - 1
+     - slice input register
+   * - 2
+     - ingress queue head, or its bypass
+   * - 3
+     - key SRAM read; element register of the key stage
+   * - 4
+     - key and bounds result, hazard lookup and allocation
+   * - 5
+     - staging SRAM read
+   * - 6
+     - merged word
+   * - 7
+     - staging write-back
+
+A lone element that meets an empty queue and a free bank is merged into its
+staging line at the end of cycle 7 after its acceptance, within the nine
+cycles required. Elements of a group are released one a cycle in lane
+order, so element ``j`` of a burst into one slice, counted from the first
+element of the burst, is merged at the end of cycle ``7 + j`` at the
+earliest, plus one cycle for each bank conflict or key write it meets.
+
+Register port
+-------------
+
+``reg_block`` crosses each access into ``clk`` with a four-phase handshake.
+The ``reg_clk`` side holds address, direction and data stable and raises a
+request level; ``clk`` synchronizes it, performs the access, holds the read
+data in a register and raises an acknowledge level, which ``reg_clk``
+synchronizes. Both sides then lower their levels. A core reset in the middle
+drops the acknowledge, so the access is carried out again after the reset,
+which is harmless because every access is idempotent. A key write is
+broadcast to the slices as one ``key_valid`` cycle.
+
+TAP and memory BIST
+-------------------
+
+``tap_ctrl`` holds the TAP state machine, the instruction register and
+``tdo_en``, reset asynchronously by ``trst_n``, and the data registers. A
+1 written by Update-DR of ``MBIST_START`` toggles a request level that
+``mbist_top`` synchronizes into ``clk``.
+
+``mbist_top`` pulses ``bist_start`` to all slices. Each ``slice_mbist`` runs
+March C- on its five macros at once over 64 addresses; the 32-deep key macros
+skip addresses 32 and above. Each collar compares a whole read word against
+the background and reports a mismatch, and the controller records fail and
+first failing address for each macro. When every slice shows done,
+``mbist_top`` shifts the slices' 35-bit result registers out of the
+``bist_sin``/``bist_sout`` chain, in the order ``u_slice_0`` to
+``u_slice_7``, into a 280-bit result register and sets done. The TAP
+captures that register after synchronizing done into ``tck``. Its contents
+are stable from done onwards.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - ``func``, ``mbist``
+   * - core, scan shift
+     - ``clk``
+     - 10 ns
+     - ``shift``
+   * - register port
+     - ``reg_clk``
+     - 10 ns
+     - all
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - all
+
+The clocks are asynchronous to each other in ``func`` and ``mbist``. In
+``shift`` the tester drives ``clk`` and ``reg_clk`` in phase, the SDC times
+them together, and lockup latches carry the chains between them.
+
+``rst_n`` and ``reg_rst_n`` are released through a two-stage synchronizer in
+their own clock, bypassed by ``test_mode``. Every scanned register has a
+synchronous reset or none. The TAP's state, instruction register and
+``tdo_en`` are reset asynchronously by ``trst_n`` and are not scanned.
+
+Clock gates are ``ICGx1`` cells inside ``clock_gate``, with the test enable
+on ``scan_en``. Synchronizers are ``sync_2ff``.
