@@ -408,3 +408,26 @@ synchronous reset or none. The TAP's state, instruction register and
 
 Clock gates are ``ICGx1`` cells inside ``clock_gate``, with the test enable
 on ``scan_en``. Synchronizers are ``sync_2ff``.
+
+Peak power
+----------
+
+The requirement defines peak power as every slice combining at full input
+rate with every ALU lane busy on random operands. The stream carries at most
+16 elements in five beats, 3.2 elements a cycle, and the AXI4 port performs
+at most one line RMW a cycle, so no traffic keeps more merges or more lanes
+busy across the block than the workload run (``test=workload``), which uses
+16-element messages whose lines have every word updated. That run gives the
+top's power.
+
+One slice can be busier than the average. Its ingress releases one element
+a cycle, and when the other slices are idle it can have the port's whole
+RMW rate. The slice's power therefore comes from the run
+``test=slicepeak``, which merges elements into ``u_slice_0`` at the highest
+rate it accepts, with every word of every line updated and random operands.
+The top counts every slice copy at that power, so the drop at the top above
+any slice is bounded too.
+
+The static drop limit of 3% per rail holds at 1.25 times peak power, which
+is 2.4% at the simulated peak. It is shared out as 0.8% inside a slice and
+1.6% at the top, because the two drops add.

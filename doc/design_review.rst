@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and again later from the requirements and the plan alone. Each finding below
+was shown with a concrete failing case. The table gives the fix, or the
+reason for none, and the test or run that covers it. A row whose cover is
+not yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Line X is read, its result waits for the write channel and its tag
+       is freed. An add to X misses, a new entry reads X at once and gets the
+       old data, and one of the two writes overwrites the other, because
+       AXI4 does not order a read behind a write on the other channel until
+       the write response returns.
+     - high
+     - The hazard lookup compares every element against all 64 line slots,
+       not only open and reading ones, and a new entry records the line's
+       previous entry as its predecessor. Its read waits until the
+       predecessor's write response has arrived (Specification, Hazard
+       lookup and allocation).
+     - Pipeline model (Protocol models); bench run ``test=hazards``: update
+       to a line parked behind a stalled write channel, and to a line
+       waiting for its write response.
+   * - R2
+     - An operand beat holds eight operands and the parser issues four a
+       cycle, so each operand beat held the stream for two cycles and
+       16-element messages ran at 714 to 833 beats per 1,000 cycles.
+     - high
+     - An operand buffer of eight entries beside the two address buffers,
+       so issue overlaps the next message's header and addresses. An
+       element is accepted when it is issued (Specification, Parser).
+     - Bench run ``test=workload``, ``FIGURE beats_per_kcycle``, goal 980.
+   * - R3
+     - Cycle 3 of the plan's pipeline held two register loads, so the
+       write-back fell in cycle 10, and in cycle 11 for the second half of
+       an operand beat.
+     - high
+     - Pipeline recounted at one register load a row from the parser's
+       issue. The broadcast is not registered again on the spine, the hash
+       is computed as the address beat arrives, and the ingress queue has a
+       bypass. Write-back is in cycle 7 (Specification, Pipeline and
+       latency).
+     - Own latency test in tests/latency: a lone element and a burst into
+       one slice.
+   * - R4
+     - With TRST* low and TCK stopped, a synchronous TAP reset keeps the
+       power-up state, and the instruction register can power up holding
+       the BIST start, which would take all 40 macros during traffic.
+     - high
+     - TAP state, instruction register and ``tdo_en`` reset asynchronously
+       by ``trst_n`` and are not on the scan chains. BIST starts only from
+       Update-DR, which Test-Logic-Reset cannot reach.
+     - Bench run ``test=tap_reset``: ``trst_n`` asserted with TCK stopped,
+       then the first TCK edges after release; traffic runs on.
+   * - R5
+     - A read is outstanding when ``rst_n`` is asserted. After release the
+       slot is reused with the same ID and the old read data is taken as the
+       new line's.
+     - medium
+     - ``rst_n`` also resets the line cache's AXI4 slave (Interface, Clocks
+       and resets).
+     - Bench run ``test=core_reset``: ``rst_n`` alone in mid-traffic with
+       the responder reset by it, then an access in the first cycle after.
+   * - R6
+     - With the scan port budget in every mode, ``scan_in`` had a 4 ns input
+       delay against a 1.25 ns clock in ``func`` and ``mbist``, about
+       -2.8 ns of slack at the scan flops' SI pins.
+     - medium
+     - The scan budget binds in ``shift`` only. In ``func`` and ``mbist``
+       the scan outputs are gated by ``test_mode`` and the scan inputs have
+       a false path with its reason.
+     - ``signoff run --early`` at both levels in every mode, in CI.
+   * - R7
+     - If every ALU lane of every slice were busy at once, peak power would
+       exceed the workload's, and the IR limits would pass a design that is
+       over 3% at 1.25 times peak.
+     - high (claimed)
+     - No change for the block as a whole: the stream bounds the merges and
+       the port bounds line RMWs to one a cycle, so no traffic keeps more
+       lanes busy in total. A single slice can be busier than the average,
+       which row S3 covers.
+     - Sign-off ``power`` and ``ir`` at both levels (not yet run); the
+       derivation in the Specification, Peak power.
+   * - R8
+     - The locked cell counts are twice the plan, so an oversized slice
+       would pass and not force ``ALU_LANES`` down.
+     - high (claimed)
+     - No change to the limits, which are ceilings of twice the estimate.
+       ``ALU_LANES`` is set from the first synthesis to come nearest 25,000
+       cells a slice, and the count is recorded against the estimate.
+     - Run record of the first synthesis in runs/.
+   * - R9
+     - A throughput goal of 950 passes a design that loses a cycle in
+       twenty, and short messages make the beat figure say little.
+     - medium
+     - Both goals at 980 over a steady window of whole messages; the
+       workload uses messages of the largest size.
+     - Bench runs ``test=workload`` and ``test=portrate``.
+   * - R10
+     - A 60 um spine gives 2,187 tracks on M4 and M6, and about 1,900
+       east-west nets take 86% of them.
+     - medium
+     - Spine sized for at most 60% of the M4 and M6 tracks, about 90 um at
+       first estimate (Floorplan).
+     - Top global route with no overflow in the spine (not yet run).
+   * - R11
+     - The 776 SRAM inputs of a slice may need several thousand hold
+       buffers, which the cell estimate leaves out.
+     - low
+     - Room for about five buffers an input is left at the macros' pin
+       edges, and the count is measured.
+     - Placement run record of the slice.
+   * - S1
+     - Word 0 of line A holds 10. Entry E1 (add 5) has its read
+       outstanding. An add of 3 allocates E2, which closes and reads before
+       E1 is written. Both read 10, the writes are 15 and 13, and memory
+       never reaches 18. Two entries of one line with different operations
+       are not ordered by a single compare against parked lines either.
+     - high
+     - Held for the plan, already handled by the specification: every
+       entry of a line waits for its predecessor's write response, and the
+       predecessor is found at allocation among all 64 slots, so the check
+       does not depend on the state of the older entry when the new one
+       closes.
+     - Pipeline model (Protocol models); bench run ``test=hazards`` with a
+       slow memory: add, add on one word, then add, min, add on one line.
+   * - S2
+     - A core reset after beat 3 of a 16-element message: a source that was
+       not reset sends beat 4, which the idle parser reads as a header, and
+       framing stays wrong.
+     - high
+     - The transport source is reset with ``rst_n`` and restarts with a
+       header, and each header carries ``msg_first``. The idle parser
+       discards beats without it and counts them in ``DROP_COUNT``.
+     - Bench runs ``test=core_reset`` (reset in mid-message) and
+       ``test=framing``.
+   * - S3
+     - The workload spreads four elements a cycle over eight slices, about
+       half an element a slice. Addresses that hash to one slice give it
+       one a cycle, so a slice that meets its IR share at workload activity
+       exceeds it under real traffic, and the top's drop above it rises too.
+     - high
+     - Each slice's power for IR analysis comes from a run that merges one
+       element a cycle into one slice with every ALU lane busy, and the top
+       counts every slice copy at that power (Specification, Peak power).
+     - Bench run ``test=slicepeak`` named as the slice's power workload;
+       sign-off ``power`` and ``ir`` (not yet run).
+   * - S4
+     - A synchronizer on the release of ``trst_n`` holds the TAP in reset
+       for two TCK edges, so a tester that raises ``trst_n`` with TMS at 1
+       and then sends 0,1,1,0,0 ends in Run-Test/Idle instead of Shift-IR.
+     - high
+     - ``trst_n`` drives the TAP's asynchronous reset directly. TMS is held
+       at 1 while ``trst_n`` rises (Interface, Clocks and resets).
+     - Bench run ``test=tap_reset``: an instruction scan that starts on the
+       first TCK edge after release.
