@@ -5,4 +5,11 @@ module clock_gate (
   output logic gclk
 );
 
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
 endmodule

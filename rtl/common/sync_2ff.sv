@@ -6,4 +6,11 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
 endmodule
