@@ -12,4 +12,77 @@ module mbist_top (
   input  logic         bist_sout
 );
 
+  localparam int RESULT_BITS = 280;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_CLEAR,
+    WAIT_DONE,
+    SHIFT
+  } state_t;
+
+  state_t     state;
+  logic       request_sync;
+  logic       request_seen;
+  logic [8:0] shift_count;
+
+  sync_2ff u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // This stage has no reset, so a toggle made before or during reset does
+  // not start a run afterwards.
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  // run control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      bist_start <= 1'b0;
+      bist_shift <= 1'b0;
+      done       <= 1'b0;
+    end else begin
+      bist_start <= 1'b0;
+      if (request_sync != request_seen) begin
+        state      <= WAIT_CLEAR;
+        bist_start <= 1'b1;
+        bist_shift <= 1'b0;
+        done       <= 1'b0;
+      end else begin
+        case (state)
+          WAIT_CLEAR: if (slice_done == '0) state <= WAIT_DONE;
+          WAIT_DONE: begin
+            if (&slice_done) begin
+              state      <= SHIFT;
+              bist_shift <= 1'b1;
+            end
+          end
+          SHIFT: begin
+            if (shift_count == 9'(RESULT_BITS - 1)) begin
+              state      <= IDLE;
+              bist_shift <= 1'b0;
+              done       <= 1'b1;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // result collection
+  always_ff @(posedge clk) begin
+    if (state != SHIFT) shift_count <= '0;
+    else                shift_count <= shift_count + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)              result <= '0;
+    else if (state == SHIFT) result <= {result[RESULT_BITS-2:0], bist_sout};
+  end
+
 endmodule
