@@ -1,5 +1,5 @@
-// Shared by the unit and top-level BIST testbenches. The including module
-// provides the TAP and reset signals, init_request and the fault hooks.
+// Included by the unit and top-level BIST testbenches, which declare the TAP
+// signals and place the fault hooks on their own macro paths.
 
 localparam int STATUS_BITS = 281;
 localparam int MACROS = 40;
