@@ -500,7 +500,7 @@ falling edge of ``tck`` and ``tdo_en`` is high in Shift-DR and Shift-IR.
 fail and bits ``7k+7 : 7k+2`` hold the first failing address. Macro ``k`` is
 in slice ``k/5``, as ``k%5``: 0 line bank 0, 1 line bank 1, 2 pending table,
 3 key cache low half, 4 key cache high half. Until a run has finished, done
-reads 0 and the other bits are those of the previous run, or zero.
+reads 0 and the other bits are not defined.
 
 A run takes about 700 ``clk`` cycles and then the result is moved out of the
 slices in about 300 more. March C- with solid backgrounds runs on every
