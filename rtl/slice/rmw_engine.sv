@@ -1,0 +1,352 @@
+module rmw_engine #(
+  parameter int ALU_LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [2:0]   slice_id,
+
+  input  logic         ar_in_valid,
+  input  logic [41:0]  ar_in_line,
+  input  logic [8:0]   ar_in_id,
+  output logic         ar_out_valid,
+  output logic [41:0]  ar_out_line,
+  output logic [8:0]   ar_out_id,
+  input  logic         ar_hold,
+
+  input  logic         rd_valid,
+  input  logic [5:0]   rd_slot,
+  input  logic [511:0] rd_data,
+  output logic         rd_credit,
+
+  input  logic         wr_in_valid,
+  input  logic [41:0]  wr_in_line,
+  input  logic [8:0]   wr_in_id,
+  input  logic [7:0]   wr_in_strb,
+  input  logic [511:0] wr_in_data,
+  output logic         wr_out_valid,
+  output logic [41:0]  wr_out_line,
+  output logic [8:0]   wr_out_id,
+  output logic [7:0]   wr_out_strb,
+  output logic [511:0] wr_out_data,
+  input  logic         wr_hold,
+
+  input  logic         bresp_valid,
+  input  logic [5:0]   bresp_slot,
+
+  input  logic         ar_ready,
+  input  logic [5:0]   ar_slot,
+  output logic         ar_issue,
+  output logic         rmw_done,
+  output logic [5:0]   rmw_slot,
+  input  logic         park_ready,
+  input  logic [5:0]   park_slot,
+  output logic         write_issue,
+  output logic [5:0]   write_slot,
+  output logic         free_valid,
+  output logic [5:0]   free_slot,
+
+  output logic [5:0]   view_slot,
+  input  logic [41:0]  view_line,
+  input  logic [2:0]   view_op,
+  input  logic [7:0]   view_mask,
+
+  output logic         engine_req,
+  output logic         engine_busy,
+  output logic [1:0]   engine_bank,
+  output logic         engine_we,
+  output logic [5:0]   engine_slot,
+  output logic [511:0] engine_wdata,
+  input  logic         engine_grant,
+  input  logic [255:0] bank0_rdata,
+  input  logic [255:0] bank1_rdata
+);
+
+  localparam int LANES = (ALU_LANES >= 8) ? 8 : 4;
+  localparam int PASSES = 8 / LANES;
+
+  typedef enum logic {
+    IDLE,
+    PASS
+  } phase_t;
+
+  // write responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= bresp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= bresp_slot;
+  end
+
+  // read data buffer
+  logic             buffer_write;
+  logic             buffer_read;
+  logic [1:0]       buffer_full;
+  logic [5:0]       buffer_slot [2];
+  logic [7:0][63:0] buffer_data [2];
+  logic [1:0]       buffer_clk;
+  logic             buffer_pop;
+  logic             buffer_valid;
+  logic [5:0]       head_slot;
+  logic [7:0][63:0] head_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
+      buffer_full <= '0;
+      rd_credit <= 1'b0;
+    end else begin
+      buffer_write <= buffer_write ^ rd_valid;
+      buffer_read <= buffer_read ^ buffer_pop;
+      buffer_full <= (buffer_full | (rd_valid ? 2'(1) << buffer_write : 2'd0))
+                   & ~(buffer_pop ? 2'(1) << buffer_read : 2'd0);
+      rd_credit <= buffer_pop;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    clock_gate u_buffer_gate (
+      .clk     (clk),
+      .en      (rd_valid && (buffer_write == 1'(entry))),
+      .test_en (scan_en),
+      .gclk    (buffer_clk[entry])
+    );
+
+    logic [5:0]   slot;
+    logic [511:0] data;
+
+    always_ff @(posedge buffer_clk[entry]) begin
+      slot <= rd_slot;
+      data <= rd_data;
+    end
+
+    assign buffer_slot[entry] = slot;
+    assign buffer_data[entry] = data;
+  end
+
+  assign buffer_valid = buffer_full[buffer_read];
+  assign head_slot = buffer_slot[buffer_read];
+  assign head_data = buffer_data[buffer_read];
+
+  // sequencer
+  // A line is read from both banks in the grant cycle, and the ALU writes its
+  // result straight back in the next cycle, or bank by bank in two cycles
+  // with four lanes. The bank outputs hold the staged line meanwhile, because
+  // no staging read is let in while the engine is busy.
+  phase_t      phase;
+  logic        pass_index;
+  logic        last_pass;
+  logic [5:0]  current_slot;
+  logic [2:0]  current_op;
+  logic [7:0]  current_mask;
+  logic        park_capture;
+  logic [5:0]  park_slot_held;
+  logic        write_full;
+  logic        park_want;
+  logic        rmw_want;
+
+  assign last_pass = (PASSES == 1) || pass_index;
+  assign park_want = park_ready && !write_full && !park_capture;
+  assign rmw_want = (phase == IDLE) && buffer_valid && !park_want && !park_capture;
+
+  // The slot read port serves the parked line being captured, then a line
+  // about to be read from the banks, then the read request chain.
+  always_comb begin
+    if (park_capture) begin
+      view_slot = park_slot_held;
+    end else if (rmw_want) begin
+      view_slot = head_slot;
+    end else begin
+      view_slot = ar_slot;
+    end
+  end
+
+  assign engine_req = (phase == IDLE) && (park_want || rmw_want);
+  assign engine_busy = (phase == PASS);
+  assign engine_we = (phase == PASS);
+
+  always_comb begin
+    if (phase == PASS) begin
+      engine_slot = current_slot;
+    end else if (park_want) begin
+      engine_slot = park_slot;
+    end else begin
+      engine_slot = head_slot;
+    end
+  end
+
+  always_comb begin
+    if (phase != PASS || PASSES == 1) begin
+      engine_bank = 2'b11;
+    end else begin
+      engine_bank = pass_index ? 2'b10 : 2'b01;
+    end
+  end
+
+  assign buffer_pop = (phase == PASS) && last_pass;
+  assign rmw_done = buffer_pop;
+  assign rmw_slot = current_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      pass_index <= 1'b0;
+      park_capture <= 1'b0;
+    end else begin
+      park_capture <= engine_grant && park_want;
+      if (phase == IDLE) begin
+        if (engine_grant && !park_want) begin
+          phase <= PASS;
+          pass_index <= 1'b0;
+        end
+      end else if (last_pass) begin
+        phase <= IDLE;
+      end else begin
+        pass_index <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_grant && park_want) begin
+      park_slot_held <= park_slot;
+    end
+    if (engine_grant && !park_want) begin
+      current_slot <= head_slot;
+      current_op <= view_op;
+      current_mask <= view_mask;
+    end
+  end
+
+  // ALU lanes
+  // Five to seven lanes would still need two passes, so only four are built
+  // for them. Lane l takes word l, and word 4 + l in the second pass.
+  logic [7:0][63:0]       staged_line;
+  logic [LANES-1:0][63:0] lane_result;
+
+  assign staged_line = {bank1_rdata, bank0_rdata};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_alu
+    logic [2:0]  word;
+    logic [63:0] combined;
+
+    if (PASSES == 1) begin : g_one
+      assign word = 3'(lane);
+    end else begin : g_two
+      assign word = {pass_index, 2'(lane)};
+    end
+
+    alu_lane u_alu (
+      .op       (current_op),
+      .old_word (head_data[word]),
+      .operand  (staged_line[word]),
+      .result   (combined)
+    );
+
+    assign lane_result[lane] = current_mask[word] ? combined : head_data[word];
+  end
+
+  assign engine_wdata = {lane_result[LANES-1 -: 4], lane_result[3:0]};
+
+  // write register
+  logic [511:0] write_data;
+  logic [41:0]  write_line;
+  logic [7:0]   write_mask;
+  logic         write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_full <= 1'b0;
+    end else if (park_capture) begin
+      write_full <= 1'b1;
+    end else if (write_issue) begin
+      write_full <= 1'b0;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (park_capture),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= {bank1_rdata, bank0_rdata};
+    write_line <= view_line;
+    write_mask <= view_mask;
+    write_slot <= park_slot_held;
+  end
+
+  // read request chain stage
+  logic [4:0] reading_count;
+  logic       ar_own;
+
+  assign ar_own = ar_ready && (reading_count < 5'd16) && !park_capture && !rmw_want;
+  assign ar_issue = !ar_hold && !ar_in_valid && ar_own;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_out_valid <= 1'b0;
+      reading_count <= '0;
+    end else begin
+      if (!ar_hold) begin
+        ar_out_valid <= ar_in_valid || ar_own;
+      end
+      reading_count <= reading_count + 5'(ar_issue) - 5'(rmw_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ar_hold && ar_in_valid) begin
+      ar_out_line <= ar_in_line;
+      ar_out_id <= ar_in_id;
+    end else if (ar_issue) begin
+      ar_out_line <= view_line;
+      ar_out_id <= {slice_id, ar_slot};
+    end
+  end
+
+  // write chain stage
+  logic chain_load;
+  logic chain_clk;
+
+  assign write_issue = !wr_hold && !wr_in_valid && write_full;
+  assign chain_load = !wr_hold && (wr_in_valid || write_full);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_out_valid <= 1'b0;
+    end else if (!wr_hold) begin
+      wr_out_valid <= wr_in_valid || write_full;
+    end
+  end
+
+  clock_gate u_chain_gate (
+    .clk     (clk),
+    .en      (chain_load),
+    .test_en (scan_en),
+    .gclk    (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    if (wr_in_valid) begin
+      wr_out_line <= wr_in_line;
+      wr_out_id <= wr_in_id;
+      wr_out_strb <= wr_in_strb;
+      wr_out_data <= wr_in_data;
+    end else begin
+      wr_out_line <= write_line;
+      wr_out_id <= {slice_id, write_slot};
+      wr_out_strb <= write_mask;
+      wr_out_data <= write_data;
+    end
+  end
+
+endmodule
