@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
+
+load_netlist
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# outline: two rows of slices around the spine, the notch over u_slice_3 and u_slice_4
+set slice_master [$db findMaster amo_slice]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set margin 2.16
+
+# Slice origins stay on the 0.144 um grid, where the M3 and M5 tracks of both
+# levels meet, so the channel comes out a little over 10 um.
+set pitch [snap [expr {$slice_width + 10.0}] 0.144]
+set channel [expr {$pitch - $slice_width}]
+set spine [expr {ceil(90.0 / 0.54) * 0.54}]
+set die_width [expr {2 * $margin + 5 * $slice_width + 4 * $channel}]
+set die_height [expr {2 * $margin + 2 * $slice_height + $spine}]
+set spine_bottom [expr {$margin + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set notch_left [expr {$margin + 2 * $pitch + $slice_width + $channel}]
+puts [format "outline: slice %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um, notch from x %.3f y %.3f" \
+  $slice_width $slice_height $channel $spine $die_width $die_height $notch_left $spine_top]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# slices: long arm R0 along the south, short arm MX above its west end
+for {set column 0} {$column < 5} {incr column} {
+  set x [expr {$margin + $column * $pitch}]
+  place_macro -macro_name u_slice_$column -location [list $x $margin] -orientation R0 -exact
+}
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {$margin + $column * $pitch}]
+  place_macro -macro_name u_slice_[expr {$column + 5}] -location [list $x $spine_top] -orientation MX -exact
+}
+foreach name $slices {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# the notch is outside the block: no cells, wires or grid on any layer
+set notch [list $notch_left $spine_top $die_width $die_height]
+create_blockage -region $notch
+set notch_box [lmap value $notch {expr {round($value * $dbu)}}]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+  }
+}
+
+# Standard cells live in the spine alone: rows elsewhere would sit in the
+# channels, which stay plain, or in the notch.
+set row_bottom [expr {$spine_bottom + 1.08}]
+set row_top [expr {$spine_top - 1.08}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($row_bottom * $dbu) || [$box yMax] > round($row_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
+
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+}
+
+# transport stream, completions and the core clock enter the spine from the west
+set west_pins [concat clk rst_n [port_names msg_*] [port_names cpl_*]]
+set_io_pin_constraint -pin_names $west_pins \
+  -region left:[format %.3f [expr {$spine_bottom + 1.0}]]-[format %.3f [expr {$spine_top - 1.0}]]
+
+# AXI4 on the notch's south edge, just inside the spine, in channel order
+set axi_pins {}
+foreach group {ar r aw w b} {
+  set axi_pins [concat $axi_pins [port_names axi_${group}*]]
+}
+set axi_left [expr {$notch_left + 2.0}]
+set axi_right [expr {$die_width - $margin - 2.0}]
+set axi_step [expr {($axi_right - $axi_left) / ([llength $axi_pins] - 1)}]
+set pin_length 0.4
+set index 0
+foreach port $axi_pins {
+  set layer [lindex {M5 M7} [expr {$index % 2}]]
+  set x [expr {$axi_left + $index * $axi_step}]
+  place_pin -pin_name $port -layer $layer -location [list $x [expr {$spine_top - $pin_length / 2.0 - 0.1}]] \
+    -pin_size [list 0.032 $pin_length]
+  incr index
+}
+
+# scan ports on the south edge, in the channel next to their slice's column
+proc channel_span {index} {
+  global margin pitch slice_width channel
+  set left [expr {$margin + $index * $pitch + $slice_width}]
+  return [list [expr {$left + 0.5}] [expr {$left + $channel - 0.5}]]
+}
+set channel_ports [dict create 0 {} 1 {} 2 {} 3 {}]
+for {set slice 0} {$slice < 8} {incr slice} {
+  set column [expr {$slice < 5 ? $slice : $slice - 5}]
+  set index [expr {min($column, 3)}]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set top_chain [expr {8 * $slice + $chain}]
+    dict lappend channel_ports $index "scan_in\[$top_chain\]" "scan_out\[$top_chain\]"
+  }
+}
+dict for {index ports} $channel_ports {
+  lassign [channel_span $index] left right
+  set step [expr {($right - $left) / ([llength $ports] - 1)}]
+  set position 0
+  foreach port $ports {
+    set layer [lindex {M5 M7} [expr {$position % 2}]]
+    place_pin -pin_name $port -layer $layer -force_to_die_boundary \
+      -location [list [expr {$left + $position * $step}] 0]
+    incr position
+  }
+}
+
+# register port and TAP through the middle channels
+lassign [channel_span 1] left right
+set_io_pin_constraint -pin_names [port_names reg_*] -region bottom:[format %.3f $left]-[format %.3f $right]
+lassign [channel_span 2] left right
+set_io_pin_constraint -pin_names {tck trst_n tms tdi tdo tdo_en test_mode scan_en} \
+  -region bottom:[format %.3f $left]-[format %.3f $right]
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7}
+
+# scan flops; the TAP's registers stay off the chains
+set excluded {}
+foreach inst [$block getInsts] {
+  if {[scan_twin [[$inst getMaster] getName]] ne "" && [clock_root $inst] eq "tck"} {
+    lappend excluded [$inst getName]
+  }
+}
+puts "scan: [llength $excluded] registers on tck stay unscanned"
+scan_swap_flops $block scan_en $excluded
+
+save_stage floorplan
+report_design_area

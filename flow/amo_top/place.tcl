@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
+load_stage power
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set place_density 0.55
+
+# first placement, for stitching by location
+global_placement -timing_driven -density $place_density
+source $flow_dir/amo_top/scan.tcl
+
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
+
+# chains as placed, through the slices' own chains
+set slice_chains [read_chain_report $slice_dir/scan_chains.json]
+set blocks [dict create]
+foreach name $slices {
+  dict set blocks $name $slice_chains
+}
+set chains {}
+for {set chain 0} {$chain < 64} {incr chain} {
+  lappend chains [trace_chain $block $chain $blocks]
+}
+write_chain_report $build_dir/scan_chains.json $chains

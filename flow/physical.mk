@@ -1,0 +1,95 @@
+# Physical flow through placement. Each stage writes build/<level>/<stage>.odb
+# and reruns only when the sum of its inputs changes: a stage's .sum file is
+# rewritten when its contents differ, and the next stage's sum includes it.
+
+PNR ?= openroad -exit -no_init
+LAYOUT_VIEWER ?= openroad -exit -no_init
+FLOW_THREADS ?= 8
+PICTURE_WIDTH ?= 1400
+
+SLICE_DIR := build/amo_slice
+TOP_DIR := build/amo_top
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: place-slice place-top pictures check-placement FORCE
+FORCE:
+
+place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/views.done
+place-top: $(TOP_DIR)/place.odb
+
+# the router's version counts as an input of every stage
+define flow_stamp
+@mkdir -p $(dir $@)
+@{ echo "$(PNR_VERSION)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define flow_stage
+FLOW_THREADS=$(FLOW_THREADS) $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); rm -f $@; exit 1; }
+endef
+
+# slice
+$(SLICE_DIR)/floorplan.sum: FORCE | $(SLICE_DIR)/synth.v
+	$(call flow_stamp,$(SLICE_DIR)/synth.v constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/floorplan.tcl)
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum
+	$(call flow_stage,flow/amo_slice/floorplan.tcl,$(SLICE_DIR)/floorplan.log)
+
+$(SLICE_DIR)/power.sum: $(SLICE_DIR)/floorplan.sum FORCE
+	$(call flow_stamp,$< constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/power.tcl)
+
+$(SLICE_DIR)/power.odb: $(SLICE_DIR)/power.sum | $(SLICE_DIR)/floorplan.odb
+	$(call flow_stage,flow/amo_slice/power.tcl,$(SLICE_DIR)/power.log)
+
+$(SLICE_DIR)/place.sum: $(SLICE_DIR)/power.sum FORCE
+	$(call flow_stamp,$< constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/place.tcl flow/amo_slice/scan.tcl)
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum | $(SLICE_DIR)/power.odb
+	$(call flow_stage,flow/amo_slice/place.tcl,$(SLICE_DIR)/place.log)
+
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/place.sum FORCE
+	$(call flow_stamp,$< constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/views.tcl)
+
+$(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum | $(SLICE_DIR)/place.odb
+	$(call flow_stage,flow/amo_slice/views.tcl,$(SLICE_DIR)/views.log)
+	@touch $@
+
+# top, which starts again whenever the slice's views or chains change
+$(TOP_DIR)/floorplan.sum: $(SLICE_DIR)/views.done FORCE | $(TOP_DIR)/synth.v
+	$(call flow_stamp,$(TOP_DIR)/synth.v constraints/amo_top.sdc $(SLICE_DIR)/amo_slice.lef $(SLICE_DIR)/amo_slice_ss.lib $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/floorplan.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
+	$(call flow_stage,flow/amo_top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+$(TOP_DIR)/power.sum: $(TOP_DIR)/floorplan.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/power.tcl)
+
+$(TOP_DIR)/power.odb: $(TOP_DIR)/power.sum | $(TOP_DIR)/floorplan.odb
+	$(call flow_stage,flow/amo_top/power.tcl,$(TOP_DIR)/power.log)
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/power.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(SLICE_DIR)/scan_chains.json $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/place.tcl flow/amo_top/scan.tcl)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum | $(TOP_DIR)/power.odb
+	$(call flow_stage,flow/amo_top/place.tcl,$(TOP_DIR)/place.log)
+
+# pictures of the placed levels
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SLICE_LEFS := $(CELL_LEFS) $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
+TOP_LEFS := $(CELL_LEFS) $(SLICE_DIR)/amo_slice.lef
+
+pictures: $(SLICE_DIR)/placed.png $(TOP_DIR)/placed.png
+
+$(SLICE_DIR)/placed.png: $(SLICE_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_DIR)/placed.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/placed.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+# placement checks against the floorplan and scan targets
+check-placement:
+	python3 scripts/check_placement.py amo_slice $(SLICE_DIR)/placed.def
+	python3 scripts/check_placement.py amo_top $(TOP_DIR)/placed.def --slice-def $(SLICE_DIR)/placed.def
