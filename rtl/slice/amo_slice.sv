@@ -1,5 +1,5 @@
 module amo_slice #(
-  parameter int ALU_LANES = 8
+  parameter int ALU_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

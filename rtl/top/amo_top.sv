@@ -1,6 +1,4 @@
-module amo_top #(
-  parameter int ALU_LANES = 8
-) (
+module amo_top (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -429,9 +427,7 @@ module amo_top #(
   assign scan_out = '0;
 
   // slices
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_0 (
+  amo_slice u_slice_0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -495,9 +491,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[0])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_1 (
+  amo_slice u_slice_1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -561,9 +555,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[1])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_2 (
+  amo_slice u_slice_2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -627,9 +619,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[2])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_3 (
+  amo_slice u_slice_3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -693,9 +683,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[3])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_4 (
+  amo_slice u_slice_4 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -759,9 +747,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[4])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_5 (
+  amo_slice u_slice_5 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -825,9 +811,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[5])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_6 (
+  amo_slice u_slice_6 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
@@ -891,9 +875,7 @@ module amo_top #(
     .scan_out       (unused_slice_scan_out[6])
   );
 
-  amo_slice #(
-    .ALU_LANES (ALU_LANES)
-  ) u_slice_7 (
+  amo_slice u_slice_7 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .el_group       (el_group),
