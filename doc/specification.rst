@@ -305,7 +305,10 @@ AXI4 port
 and offers them on AR, and on AW and W together. Read data and write
 responses are registered, decoded by the ID's slice field, and broadcast
 along the spine with a valid for the named slice. ``axi_port`` keeps two read
-credits for each slice and takes a read beat only when its slice has one.
+credits for each slice. It holds up to six read beats and each cycle forwards
+the oldest one whose slice has a credit, so that a beat for a busy slice does
+not stop beats for the others. Beats for one slice keep their order.
+``axi_rready`` falls when no more than one entry is free.
 
 Pipeline and latency
 --------------------
