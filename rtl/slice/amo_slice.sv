@@ -204,11 +204,20 @@ module amo_slice #(
   logic [7:0]   view_mask;
   logic         slot_holds;
 
+  // close age register
+  // The setting is static, so a register here takes the spine's wire delay
+  // off the close decision, which already fills the hazard stage.
+  logic [7:0] close_age_q;
+
+  always_ff @(posedge clk) begin
+    close_age_q <= close_age;
+  end
+
   hazard_lookup u_hazard (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .close_age         (close_age),
+    .close_age         (close_age_q),
     .check_valid       (check_valid),
     .check_line        (check_line),
     .check_word        (check_word),
