@@ -1,0 +1,76 @@
+{
+  "top": "amo_slice",
+  "files": [
+    "rtl/common/amo_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/common/sram_32x46.sv",
+    "rtl/slice/alu_lane.sv",
+    "rtl/slice/open_order.sv",
+    "rtl/slice/slice_ingress.sv",
+    "rtl/slice/key_check.sv",
+    "rtl/slice/hazard_lookup.sv",
+    "rtl/slice/staging_merge.sv",
+    "rtl/slice/pending_table.sv",
+    "rtl/slice/rmw_engine.sv",
+    "rtl/slice/slice_mbist.sv",
+    "rtl/slice/amo_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "amo_tb",
+    "files": [
+      "rtl/top/request_queue.sv",
+      "rtl/top/msg_parser.sv",
+      "rtl/top/element_dist.sv",
+      "rtl/top/completion_unit.sv",
+      "rtl/top/axi_port.sv",
+      "rtl/top/reg_block.sv",
+      "rtl/top/tap_ctrl.sv",
+      "rtl/top/mbist_top.sv",
+      "rtl/top/amo_top.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/amo_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/physical.mk",
+    "sdc": [
+      "constraints/amo_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

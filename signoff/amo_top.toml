@@ -1,0 +1,76 @@
+include = "signoff/amo_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/amo_top/synth.v"
+def = "build/amo_top/final.def"
+gds = "build/amo_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amo_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/amo_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amo_top.sdc"]
+
+[[macro]]
+name = "amo_slice"
+lef = "build/amo_slice/amo_slice.lef"
+gds = "build/amo_slice/final.gds"
+lib = { slow = "build/amo_slice/amo_slice_ss.lib", typical = "build/amo_slice/amo_slice_tt.lib", fast = "build/amo_slice/amo_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains, lockup latches and scan_out gates are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain changes clock or enters and leaves a slice"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside resets, asserted asynchronously and released through reset_sync in their own clock"
+
+# handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level", "u_regs.ack_level", "u_tap.mbist_request", "u_mbist.done"]
+reason = "register port request and acknowledge levels, the BIST start toggle and BIST done, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "held by reg_clk from the request until the acknowledge, and read in clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "held by clk from the access until the request falls, and read in reg_clk only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result"]
+reason = "stable from BIST done onwards, and captured in tck only behind the synchronized done"
