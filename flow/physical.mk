@@ -3,7 +3,7 @@
 # rewritten when its contents differ, and the next stage's sum includes it.
 
 PNR ?= openroad -exit -no_init
-LAYOUT_VIEWER ?= openroad -exit -no_init
+LAYOUT_VIEWER ?= openroad -exit -no_init -gui
 FLOW_THREADS ?= 8
 PICTURE_WIDTH ?= 1400
 
@@ -89,7 +89,8 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/placed.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# placement checks against the floorplan and scan targets
-check-placement:
-	python3 scripts/check_placement.py amo_slice $(SLICE_DIR)/placed.def
-	python3 scripts/check_placement.py amo_top $(TOP_DIR)/placed.def --slice-def $(SLICE_DIR)/placed.def
+# placement checks against the floorplan and scan targets, each also seen to
+# fail on a spoiled copy
+check-placement: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
+	python3 scripts/check_placement.py amo_slice $(SLICE_DIR)/placed.def --self-test
+	python3 scripts/check_placement.py amo_top $(TOP_DIR)/placed.def --slice-def $(SLICE_DIR)/placed.def --self-test

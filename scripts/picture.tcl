@@ -1,25 +1,38 @@
-# Layout picture of a DEF. Run with QT_QPA_PLATFORM=offscreen:
-#   openroad -no_init -exit scripts/picture.tcl
-# with PICTURE_LEFS (technology first), PICTURE_DEF and PICTURE_PNG in the environment.
+# Layout pictures of a DEF: the cells and grid, and the placement density.
+#   QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/picture.tcl
+# with PICTURE_LEFS (technology first), PICTURE_DEF and PICTURE_PNG set; the
+# density map goes beside PICTURE_PNG as NAME_density.png.
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-# the offscreen view takes commands only once it is shown
-gui::show "" false
-
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-foreach layer {M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-
 set width 1400
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+set picture $::env(PICTURE_PNG)
+set density "[file rootname $picture]_density.png"
+
+# cells, macros, blockages and the grid from M6 up
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M6 M7 M8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Blockages/*" visible true
+
+# An offscreen window takes its size from the first save, which fails with a
+# warning; every save after it works.
+save_image -width 100 [file join [file dirname $picture] .picture_warmup.png]
 gui::fit
-save_image -width $width $::env(PICTURE_PNG)
+save_image -area $area -width $width $picture
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area $area -width $width $density

@@ -11,6 +11,9 @@ set place_density 0.62
 global_placement -timing_driven -density $place_density
 source $flow_dir/amo_slice/scan.tcl
 
+# the SDC cuts the scan inputs only once they drive the chains
+read_sdc $sdc
+
 global_placement -timing_driven -incremental -density $place_density
 
 # The hold-buffer reserves have done their work in global placement. Remove
@@ -23,6 +26,10 @@ foreach blockage [$block getBlockages] {
 
 estimate_parasitics -placement
 repair_design
+
+# Long nets come out of repair with small buffers and slow edges; setup repair
+# rebuffers them now, so that placed timing judges the floorplan.
+repair_timing -setup
 detailed_placement
 check_placement
 

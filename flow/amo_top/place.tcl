@@ -11,9 +11,16 @@ set place_density 0.55
 global_placement -timing_driven -density $place_density
 source $flow_dir/amo_top/scan.tcl
 
+# the SDC cuts the scan inputs only once they drive the chains
+read_sdc $sdc
+
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Long nets come out of repair with small buffers and slow edges; setup repair
+# rebuffers them now, so that placed timing judges the floorplan.
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -238,8 +238,6 @@ proc move_sync_stage_from_end {order} {
 # stitch one chain from a source net through the flops to a sink net, adding
 # lockup latches where the clock root changes; returns the lockup count
 proc stitch_chain {block name source flops} {
-  global scan_lockup_master
-  set db [ord::get_db]
   set previous_net $source
   set previous_root ""
   set previous_flop ""
