@@ -71,6 +71,13 @@ from = ["u_regs.rdata_hold"]
 reason = "held by clk from the access until the request falls, and read in reg_clk only behind the synchronized acknowledge"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_mbist.result"]
-reason = "stable from BIST done onwards, and captured in tck only behind the synchronized done"
+reason = "stable from BIST done onwards; MBIST_STATUS shows the synchronized done in bit 0, and the host takes the result only once done reads 1"
+
+# scan input
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the slices' scan inputs and SI pins, which load nothing while scan_en is held low"
