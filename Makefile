@@ -1,0 +1,103 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+SLICE = build/amo_slice
+TOP = build/amo_top
+BENCH_CHECKS ?= lock,design,bench
+
+include tools/tools.mk
+-include flow/physical.mk
+
+TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
+
+.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top eqcheck model ci signoff FORCE
+all: synth-slice synth-top
+
+# content stamps: a stage reruns when its inputs' content changes, not their
+# dates; the stamp file is rewritten only when the digest differs
+define stamp
+@mkdir -p $(@D)
+@{ echo "$(2)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth-slice: $(SLICE)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(SLICE)/synth.sha256: FORCE
+	$(call stamp,$(SLICE_FILES) $(SYNTH_SCRIPT) constraints/amo_slice.sdc /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(THREADS) $(ALU_LANES))
+
+$(SLICE)/synth.v: $(SLICE)/synth.sha256
+	$(call synthesize,amo_slice,$(SLICE),$(SLICE_FILES))
+
+$(TOP)/synth.sha256: FORCE
+	$(call stamp,$(TOP_FILES) $(SYNTH_SCRIPT) constraints/amo_top.sdc /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(THREADS))
+
+$(TOP)/synth.v: $(TOP)/synth.sha256
+	$(call synthesize,amo_top,$(TOP),$(TOP_FILES))
+
+# sign-off bench groups
+bench: bench-top bench-slice
+
+bench-top:
+	signoff run signoff/amo_top.toml --only $(BENCH_CHECKS) --out build/signoff/amo_top.bench -j $(THREADS)
+
+bench-slice:
+	signoff run signoff/amo_slice.toml --only $(BENCH_CHECKS) --out build/signoff/amo_slice.bench -j $(THREADS)
+
+# constraints and taps before routing
+early: early-slice early-top
+
+early-slice: place-slice
+	signoff run signoff/amo_slice.toml --early $(SLICE)/placed.def -j $(THREADS)
+
+early-top: $(TOP)/synth.v place-slice
+	signoff run signoff/amo_top.toml --early $(TOP)/synth.v -j $(THREADS)
+
+# placed slice against the RTL
+EQUIV_DIR = $(shell readlink -f build)/amo_slice/eqcheck
+
+eqcheck: $(SLICE)/eqcheck.pass
+
+$(SLICE)/eqcheck.sha256: place-slice FORCE
+	$(call stamp,$(SLICE_FILES) $(SLICE)/placed.v tools/tools.mk scripts/drop_outputs.py,$(EQUIV_VERSION) $(SYNTH_VERSION) $(THREADS))
+
+$(SLICE)/eqcheck.pass: $(SLICE)/eqcheck.sha256 $(SLICE)/synth.v
+	@rm -f $@
+	$(call equivalence,amo_slice,$(EQUIV_DIR),$(SLICE)/placed.v,$(SLICE_FILES),$(SLICE)/stages,clk)
+	tail -3 $(EQUIV_DIR)/eqcheck.log
+	touch $@
+
+# protocol models
+model:
+	$(MAKE) -C murphi
+
+# what CI runs: every step, then one closing line
+CI_STEPS = bench-top bench-slice place-slice eqcheck early-slice early-top check-placement
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# full rebuild and sign-off at both levels, outside CI
+signoff:
+	rm -rf $(SLICE) $(TOP)
+	$(MAKE) $(SLICE)/final.def $(SLICE)/final.gds
+	signoff run signoff/amo_slice.toml -j $(THREADS)
+	$(MAKE) $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/amo_top.toml -j $(THREADS)
+
+FORCE:
