@@ -121,61 +121,149 @@ module axi_port (
     assign axi_wstrb[8*word +: 8] = {8{wr_word_strb[word]}};
   end
 
-  // read data, held at the port until its slice has a buffer credit
-  logic       r_take;
-  logic       r_valid;
-  logic       r_valid_next;
-  logic       r_sent;
-  logic [7:0] r_slice;
-  logic [7:0] r_slice_next;
-  logic [7:0][1:0] credit;
-  logic [7:0][1:0] credit_next;
-  logic [7:0] has_credit;
-  logic [7:0] has_credit_next;
+  // read data, up to six beats, each cycle the oldest whose slice has a credit
+  localparam int ENTRIES = 6;
+
+  logic                          r_take;
+  logic [ENTRIES-1:0]            entry_valid;
+  logic [ENTRIES-1:0]            entry_eligible;
+  logic [2:0]                    entry_slice [ENTRIES];
+  logic [517:0]                  entry_beat [ENTRIES];
+  logic [ENTRIES-1:0]            free;
+  logic [ENTRIES-1:0]            write;
+  logic [ENTRIES-1:0]            pick;
+  logic [ENTRIES-1:0]            valid_next;
+  logic [ENTRIES-1:0]            eligible_next;
+  logic [517:0]                  picked_beat;
+  logic [7:0]                    sent;
+  logic [7:0][1:0]               credit;
+  logic [7:0][1:0]               credit_next;
+  logic [7:0]                    has_credit_next;
 
   assign r_take = axi_rvalid & axi_rready;
-  assign rd_valid = {8{r_valid}} & r_slice & has_credit;
-  assign r_sent = |rd_valid;
-  assign r_valid_next = r_take | (r_valid & ~r_sent);
-  assign r_slice_next = r_take ? 8'(1) << axi_rid[8:6] : r_slice;
+  assign free = ~entry_valid;
 
-  always_comb begin
-    for (int slice = 0; slice < 8; slice++) begin
-      credit_next[slice] = credit[slice] - 2'(rd_valid[slice]) + 2'(rd_credit[slice]);
-      has_credit_next[slice] = credit_next[slice] != 2'd0;
+  // lowest free entry takes the beat
+  assign write = {ENTRIES{r_take}} & free & (~free + ENTRIES'(1));
+
+  // age order, older[i][j] when entry i arrived before entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0] arrived_first;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (write[j]) begin
+          arrived_first[i][j] <= 1'b1;
+        end else if (write[i]) begin
+          arrived_first[i][j] <= 1'b0;
+        end
+      end
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i < j) begin
+          older[i][j] = arrived_first[i][j];
+        end else if (i > j) begin
+          older[i][j] = ~arrived_first[j][i];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // pick
+  always_comb begin
+    picked_beat = '0;
+    sent = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        blocked |= entry_eligible[j] & older[j][i];
+      end
+      pick[i] = entry_eligible[i] & ~blocked;
+      picked_beat |= {518{pick[i]}} & entry_beat[i];
+      sent |= {8{pick[i]}} & (8'(1) << entry_slice[i]);
+    end
+  end
+
+  // credits and next state
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      credit_next[slice] = credit[slice] - 2'(sent[slice]) + 2'(rd_credit[slice]);
+    end
+  end
+
+  // A count never exceeds two, so a slice keeps a credit unless it spends its
+  // last one. The test is written out to keep the adders off the path from the
+  // pick back to the eligible flags.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      has_credit_next[slice] = rd_credit[slice] | credit[slice][1] | (credit[slice][0] & ~sent[slice]);
+    end
+    valid_next = (entry_valid & ~pick) | write;
+    for (int i = 0; i < ENTRIES; i++) begin
+      eligible_next[i] = (write[i] & has_credit_next[axi_rid[8:6]])
+                       | (entry_valid[i] & ~pick[i] & has_credit_next[entry_slice[i]]);
+    end
+  end
+
+  // the beat taken in this cycle is not counted, so two entries must be free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
-      r_slice <= '0;
+      entry_valid <= '0;
+      entry_eligible <= '0;
       credit <= {8{2'd2}};
-      has_credit <= '1;
+      rd_valid <= '0;
       r_ready_q <= 1'b0;
       rd_error <= 1'b0;
     end else begin
-      r_valid <= r_valid_next;
-      r_slice <= r_slice_next;
+      entry_valid <= valid_next;
+      entry_eligible <= eligible_next;
       credit <= credit_next;
-      has_credit <= has_credit_next;
-      r_ready_q <= ~r_valid_next | (|(r_slice_next & has_credit_next));
+      rd_valid <= sent;
+      r_ready_q <= $countones(free | pick) >= 2;
       rd_error <= r_take & (axi_rresp != 2'b00);
     end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [2:0]   slice;
+    logic [517:0] beat;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (write[entry]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slice <= axi_rid[8:6];
+      beat <= {axi_rid[5:0], axi_rdata};
+    end
+
+    assign entry_slice[entry] = slice;
+    assign entry_beat[entry] = beat;
   end
 
   logic r_clk;
 
   clock_gate u_read_gate (
     .clk     (clk),
-    .en      (r_take),
+    .en      (|pick),
     .test_en (scan_en),
     .gclk    (r_clk)
   );
 
   always_ff @(posedge r_clk) begin
-    rd_slot <= axi_rid[5:0];
-    rd_data <= axi_rdata;
+    {rd_slot, rd_data} <= picked_beat;
   end
 
   // write responses, every slice takes one in any cycle
