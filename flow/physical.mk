@@ -52,7 +52,9 @@ $(SLICE_DIR)/views.sum: $(SLICE_DIR)/place.sum FORCE
 	$(call flow_stamp,$< constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/views.tcl)
 
 $(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum | $(SLICE_DIR)/place.odb
-	$(call flow_stage,flow/amo_slice/views.tcl,$(SLICE_DIR)/views.log)
+	FLOW_VIEW_CORNER=SS $(call flow_stage,flow/amo_slice/views.tcl,$(SLICE_DIR)/views_ss.log)
+	FLOW_VIEW_CORNER=TT $(call flow_stage,flow/amo_slice/views.tcl,$(SLICE_DIR)/views_tt.log)
+	FLOW_VIEW_CORNER=FF $(call flow_stage,flow/amo_slice/views.tcl,$(SLICE_DIR)/views_ff.log)
 	@touch $@
 
 # top, which starts again whenever the slice's views or chains change

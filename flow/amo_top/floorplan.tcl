@@ -53,6 +53,27 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
+# The global router took the free margin outside the slices as a bypass for
+# the spine, down over a slice on M7 and back. Blocking the margin beside each
+# slice keeps signal wiring in the spine and the channels.
+set outer {}
+for {set column 0} {$column < 5} {incr column} {
+  set left [expr {$margin + $column * $pitch}]
+  lappend outer [list $left 0 [expr {$left + $slice_width}] $margin]
+}
+for {set column 0} {$column < 3} {incr column} {
+  set left [expr {$margin + $column * $pitch}]
+  lappend outer [list $left [expr {$die_height - $margin}] [expr {$left + $slice_width}] $die_height]
+}
+lappend outer [list 0 $margin $margin $spine_bottom] [list 0 $spine_top $margin [expr {$die_height - $margin}]]
+lappend outer [list [expr {$die_width - $margin}] $margin $die_width $spine_bottom]
+foreach region $outer {
+  set box [lmap value $region {expr {round($value * $dbu)}}]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$box
+  }
+}
+
 # Standard cells live in the spine alone: rows elsewhere would sit in the
 # channels, which stay plain, or in the notch.
 set row_bottom [expr {$spine_bottom + 1.08}]

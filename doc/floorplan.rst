@@ -1,0 +1,265 @@
+Floorplan
+=========
+
+The block is built in two levels. The slice ``amo_slice`` is placed and
+routed once and used eight times as a hard macro by the top ``amo_top``.
+The slice routes on M1 to M6 and the top on M1 to M7, with only M7 over a
+slice. The numbers below come from the current netlists. The flow derives
+the outlines again from each new netlist, so they follow synthesis.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is square, and its core is sized for 53% utilization, counted as
+standard cells, taps and macros over the core area. The flops are swapped
+for their scan twins after the floorplan, so the outline is derived from the
+area after that swap, with an allowance for the buffers and resizing that
+placement adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells from synthesis
+     - 6,034 um2
+     - 36,788 cells, 10,799 of them flops
+   * - Scan swap
+     - +787 um2
+     - 10,799 flops, each 0.0729 um2 larger as SDFH
+   * - Placement allowance
+     - +3%
+     - repair and timing-driven buffering, 4.1% in the first run
+   * - Taps
+     - +0.6%
+     - TAPCELL every 25 um in every row
+   * - Macros
+     - 3,483 um2
+     - two fakeram7_64x256, one fakeregfile_64x64, two fakeram_32x46
+   * - Core
+     - 141.264 x 140.940 um
+     - 10,550 um2 / 0.53, width on a 0.432 um grid, height in row pairs
+   * - Die
+     - 145.584 x 145.260 um
+     - core plus a 2.16 um margin on every side
+
+The margin of 2.16 um is the least common multiple of the row pair (0.54 um)
+and the M4 pitch (0.048 um), so that macros placed on the core edge have
+their M4 pins on tracks.
+
+Macros
+~~~~~~
+
+The pin edge is north. The two line banks sit in the two south corners,
+flush with the core, because rows under 14 um beside a macro would get no
+tap. Their pins are on the macro's west edge in R0, so the west bank is
+placed MY and the east bank R0, and the pin edges face each other across the
+RMW ALU. The pending table and the two key halves stand on the south edge
+between the banks. The key halves face their pins outwards (the low half R0
+to the west, the high half MY to the east), and the pending table faces its
+pins west over a 6 um channel to the low half.
+
+Every macro has a keep-out of 2.16 um on all sides, in which no row is
+made. Beside each pin edge a strip of 5.4 um is held at 50% density during
+global placement, so that about five hold buffers can be placed at each of
+the 782 SRAM inputs after the clock tree. Five BUFx2 an input take 285 um2,
+and the strips keep 418 um2 free.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+All 2,400 signal pins are on the north edge, on M3 and M5, two tracks apart.
+The edge offers 3,494 places. The clock pin is at the middle of the edge.
+Each scan chain takes an eighth of the flops from west to east, and its
+``scan_in`` and ``scan_out`` pins are placed over its own stripe.
+
+The supply grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and
+M6 straps (0.288 um, 5.4 um pitch). The M6 straps are the slice's supply
+pins. The SRAM supply pins are M4 bars, which the M5 straps reach through a
+macro grid.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+The top reads the placed slice as an abstract, with M1 to M6 blocked over
+its whole area, and as one timing view a corner (SS, TT and FF). Each view
+is written in a session of its own, with only its corner loaded and from the
+SDC without the driving cell on the ports, because that cell would be
+counted into every arc.
+
+Top
+---
+
+Arrangement
+~~~~~~~~~~~
+
+The top is an L inside a rectangular die. Five slices form the long arm
+along the south edge (``u_slice_0`` to ``u_slice_4``, west to east, R0,
+pins north). Three slices form the short arm above the west end of the long
+arm (``u_slice_5`` to ``u_slice_7`` above ``u_slice_0`` to ``u_slice_2``,
+MX, pins south). The spine of top logic runs between the two rows along the
+whole long arm. The north-east corner above ``u_slice_3`` and ``u_slice_4``
+is a notch: a placement blockage and a routing blockage on every layer from
+M1 to M9, with no grid in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Slice
+     - 145.584 x 145.260 um
+     - from the slice
+   * - Slice pitch
+     - 155.520 um
+     - slice width plus 10 um, on a 0.144 um grid
+   * - Channel
+     - 9.936 um
+     - pitch less the slice width, at most 12 um
+   * - Spine
+     - 90.18 um
+     - see below
+   * - Die
+     - 771.984 x 385.020 um
+     - five slices and four channels wide, two slices and the spine high,
+       with a 2.16 um margin
+   * - Notch
+     - from x = 468.720 um, y = 237.600 um
+     - one channel east of ``u_slice_7``, above the spine
+
+The slice origins stay on the 0.144 um grid, the least common multiple of
+the M3 and M5 pitches, so the slice pins fall on the top's tracks.
+
+The channels are plain. Rows exist only in the spine, 1.08 um clear of the
+slices, so no cell is placed in a channel or in the notch. The 2.16 um
+margin between each slice and the die edge is blocked on M1 to M7, because
+the router otherwise takes it as a bypass for the spine, down over a slice
+on M7 and back.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine carries the east-west buses: the element broadcast, the read data
+broadcast, the request chains between columns, and the register, retire and
+BIST signals, about 1,900 nets across any vertical cut. They run on M4
+(0.048 um pitch) and M6 (0.064 um pitch), which give 36.46 tracks per um of
+spine height. For these nets to take at most 60% of the tracks, the spine
+must be 1,900 / (0.6 x 36.46) = 86.9 um high. It is 90.18 um, rounded up to
+row pairs from 90 um, which gives 3,288 tracks and room for 1,973 nets at
+60%. In the first placement of the top, 1,777 nets crossed the busiest slice
+column, 54% of the tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``msg_*``, ``cpl_*``, ``clk``, ``rst_n``
+     - west
+     - the spine's height, on M4 and M6
+   * - ``axi_*``
+     - the notch's south edge
+     - just inside the spine over ``u_slice_3`` and ``u_slice_4``, on M5
+       and M7, in the order AR, R, AW, W, B
+   * - ``scan_in``, ``scan_out``
+     - south
+     - the channel beside each slice's column (the fourth channel for
+       ``u_slice_4``), on M5 and M7
+   * - ``reg_*``
+     - south
+     - the channel between ``u_slice_1`` and ``u_slice_2``
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+       ``test_mode``, ``scan_en``
+     - south
+     - the channel between ``u_slice_2`` and ``u_slice_3``
+
+The south pins reach the spine through the channels.
+
+Supply
+~~~~~~
+
+The spine has M1 and M2 rails and M5 and M6 straps like the slice. M7
+straps (0.544 um, 10.8 um pitch) cross the whole die and land on the slices'
+M6 straps. M8 and M9 form a mesh (1.6 um, 21.6 um pitch), whose M9 straps
+are the top's supply pins. The cut pitches follow the deck: 0.078 um between
+M6 and M7 and 0.114 um between M8 and M9. M8 and M9 have no resistance in
+the platform's RC file, so the top sets 8.4e-3 and 8.9e-3 for the drop
+analysis.
+
+Scan
+----
+
+Flops are swapped for their SDFH or SDFL twins after the floorplan, with SE
+on ``scan_en``. The TAP's registers (those clocked by ``tck``) and the
+registers with an asynchronous reset stay unscanned. SDFH has only a QN
+output, so every flop inverts the shift data. Each chain's inversion count
+is recorded with its flops in shift order in ``scan_chains.json`` beside the
+placed design.
+
+The slice has eight chains, stitched after the first global placement. The
+flops are split by x into eight stripes of equal count. Each chain runs down
+the west half of its stripe and back up the east half, so both its pins are
+on the north edge above it.
+
+The top has 64 chains. Chain ``8s + k`` starts at ``scan_in[8s+k]``, runs
+through a segment of top flops near ``u_slice_s``, a lockup latch, and chain
+``k`` of that slice, and ends at ``scan_out[8s+k]``. Top flops are assigned
+to the nearest slice with room left, so each slice takes an equal share.
+Within a segment the flops are ordered by clock and then from far to near
+the slice pin.
+
+A DLLx1 lockup latch is inserted wherever a chain changes clock and where it
+enters a slice. Every ``scan_out`` is an AND2 of the chain and
+``test_mode``. No chain ends on the first stage of a synchronizer.
+``scan_en`` is buffered into a tree by placement repair.
+
+Placement targets
+-----------------
+
+``scripts/check_placement.py`` holds each placed level to these rules, and
+its ``--self-test`` shows every check failing on a spoiled copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - utilization
+     - slice within 1 point of 53%
+   * - macros
+     - slice: banks MY and R0 in the south corners, small macros on the
+       south edge between them; top: the arrangement above, channels over 0
+       and at most 12 um, the notch blocked on placement and on M1 to M9
+   * - keepout
+     - no standard cell within 2 um of a macro; at the top, cells only in
+       the spine
+   * - pins
+     - the edges above; slice clock within 1% of the die width from the
+       middle
+   * - taps
+     - every cell within 30 um of a tap along both its wells
+   * - chains
+     - 8 (slice) or 64 (top) chains, each scan flop on exactly one, lengths
+       within 2%, each ``scan_out`` gated by ``test_mode``
+   * - lockups
+     - a lockup latch at every change of clock and every slice entry
+   * - chain_ends
+     - no ``scan_out`` gate fed by a synchronizer's first stage
+   * - scan_enable
+     - every SE pin on a buffer tree from ``scan_en``, at most 64 loads on
+       the port
+   * - layers
+     - signal and clock layers up to M6 (slice) or M7 (top), slice supply
+       pins on M6
+   * - spine
+     - nets across any slice column at most 60% of the spine's M4 and M6
+       tracks
