@@ -8,7 +8,9 @@ MODELS := \
   $(ROOT)/tb/models/fakeram7_64x256.sv \
   $(ROOT)/tb/models/fakeregfile_64x64.sv \
   $(ROOT)/tb/models/fakeram_32x46.sv \
-  $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.v
+  $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.v \
+  $(ROOT)/tb/models/INVx1_ASAP7_75t_L.v \
+  $(ROOT)/tb/models/AO22x1_ASAP7_75t_L.v
 
 COMMON := $(addprefix $(ROOT)/rtl/common/, \
   sync_2ff.sv reset_sync.sv clock_gate.sv sram_64x256.sv sram_64x64.sv sram_32x46.sv)
