@@ -151,8 +151,8 @@ BIST signals, about 1,900 nets across any vertical cut. They run on M4
 spine height. For these nets to take at most 60% of the tracks, the spine
 must be 1,900 / (0.6 x 36.46) = 86.9 um high. It is 90.18 um, rounded up to
 row pairs from 90 um, which gives 3,288 tracks and room for 1,973 nets at
-60%. In the first placement of the top, 1,777 nets crossed the busiest slice
-column, 54% of the tracks.
+60%. In the first placements of the top, 1,754 to 1,791 nets crossed the
+busiest slice column, 53 to 55% of the tracks.
 
 Pins
 ~~~~

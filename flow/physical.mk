@@ -59,7 +59,7 @@ $(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum | $(SLICE_DIR)/place.odb
 
 # top, which starts again whenever the slice's views or chains change
 $(TOP_DIR)/floorplan.sum: $(SLICE_DIR)/views.done FORCE | $(TOP_DIR)/synth.v
-	$(call flow_stamp,$(TOP_DIR)/synth.v constraints/amo_top.sdc $(SLICE_DIR)/amo_slice.lef $(SLICE_DIR)/amo_slice_ss.lib $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/floorplan.tcl)
+	$(call flow_stamp,$(TOP_DIR)/synth.v constraints/amo_top.sdc $(SLICE_DIR)/amo_slice.lef $(SLICE_DIR)/amo_slice_ss.lib $(SLICE_DIR)/amo_slice_ff.lib $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/floorplan.tcl)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
 	$(call flow_stage,flow/amo_top/floorplan.tcl,$(TOP_DIR)/floorplan.log)

@@ -76,12 +76,21 @@ edges, and the placement met timing with less room.
      - -0.005
      - 176,745
      - 5,859
+   * - slice views for each corner
+     - +0.063
+     - 0
+     - -0.005
+     - 176,748
+     - 5,671
 
 The design area counts the eight slices. The overflow is the trial global
-route's, against the capacity less 25% on M2 to M7, and the last run's worst
-path is again ``rst_n`` to ``axi_wvalid``; the worst path in ``clk`` has
-29 ps to spare. The hold misses are at input ports with a minimum delay of
-0 against ideal clocks.
+route's, against the capacity less 25% on M2 to M7. In the third run the
+worst path was again ``rst_n`` to ``axi_wvalid``, and the worst in ``clk``
+had 29 ps to spare. The last run reads the slice's fast view at the fast
+corner, where the slow one had stood in before. That changed the
+timing-driven placement, and the ``rst_n`` path came out 51 ps better, which
+shows how loosely this path is held. The hold misses are at input ports
+with a minimum delay of 0 against ideal clocks.
 
 .. code-block:: text
 
@@ -90,6 +99,8 @@ path is again ``rst_n`` to ``axi_wvalid``; the worst path in ``clk`` has
    M6      1245995    556454   44.66%      3 / 0 / 528
    Tightest area (611.0, 145.9) (613.3, 148.2) um: 126% of what detailed
    routing can fill; 0.8% of the die is above 100%.
+
+That is the third run. The last one's tightest spot is the same, at 124%.
 
 Only one gcell edge carries more wires than it has free tracks. The tightest
 spot is the north-east corner of ``u_slice_3``, where the request and write
@@ -111,13 +122,14 @@ Placed design
      - 66, one at each slice entry and two where chains 16 and 17 change
        from ``clk`` to ``reg_clk``
    * - Nets across the busiest slice column
-     - 1,777, 54% of the spine's M4 and M6 tracks
+     - 1,754, 53% of the spine's M4 and M6 tracks
    * - Cells beyond 30 um of a tap
      - 0
 
 The placement check passes every rule, and its self-test sees each check
-fail on a spoiled copy. The early sign-off run on the second run's DEF
-passed its tap rule and the constraint checks in all three modes.
+fail on a spoiled copy. The early sign-off run passed its tap rule and the
+constraint checks in all three modes on the second run's DEF, and the tap
+rule again on the third's.
 
 .. image:: 03_top_placement.png
 

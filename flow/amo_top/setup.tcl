@@ -8,10 +8,10 @@ set netlist [env_or FLOW_NETLIST $build_dir/synth.v]
 set sdc [env_or FLOW_SDC constraints/amo_top.sdc]
 file mkdir $build_dir
 
-# the slice as placed: abstract and slow-corner timing view
+# the slice as placed: abstract and a timing view a corner
 set slice_dir [env_or FLOW_SLICE_DIR build/amo_slice]
 set macro_lefs [list $slice_dir/amo_slice.lef]
-set macro_libs [list $slice_dir/amo_slice_ss.lib]
+set macro_libs [dict create SS $slice_dir/amo_slice_ss.lib TT $slice_dir/amo_slice_tt.lib FF $slice_dir/amo_slice_ff.lib]
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
 
 set signal_layers M2-M7

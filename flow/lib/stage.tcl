@@ -10,15 +10,26 @@ set_thread_count [env_or FLOW_THREADS 8]
 # setup at the slow corner, hold at the fast one
 set corners {ss SS ff FF}
 
+# macro_libs is a list, or a dict from corner tag to list where a macro has
+# a view for each corner
+proc corner_macro_libs {tag} {
+  global macro_libs
+  if {![catch {dict exists $macro_libs $tag} found] && $found} {
+    return [dict get $macro_libs $tag]
+  }
+  return $macro_libs
+}
+
 proc load_libraries {} {
-  global flavors macro_libs corners
+  global flavors corners
   if {[dict size $corners] == 1} {
-    read_timing "" [lindex $corners 1] $flavors $macro_libs
+    set tag [lindex $corners 1]
+    read_timing "" $tag $flavors [corner_macro_libs $tag]
     return
   }
   define_corners {*}[dict keys $corners]
   dict for {corner tag} $corners {
-    read_timing $corner $tag $flavors $macro_libs
+    read_timing $corner $tag $flavors [corner_macro_libs $tag]
   }
 }
 
