@@ -22,6 +22,8 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7
 	$(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_WALL_S = 1800
 
+EQUIV_LOG = eqcheck.log
+
 define equivalence
 rm -rf $(2)
 mkdir -p $(2)/inputs
@@ -47,6 +49,6 @@ printf '%s\n' \
 	"budget_wall_s: $(EQUIV_WALL_S)" \
 	"report_json: report.json" \
 	> $(2)/job.yaml
-cd $(2) && eqcheck --config job.yaml > eqcheck.log 2>&1
+cd $(2) && eqcheck --config job.yaml > $(EQUIV_LOG) 2>&1
 endef
 comma = ,
