@@ -13,7 +13,7 @@ include tools/tools.mk
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
 
-.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top eqcheck model ci signoff FORCE
+.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model ci signoff FORCE
 all: synth-slice synth-top
 
 # content stamps: a stage reruns when its inputs' content changes, not their
@@ -59,17 +59,17 @@ early-top: $(TOP)/synth.v place-slice
 	signoff run signoff/amo_top.toml --early $(TOP)/synth.v -j $(THREADS)
 
 # placed slice against the RTL
-EQUIV_DIR = $(shell readlink -f build)/amo_slice/eqcheck
+EQUIV_DIR = $(shell readlink -f build)/amo_slice/equivalence
 
-eqcheck: $(SLICE)/eqcheck.pass
+equivalence: $(SLICE)/equivalence.pass
 
-$(SLICE)/eqcheck.sha256: place-slice FORCE
+$(SLICE)/equivalence.sha256: place-slice FORCE
 	$(call stamp,$(SLICE_FILES) $(SLICE)/placed.v tools/tools.mk scripts/drop_outputs.py,$(EQUIV_VERSION) $(SYNTH_VERSION) $(THREADS))
 
-$(SLICE)/eqcheck.pass: $(SLICE)/eqcheck.sha256 $(SLICE)/synth.v
+$(SLICE)/equivalence.pass: $(SLICE)/equivalence.sha256 $(SLICE)/synth.v
 	@rm -f $@
 	$(call equivalence,amo_slice,$(EQUIV_DIR),$(SLICE)/placed.v,$(SLICE_FILES),$(SLICE)/stages,clk)
-	tail -3 $(EQUIV_DIR)/eqcheck.log
+	tail -3 $(EQUIV_DIR)/$(EQUIV_LOG)
 	touch $@
 
 # protocol models
@@ -77,7 +77,7 @@ model:
 	$(MAKE) -C murphi
 
 # what CI runs: every step, then one closing line
-CI_STEPS = bench-top bench-slice place-slice eqcheck early-slice early-top check-placement
+CI_STEPS = bench-top bench-slice place-slice equivalence early-slice early-top check-placement
 
 ci:
 	@passed=0; failed=0; \

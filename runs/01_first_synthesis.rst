@@ -42,15 +42,10 @@ Cell counts
      - 0.6%
      - 4
 
-The slack is the synthesis estimate of the layout at 1250 ps. From the
-slice's log at four lanes:
-
-.. code-block:: text
-
-   [FLOW-040] 36793 cells, 10799 of them registers, area 9421.4; the clock
-   of 1250 ps is met with 4 ps to spare, by an estimate of the layout
-   [FLOW-046] the latest path runs from u_rmw.pass_index to
-   u_bank0.u_macro/wd_in[187]
+The slack is the synthesis estimate of the layout at 1250 ps. At four lanes
+the slice met 1250 ps with 4 ps to spare by that estimate, and its latest
+path ran from the RMW engine's pass counter to the write data of line bank 0.
+The log lines are kept with the tool notes in tools/.
 
 Lane count
 ----------
