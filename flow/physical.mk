@@ -1,7 +1,3 @@
-# Physical flow through placement. Each stage writes build/<level>/<stage>.odb
-# and reruns only when the sum of its inputs changes: a stage's .sum file is
-# rewritten when its contents differ, and the next stage's sum includes it.
-
 PNR ?= openroad -exit -no_init
 LAYOUT_VIEWER ?= openroad -exit -no_init -gui
 FLOW_THREADS ?= 8
@@ -18,7 +14,9 @@ FORCE:
 place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/views.done
 place-top: $(TOP_DIR)/place.odb
 
-# the router's version counts as an input of every stage
+# A stage reruns when the sum of its inputs changes, not their dates: its .sum
+# file is rewritten only when the contents differ, and the next stage's sum
+# includes it. The router's version counts as an input of every stage.
 define flow_stamp
 @mkdir -p $(dir $@)
 @{ echo "$(PNR_VERSION)"; sha256sum $(1); } > $@.new

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets.
-
-    check_placement.py amo_slice build/amo_slice/placed.def
-    check_placement.py amo_top build/amo_top/placed.def --slice-def build/amo_slice/placed.def
-    check_placement.py amo_slice build/amo_slice/placed.def --self-test
-
-With --self-test every check is also run on a copy of the inputs spoiled for
-it, and must fail there. The exit code is 0 only if every check passes (and,
-with --self-test, every spoiled copy fails).
-"""
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import bisect
@@ -215,21 +206,6 @@ def read_blockage(design, text):
         for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest):
             box = tuple(float(value) / design.units for value in rect)
             design.blockages.append((kind.replace("LAYER ", ""), box))
-
-
-def read_settings(paths):
-    settings = {}
-    calls = []
-    for path in paths:
-        if not os.path.exists(path):
-            continue
-        with open(path) as script:
-            for line in script:
-                match = re.match(r"\s*set (\w+) (.+?)\s*$", line)
-                if match and match.group(1) not in settings:
-                    settings[match.group(1)] = match.group(2)
-                calls.append(line.strip())
-    return settings, calls
 
 
 # the design as a graph of pins
@@ -457,13 +433,6 @@ def macro_boxes(context):
     return boxes
 
 
-def core_box(design):
-    left = min(row[0] for row in design.rows)
-    right = max(row[2] for row in design.rows)
-    bottom = min(row[1] for row in design.rows)
-    return left, bottom, right
-
-
 def near(a, b, tolerance=0.5):
     return abs(a - b) <= tolerance
 
@@ -652,12 +621,10 @@ def check_taps(context):
         positions.sort()
 
     def reach(row, x):
-        best = float("inf")
-        for positions in (rows.get(row, []),):
-            index = bisect.bisect_left(positions, x)
-            for neighbour in positions[max(0, index - 1):index + 1]:
-                best = min(best, abs(neighbour - x))
-        return best
+        positions = rows.get(row, [])
+        index = bisect.bisect_left(positions, x)
+        return min((abs(neighbour - x) for neighbour in positions[max(0, index - 1):index + 1]),
+                   default=float("inf"))
 
     faults = []
     far = 0
@@ -1050,12 +1017,13 @@ def self_test(level, def_text, settings_text, masters, block_chains, baseline):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="the level's placed DEF")
     parser.add_argument("--slice-def", help="the slice's placed DEF, for the top's chains")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
-    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also run each check on a copy spoiled for it, where it must fail")
     options = parser.parse_args()
 
     masters = {}
