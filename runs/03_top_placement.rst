@@ -97,14 +97,13 @@ with a minimum delay of 0 against ideal clocks.
    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total
    M4      2097474    925223   44.11%      2 / 0 / 1718
    M6      1245995    556454   44.66%      3 / 0 / 528
-   Tightest area (611.0, 145.9) (613.3, 148.2) um: 126% of what detailed
-   routing can fill; 0.8% of the die is above 100%.
 
-That is the third run. The last one's tightest spot is the same, at 124%.
-
-Only one gcell edge carries more wires than it has free tracks. The tightest
-spot is the north-east corner of ``u_slice_3``, where the request and write
-chains into ``u_slice_4`` leave its pin edge beside the channel.
+That is the third run's route. Its busiest gcells, at (611.0, 145.9) to
+(613.3, 148.2) um, were loaded to 126% of their routable capacity, and 0.8%
+of the die was over capacity. The last run's busiest spot is the same, at
+124%. A single gcell edge exceeds its free tracks. The spot is the north-east
+corner of ``u_slice_3``, where the request and write chains into
+``u_slice_4`` leave its pin edge beside the channel.
 
 Placed design
 -------------
