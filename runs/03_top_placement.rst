@@ -126,9 +126,9 @@ Placed design
      - 0
 
 The placement check passes every rule, and its self-test sees each check
-fail on a spoiled copy. The early sign-off run passed its tap rule and the
-constraint checks in all three modes on the second run's DEF, and the tap
-rule again on the third's.
+fail on a spoiled copy. The early sign-off run on the last run's DEF passed
+its tap rule and the constraint checks in all three modes, as it had on the
+second and third runs' DEFs.
 
 .. image:: 03_top_placement.png
 
