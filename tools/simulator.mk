@@ -2,3 +2,8 @@
 # $fatal or a failed assertion.
 #   $(call sim_run,TOP,INCLUDE_DIRS,SOURCES_AND_PLUSARGS)
 sim_run = poppy sim --top $(1) $(addprefix -I,$(2)) $(3)
+
+# Gate-level netlists with the kit's cell models, at zero delay:
+#   $(GATE_SIM) TOP FILELIST START [PLUSARGS]
+# START is x for a four-state start, or a seed for random register values.
+GATE_SIM = env SIM_THREADS=$(THREADS) tools/gate_sim.sh
