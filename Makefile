@@ -101,3 +101,4 @@ signoff:
 	signoff run signoff/amo_top.toml -j $(THREADS)
 
 FORCE:
+include checks.mk

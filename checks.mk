@@ -1,0 +1,91 @@
+include tools/simulator.mk
+
+# The checks judge the final products by default. CHECK_STAGE=placed runs
+# them on the placed netlists and DEFs, whose database is place.odb.
+CHECK_STAGE ?= final
+CHECK_DB_STAGE ?= $(patsubst placed,place,$(CHECK_STAGE))
+CHECK_OUT ?= build/checks
+
+SLICE_NETLIST ?= $(SLICE)/$(CHECK_STAGE).v
+TOP_NETLIST ?= $(TOP)/$(CHECK_STAGE).v
+SLICE_DEF ?= $(SLICE)/$(CHECK_STAGE).def
+TOP_DEF ?= $(TOP)/$(CHECK_STAGE).def
+SLICE_DB ?= $(SLICE)/$(CHECK_DB_STAGE).odb
+TOP_DB ?= $(TOP)/$(CHECK_DB_STAGE).odb
+SLICE_CHAINS ?= $(SLICE)/scan_chains.json
+TOP_CHAINS ?= $(TOP)/scan_chains.json
+SLICE_LEF ?= $(SLICE)/amo_slice.lef
+
+CHECKS = check-scan-shift check-bist-netlist check-xcheck check-vt-share check-chain-balance \
+	check-utilization check-channels check-clock-tree
+
+.PHONY: checks check-cases $(CHECKS)
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
+	done; \
+	echo "$$passed checks passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# gate-level simulations
+check-scan-shift:
+	python3 scripts/scan_shift.py amo_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
+	  --out $(CHECK_OUT)/scan_shift/amo_slice --simulator "$(GATE_SIM)"
+	python3 scripts/scan_shift.py amo_top $(TOP_NETLIST) $(TOP_CHAINS) --slice-netlist $(SLICE_NETLIST) \
+	  --out $(CHECK_OUT)/scan_shift/amo_top --simulator "$(GATE_SIM)"
+
+check-bist-netlist:
+	python3 scripts/bist_netlist.py $(TOP_NETLIST) $(SLICE_NETLIST) --out $(CHECK_OUT)/bist_netlist \
+	  --simulator "$(GATE_SIM)"
+
+check-xcheck:
+	python3 scripts/xcheck.py $(TOP_NETLIST) $(SLICE_NETLIST) --out $(CHECK_OUT)/xcheck --simulator "$(GATE_SIM)"
+
+# netlists, chains and layouts
+check-vt-share:
+	python3 scripts/vt_share.py $(SLICE_NETLIST) $(TOP_NETLIST)
+
+check-chain-balance:
+	python3 scripts/chain_balance.py $(SLICE_CHAINS) --count 8
+	python3 scripts/chain_balance.py $(TOP_CHAINS) --count 64 --slice-chains $(SLICE_CHAINS)
+
+check-utilization:
+	python3 scripts/utilization.py $(SLICE_DEF)
+
+check-channels:
+	python3 scripts/channels.py $(TOP_DEF) $(SLICE_LEF)
+
+# the top takes each slice's register arrivals from the slice's own figures
+check-clock-tree:
+	@mkdir -p $(CHECK_OUT)/clock_tree
+	python3 scripts/clock_tree.py amo_slice $(SLICE_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
+	  --report $(CHECK_OUT)/clock_tree/amo_slice.json
+	python3 scripts/clock_tree.py amo_top $(TOP_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
+	  --slice-report $(CHECK_OUT)/clock_tree/amo_slice.json
+
+# Every check must fail on its bad input in tests/cases, and say FAIL.
+define must_fail
+@mkdir -p $(CHECK_OUT)/cases
+@if $(2) > $(CHECK_OUT)/cases/$(1).log 2>&1; then \
+	cat $(CHECK_OUT)/cases/$(1).log; echo "$(1) passed its bad input"; exit 1; fi
+@grep -q '^FAIL' $(CHECK_OUT)/cases/$(1).log || { cat $(CHECK_OUT)/cases/$(1).log; echo "$(1) gave no FAIL line"; exit 1; }
+@echo "$(1) fails as it must: $$(grep -m1 -A1 '^FAIL' $(CHECK_OUT)/cases/$(1).log | tr -s ' ' | paste -sd ' ')"
+endef
+
+check-cases:
+	$(call must_fail,scan_shift,python3 scripts/scan_shift.py amo_slice tests/cases/scan_shift_skipped_flop.v \
+	  tests/cases/scan_shift_skipped_flop.json --out $(CHECK_OUT)/cases/scan_shift --simulator "$(GATE_SIM)")
+	$(call must_fail,bist_netlist,python3 scripts/bist_netlist.py $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  --inject tests/cases/bist_netlist_stuck_bit.txt --seeds 1 --out $(CHECK_OUT)/cases/bist_netlist \
+	  --simulator "$(GATE_SIM)")
+	$(call must_fail,xcheck,python3 scripts/xcheck.py tests/cases/xcheck_unreset_valid.v $(SLICE_NETLIST) \
+	  --out $(CHECK_OUT)/cases/xcheck --simulator "$(GATE_SIM)")
+	$(call must_fail,vt_share,python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v $(TOP_NETLIST))
+	$(call must_fail,chain_balance,python3 scripts/chain_balance.py tests/cases/chain_balance_uneven.json --count 8)
+	$(call must_fail,utilization,python3 scripts/utilization.py tests/cases/utilization_sparse.def)
+	$(call must_fail,channels,python3 scripts/channels.py tests/cases/channels_wide.def $(SLICE_LEF))
+	$(call must_fail,clock_tree,python3 scripts/clock_tree.py amo_slice $(SLICE)/place.odb --pnr "$(PNR)" \
+	  --out $(CHECK_OUT)/cases/clock_tree)
