@@ -24,7 +24,7 @@ class CheckError(Exception):
     pass
 
 
-# gate-level simulation, shared with the BIST and reset checks
+# gate-level simulation, also used by the BIST and reset checks
 
 def kit_cell_models():
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")

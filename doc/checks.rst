@@ -1,0 +1,260 @@
+Own checks
+==========
+
+The sign-off command judges function, timing, layout and the match with the
+RTL, but it does not trace scan chains, run the BIST on a netlist, or hold
+the layout to the project's own sizes. Eight checks of the project cover
+these. Each is a short script that takes its inputs as arguments, prints
+one line that starts with PASS or FAIL and gives its figure, and exits
+non-zero on failure. A missing input, a line it cannot read or a tool that
+stops is a failure.
+
+Running
+-------
+
+``make checks`` runs all eight on the final products of both levels and
+ends with a count. ``CHECK_STAGE=placed`` runs them on the placed netlists
+and DEFs instead, and ``SLICE_NETLIST``, ``TOP_DEF``, ``SLICE_DB`` and the
+other variables in ``checks.mk`` point a check at any other file.
+``make check-cases`` runs each check on its bad input in ``tests/cases`` and
+passes only if every one of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Inputs
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift.py``
+     - netlist and ``scan_chains.json`` of each level, the slice's netlist
+       under the top
+   * - ``check-bist-netlist``
+     - ``scripts/bist_netlist.py``
+     - top and slice netlists
+   * - ``check-xcheck``
+     - ``scripts/xcheck.py``
+     - top and slice netlists
+   * - ``check-vt-share``
+     - ``scripts/vt_share.py``
+     - slice and top netlists
+   * - ``check-chain-balance``
+     - ``scripts/chain_balance.py``
+     - ``scan_chains.json`` of each level
+   * - ``check-utilization``
+     - ``scripts/utilization.py``
+     - slice DEF
+   * - ``check-channels``
+     - ``scripts/channels.py``
+     - top DEF and the slice's LEF abstract
+   * - ``check-clock-tree``
+     - ``scripts/clock_tree.py``
+     - database of each level
+
+Gate-level simulation
+---------------------
+
+The scan, BIST and reset checks simulate the netlists with the kit's cell
+models, read where the kit installs them, the SRAM models in ``tb/models``
+and no timing checks. The top's netlist is simulated with the slice's
+netlist under each of its eight instances. The simulator command comes from
+``tools/``.
+
+The kit has models of the RVT cells only. Each LVT and SLVT cell is
+simulated as a module around its RVT twin, which has the same function.
+Flop and latch outputs change 1 ps after the clock edge. Without that
+delay, a register or SRAM that the clock tree reaches through more buffers
+than its neighbour would take the neighbour's new value on the same edge.
+Clock gates keep zero delay, because they are part of the tree. The renamed
+register models are written into the check's build folder at run time.
+
+The scan and reset checks start every register and latch unknown. The BIST
+check starts them at random values, with seeds 1 and 2, because the TAP's
+request toggle has no reset by design and stays unknown in four states, so
+that no run could start.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - scan shift
+     - With ``test_mode`` and ``scan_en`` at 1 and a 100 MHz clock, a random
+       stream of 2L + 16 bits is shifted into each chain, L being the
+       longest chain of the level. From cycle ``length`` on, each
+       ``scan_out`` must equal the bit shifted in ``length`` cycles before,
+       inverted where the chain inverts, with length and inversion as the
+       flow recorded them. Every bit of every chain is compared, 8 chains
+       in the slice and 64 at the top. At the top ``reg_clk`` runs in phase
+       with ``clk`` and the TAP is held in reset.
+   * - BIST
+     - March C- is started through the TAP three times. In the first and
+       third run every one of the 40 fail bits must be 0. Before the second
+       run one stuck bit is planted in every macro, each at its own address,
+       and every fail bit must be 1 with that address. Each run must read
+       done as 0 at its first status read and as 1 within eight more.
+   * - reset
+     - From an unknown start the three resets are held for 100 ns with every
+       input at an idle value and released together. In each of the next
+       200 ``clk`` cycles the control outputs must be known: ``msg_ready``,
+       ``cpl_valid``, ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,
+       ``axi_wvalid``, ``axi_bready``, ``reg_ack`` and ``tdo_en``. Some
+       control must be unknown before the first clock edge, or the run
+       did not start in four states.
+   * - SLVT share
+     - SLVT cells are at most 28% of the standard cells of the slice, of the
+       top, and of the block with every slice copy counted. Taps, fillers
+       and decaps are not counted.
+   * - chain balance
+     - The longest chain of a level is at most 2% longer than its shortest.
+       Each of the top's chains must hold exactly one whole slice chain.
+   * - utilization
+     - Standard cells, taps and macros cover 52% to 56% of the slice's core.
+       The core is the box of the rows and the macros.
+   * - channels
+     - Each channel between two slices side by side is wider than 0 and at
+       most 12 um.
+   * - clock tree
+     - At the SS corner, with propagated clocks and the SDC's derates, the
+       skew over every register clock pin of a clock, SRAMs included, is at
+       most 50 ps, and the insertion delay at most 500 ps. The top counts
+       each slice's registers at its clock pin's arrival plus the slice's
+       own fastest and slowest insertion. A clock whose registers are
+       driven from its port, or from a net of more than 100 sinks, has no
+       tree and fails.
+
+The reset check leaves out the data outputs, whose value means nothing
+until their control says so: ``cpl_msg_id``, ``cpl_status``,
+``cpl_errors``, ``axi_araddr``, ``axi_arid``, ``axi_awaddr``, ``axi_awid``,
+``axi_wdata``, ``axi_wstrb``, ``reg_rdata``, ``tdo`` and ``scan_out``.
+
+Utilization
+~~~~~~~~~~~
+
+The slice core is sized for 53%, with the placement allowance included,
+as the Floorplan chapter derives in its section on the slice outline. The
+lower bar, 52%, is one point under that. The upper bar adds three points
+for the clock tree and the hold buffers at the SRAM inputs, for which the
+floorplan leaves room beside the macros. The slice's first clock tree and
+hold repair took it from 53.50% to 55.34%.
+
+Clock tree
+~~~~~~~~~~
+
+The skew limit is 4% of the 1.25 ns period. The 5% early and late derates
+cost a path whose launch and capture clocks part at the root up to 10% of
+its insertion delay, so an insertion delay of 500 ps costs at most 50 ps,
+which is the skew limit again. The slice's own figures are written to
+``build/checks/clock_tree/amo_slice.json`` and read by the top's run.
+
+Results on the placed netlists
+------------------------------
+
+The placed netlists and DEFs of both levels, with the chains recorded at
+placement, gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - scan shift, slice
+     - 8 chains of 1,349 to 1,350 flops, 10,929 bits compared
+     - pass
+   * - scan shift, top
+     - 64 chains of 1,518 to 1,520 flops, 98,327 bits compared
+     - pass
+   * - BIST
+     - 40 macros clean in two runs, 40 of 40 planted faults reported at
+       their address, from both seeds
+     - pass
+   * - reset
+     - 9 of 9 controls known in 200 cycles
+     - pass
+   * - SLVT share
+     - slice 6.8% of 40,145 cells, top 9.3% of 47,285, block 7.1% of
+       368,445
+     - pass
+   * - chain balance
+     - slice 0.07%, top 0.13%
+     - pass
+   * - utilization
+     - 53.50% of a 141.264 x 140.940 um core
+     - pass
+   * - channels
+     - 6 channels of 9.936 um
+     - pass
+   * - clock tree
+     - no tree: ``clk`` drives 1,503 clock pins of the slice from its port,
+       and at the top ``clk``, ``reg_clk`` and ``tck`` drive 989, 79 and 298
+     - fail
+
+The slice's clock tree stage was also read before routing. The clock tree
+check gave an insertion delay of 217 to 311 ps and a skew of 93.2 ps
+(72.7 ps over the flops alone), which fails. The latest arrivals are at the
+pending table and the key SRAMs and at the flops on their leaf nets. A
+netlist written from that database passed the scan shift, but the BIST
+check failed: the fail bits of both line banks and the high key half were
+unknown in every slice. Their clock pins had been joined to leaf nets of
+gated clocks (``u_bank0.u_macro`` to a leaf of
+``u_hazard.g_slot[49].u_static_gate``), so those SRAMs were clocked only
+when that gate was open. With the three pins moved to a leaf of the ungated
+tree in a copy of the netlist, the BIST check passed.
+
+Seen to fail
+------------
+
+``make check-cases`` gave these lines. The first line of each bad input
+says what it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - scan shift
+     - a stand-in slice of eight chains of three flops, whose chain 6 skips
+       its middle flop
+     - ``chain 6: 12 of 19 bits wrong at scan_out[6]``
+   * - BIST
+     - a stuck bit in slice 3's pending table, planted in the clean runs
+     - ``clean run: done 1, failing macros 1: 17@17``
+   * - reset
+     - a stand-in top whose ``cpl_valid`` comes from a flop with no reset
+     - ``cpl_valid is unknown in 200 of 200 cycles``
+   * - SLVT share
+     - a stand-in slice of ten cells, four of them SLVT
+     - ``amo_slice 40.0% of 10``
+   * - chain balance
+     - eight chains of 200 flops but one of 195
+     - ``2.56% apart (limit 2%)``
+   * - utilization
+     - a stand-in slice core with one flop and one tap a row
+     - ``22.00%``
+   * - channels
+     - the top's slices with ``u_slice_3`` moved 5 um east
+     - ``the channel between u_slice_2 and u_slice_3 is 14.936 um``
+   * - clock tree
+     - the slice's placed database, which has no tree
+     - ``clk has no clock tree yet: net clk drives 1503 clock pins from the
+       port``
+
+The scan check also failed on the placed slice with a chain file in which
+one chain's inversion was flipped (all 1,366 bits of that chain wrong) and
+with one in which a chain was a flop longer (685 of 1,367 wrong). The reset
+check reported the unknown start missing when it was run from random
+register values.
+
+Not checked
+-----------
+
+No check has run on a routed netlist or DEF yet. The clock tree check has
+read only the slice's clock stage, which it fails. Skew is read on the
+rising edge alone, at the SS corner, from placement estimates unless a
+SPEF is given. The BIST check plants stuck bits only, one a macro, and
+never one across a whole column.
