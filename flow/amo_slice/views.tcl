@@ -1,4 +1,4 @@
-# Views of the placed slice for the top, one corner a session (FLOW_VIEW_CORNER
+# Views of the routed slice for the top, one corner a session (FLOW_VIEW_CORNER
 # is SS, TT or FF). The SDC is read without the driving cell on the ports
 # (SDC_FOR_VIEWS), which would otherwise count into every arc.
 source [file join [file dirname [info script]] setup.tcl]
@@ -6,8 +6,10 @@ set tag [env_or FLOW_VIEW_CORNER SS]
 set corner [string tolower $tag]
 set corners [list $corner $tag]
 set ::env(SDC_FOR_VIEWS) 1
-load_stage place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 if {$tag eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

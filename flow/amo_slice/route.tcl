@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+set step [env_or FLOW_ROUTE_STEP global]
+set ::clock_tree_built 1
+
+if {$step eq "global"} {
+  load_stage clock
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+  global_route -guide_file $build_dir/route.guide \
+    -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage global_route_first
+
+  # repairs on the global routes, rerouting only the nets they touch
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin 5
+  set_dont_use {HB*_ASAP7*}
+  detailed_placement
+  global_route -end_incremental -guide_file $build_dir/route.guide \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+  check_placement
+
+  estimate_parasitics -global_routing
+  report_stage global_route
+  save_stage global_route
+} else {
+  load_stage global_route
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  read_guides $build_dir/route.guide
+
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  save_stage route
+}
