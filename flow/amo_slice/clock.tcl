@@ -35,15 +35,37 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
   -max_slew 45 -max_skew 40
 
-# each SRAM clock pin joins the leaf net whose driver stands nearest to it
+# each SRAM clock pin joins the nearest leaf net of the ungated tree
+# A leaf below a clock gate runs only while that gate is open, so the search
+# walks each leaf back to the clock port and drops it at the first ICG.
+proc ungated {net} {
+  while 1 {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return 1
+    }
+    if {$kind ne "iterm"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc leaf_nets {block} {
   set leaves [dict create]
   foreach flop [scan_flops $block] {
     set net [[$flop findITerm CLK] getNet]
     lassign [net_driver $net] kind driver
-    if {$kind eq "iterm" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$kind eq "iterm" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
       dict set leaves [$net getName] $driver
     }
+  }
+  if {[dict size $leaves] == 0} {
+    error "clock: no ungated leaf net for the SRAM clock pins"
   }
   return $leaves
 }
