@@ -65,11 +65,39 @@
   ],
   "bench": {
     "top": "amo_tb",
-    "files": [],
+    "files": [
+      "tb/msg_driver.sv",
+      "tb/axi_responder.sv",
+      "tb/reg_host.sv",
+      "tb/tap_driver.sv",
+      "tb/amo_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/sizes.hex",
+      "tests/cases/keys.hex",
+      "tests/cases/init.hex",
+      "tests/cases/beats.hex",
+      "tests/cases/completions.hex",
+      "tests/cases/memory.hex",
+      "tests/cases/registers.hex"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=slicepeak",
+      "+test=portrate",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=keys",
+      "+test=core_reset",
+      "+test=regs",
+      "+test=tap_reset",
+      "+test=bist",
+      "+test=framing",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/amo_model.py",
