@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# The tree is balanced against each slice's own insertion delay, which its
+# timing view gives as the clock tree path of the clk pin. SLVT cells keep
+# the latency near 500 ps, where RVT took 600 on the placed slice views
+# and the 5% derate on that much tree cost about 60 ps of hold at every
+# input port. The skew bound keeps the builder from spending skew on the
+# data paths. At 30 ps it could not be met, and the slice clock pins came
+# out 44 ps apart; at 60 ps they are within 14 ps of each other.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew 60
+
+# Port budgets now follow the mean arrival at the registers. The first named
+# mode takes the place of the one read with the ideal clocks. Shift is timed
+# beside func, because clk and reg_clk are one domain there and their trees
+# are built apart.
+set ::clock_tree_built 1
+read_sdc -mode func $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# In shift the tester drives clk and reg_clk in phase, so the paths between
+# them are timed for hold there. The reg_clk tree has 79 registers and is
+# ready some 250 ps before the clk tree. A chain of buffers at its root
+# brings its registers to the mean arrival of clk, because hold buffers on
+# every crossing would break the 1250 ps bound on those paths in func.
+set root [get_name [get_nets -of_objects [get_ports reg_clk]]]
+set lag [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival reg_clk ss]}]
+set start $lag
+set count 0
+while {$lag > 12.0 && $count < 40} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root -buffer_name reg_clk_balance -net_name reg_clk_balance
+  estimate_parasitics -placement
+  set lag [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival reg_clk ss]}]
+  incr count
+}
+puts [format "reg_clk balance: %.1f ps behind clk, %d buffers, %.1f ps left" $start $count $lag]
+set ::env(SIGNOFF_MODE) shift
+read_sdc -mode shift $sdc
+unset ::env(SIGNOFF_MODE)
+foreach {corner tag} $corners {
+  set libs [lmap lib [get_libs *] {
+    if {![regexp "_${tag}_|_${corner}\\.lib" [$lib filename]]} continue
+    $lib filename
+  }]
+  define_scene shift_$corner -mode shift -liberty $libs
+}
+
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency -digits 3
+report_clock_latency -include_internal_latency -digits 3
+
+# Every input port has a minimum delay of 0 from the mean arrival, and the
+# registers spread over 100 ps behind a tree that waits for the slices, so
+# some 6,500 ends take hold buffers. That is over the default cap of 20%.
+repair_design
+repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage clock
+save_stage clock

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] setup.tcl]
+set step [env_or FLOW_ROUTE_STEP global]
+if {$step eq "global"} {
+  load_stage clock
+} else {
+  load_stage global_route
+}
+
+# func and shift at both corners, as in the clock stage
+set ::clock_tree_built 1
+read_sdc -mode func $sdc
+set_propagated_clock [all_clocks]
+set ::env(SIGNOFF_MODE) shift
+read_sdc -mode shift $sdc
+unset ::env(SIGNOFF_MODE)
+foreach {corner tag} $corners {
+  set libs [lmap lib [get_libs *] {
+    if {![regexp "_${tag}_|_${corner}\\.lib" [$lib filename]]} continue
+    $lib filename
+  }]
+  define_scene shift_$corner -mode shift -liberty $libs
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+if {$step eq "global"} {
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+
+  # No repair_design here: on global routes it rebuffered 23,000 nets into
+  # and over the slices for sharper edges, which no limit asks for, and the
+  # spine then overflowed. Buffers stay, so that hold buffers from the clock
+  # stage are not taken out and put back.
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental
+  check_placement
+
+  estimate_parasitics -global_routing
+  report_stage global_route
+  save_stage global_route
+  exit
+}
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+check_wiring
+save_stage route

@@ -1,0 +1,55 @@
+TOP_THREADS ?= 6
+PYTHON_EXE ?= python3
+
+.PHONY: route-top top-picture
+
+route-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
+
+define top_stage
+FLOW_THREADS=$(TOP_THREADS) $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); rm -f $@; exit 1; }
+endef
+
+# clock tree, balanced against the slices' own insertion delay
+$(TOP_DIR)/clock.sum: $(TOP_DIR)/place.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/clock.tcl)
+
+$(TOP_DIR)/clock.odb: $(TOP_DIR)/clock.sum | $(TOP_DIR)/place.odb
+	$(call top_stage,flow/amo_top/clock.tcl,$(TOP_DIR)/clock.log)
+
+# global route, judged before the detailed route starts
+$(TOP_DIR)/global_route.sum: $(TOP_DIR)/clock.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl)
+
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.sum | $(TOP_DIR)/clock.odb
+	FLOW_ROUTE_STEP=global $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/global_route.log)
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/global_route.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
+	FLOW_ROUTE_STEP=detailed $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
+
+# fill, final database and DEF, with its own timing
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/finish.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum | $(TOP_DIR)/route.odb
+	$(call top_stage,flow/amo_top/finish.tcl,$(TOP_DIR)/finish.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	@test -s $@
+
+# GDS with the cells' and the routed slice's layouts merged in
+$(TOP_DIR)/gds.sum: $(TOP_DIR)/final.sum FORCE
+	$(call flow_stamp,$< $(SLICE_DIR)/final.gds scripts/def2gds.py)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum | $(TOP_DIR)/final.def
+	$(PYTHON_EXE) scripts/def2gds.py --def $(TOP_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --allow-empty 'fake.*' -o $@ > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
+
+top-picture: $(TOP_DIR)/routed.png
+
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
