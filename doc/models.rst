@@ -1,0 +1,562 @@
+Ordering models
+===============
+
+The ordering protocol of ``amo_slice`` is described by two Murphi models and
+checked exhaustively with rumur. The message model follows the line slots
+through their states and the messages they exchange with the line cache. The
+pipeline model follows the slice cycle by cycle, from hazard lookup through
+the staging loop and the RMW engine to the write response. Both are built
+from the Specification (Line slots, Hazard lookup and allocation, Close
+policy, Staging loop, Bank arbitration, RMW engine, AXI4 port, Request
+chains) and from the Interface chapter (Ordering and meeting requests).
+
+``make -C murphi model``, which the top-level build calls, generates each
+checker, compiles it with ``-O2 -mcx16`` and runs it on four threads. Output
+is placed in ``build/murphi``. The target fails when a checker reports a
+failed invariant or assertion, an error statement, a deadlock, a read of an
+undefined value or a cover property that was never reached.
+
+Message model
+-------------
+
+The message model has three line slots, two lines of two words, an open limit
+of two and a reading limit of one. Each rule is one event, and the checker
+tries every order of events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Event
+   * - element
+     - Hazard lookup of the next element. It merges into the open tail slot
+       of its line if the operation matches, and otherwise allocates the
+       lowest free slot, with the tail as predecessor.
+   * - close oldest open
+     - The close policy, at any time. This covers every ``CLOSE_AGE`` and
+       the close forced by a waiting element.
+   * - issue read
+     - The lowest closed slot whose predecessor has been released sends AR,
+       while fewer slots than the limit are reading.
+   * - cache returns read data
+     - The line cache answers any outstanding read with the line's current
+       value, in any order across IDs, when the read buffer has room.
+   * - rmw parks result
+     - The RMW engine combines the beat at the head of the read buffer with
+       the staged words and parks the slot.
+   * - write register loads, write enters chain
+     - Any parked slot is read out and sent on AW and W.
+   * - cache serves write
+     - The line cache writes the strobed words, in any order across IDs,
+       and returns B.
+   * - write response taken
+     - B frees the slot and releases the slot that waits for it.
+   * - restart
+     - A drained run starts again from reset.
+
+Outstanding messages are kept in arrays indexed by ID, so a request whose ID
+is still outstanding is reported instead of overwritten. The following are
+error statements in the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Raised when
+   * - read ID reused while outstanding
+     - a slot sends AR while its previous read is outstanding
+   * - write ID reused while outstanding
+     - a slot sends a write while its previous write or B is outstanding
+   * - read meets an outstanding access of its line
+     - the line cache serves a read while another read or write of the
+       line is outstanding
+   * - write meets an outstanding access of its line
+     - the line cache serves a write while another read or write of the
+       line is outstanding
+   * - unexpected read data
+     - read data arrives for a slot that is not reading
+   * - unexpected write response
+     - B arrives for a slot that is not writing
+
+A free run takes four elements, each on either line and word, as add 1,
+min 2 or swap 5, on a memory that holds 3 in every word. Each of the two
+review cases (see Review cases) is a run of its own.
+
+The message model leaves out all timing, so it also explores orders of
+events that the pipeline cannot produce. It does not describe the staging
+loop, bank arbitration, the request chains, the key check, retire, RRESP and
+BRESP errors, or reset during traffic. AW and W are taken as one message.
+A single slice is modelled, because a line belongs to exactly one slice and
+slices never share an ordering decision.
+
+Pipeline model
+--------------
+
+The pipeline model has one rule, a clock cycle, which updates every register
+from the values at the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - key
+     - element register of the key stage, looked up in the next cycle
+   * - lookup
+     - element that has merged or allocated and waits to enter the read
+       stage
+   * - merge
+     - element and the half-line read from its bank
+   * - write
+     - element and merged half-line, written into the bank in this cycle
+   * - read buffer
+     - two beats of read data
+   * - RMW result
+     - line computed by the ALU, waiting to be written into its slot
+   * - write register
+     - parked slot read out for the write chain
+
+The parameters of the cycle rule are the inputs that the rest of the chip
+chooses in that cycle: whether an element arrives and which one, whether the
+oldest open slot reaches its close age, which reading slot gets its read
+data, which writing slot gets its write response, and whether each request
+chain takes the slice's request. Every combination is explored.
+
+The model has three line slots, two lines, and words 0 and 1, which are both
+in bank 0. The open limit and the reading limit are two. ``ALU_LANES`` is 8,
+so the ALU takes one cycle. A free run takes five elements from add 1 to
+word 0 or word 1 of line 0, min 2 to word 0 of line 0 and add 1 to word 0 of
+line 1. The review cases are runs of their own.
+
+Read data cannot return sooner than the chain, the port and the line cache
+allow. For ``u_slice_4``, which is next to the port, a request loaded into
+the slice's chain stage at the end of cycle ``c`` is in the port queue at
+the end of ``c+1`` and completes its AR handshake in ``c+2``. The line cache
+can answer in ``c+3``, the port registers the beat, and ``rd_valid`` is seen
+in ``c+4``, so the beat is in the read buffer at the end of ``c+4`` and the
+RMW engine can use it in ``c+5``. The model allows read data in ``c+4`` or
+any later cycle. A write response is allowed from the cycle after the write
+entered the chain, which is earlier than the port can deliver it and only
+adds behaviour.
+
+The pipeline model leaves out the ingress queue, the key check and key
+writes, so an element reaches the key register at most once a cycle with
+no further stall. Bank 1, and a staging write in one bank next to a staging
+read in the other, are not modelled. ``ALU_LANES`` below 8, retire, the
+pending table, RRESP and BRESP errors and reset during traffic are left out.
+The request chains are free to hold the slice's request for any number of
+cycles, so fairness between slices is not checked. With two lines no more
+than two slots can read at once, so the reading limit never stalls here and
+is covered by the message model instead.
+
+Decisions
+---------
+
+The Specification leaves the following open. The models take the reading
+given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subject
+     - Reading in the models
+   * - Reading limit
+     - The Specification (Line slots) allows at most 16 reading slots but
+       gives no mechanism. A closed slot does not issue its read while the
+       limit is reached.
+   * - Release of a successor
+     - The write response clears the waiting flag of every slot whose
+       predecessor pointer names the freed slot. The pointer is not looked
+       at again. See finding 1.
+   * - Predecessor freed during lookup
+     - An element that allocates in the cycle in which its matched tail
+       slot takes its write response allocates with no predecessor. See
+       finding 2.
+   * - Extent of the staging loop
+     - For the close policy an element is in the staging loop from the
+       cycle of its hazard lookup until its staging write. See finding 3.
+   * - First update of a word
+     - The merge stage must know whether the word's mask bit was clear
+       before this element. The lookup sets the bit two cycles before the
+       merge, so the lookup passes a first-update flag along with the
+       element.
+   * - Free slot chosen
+     - Lowest free slot. A slot freed in a cycle can be allocated from the
+       next cycle.
+   * - Accesses of the RMW engine
+     - In order of priority: the result write, the read of a new line's
+       staged words, the read-out of a parked slot into the write register.
+       The pipeline model reads out the lowest parked slot, the message
+       model any parked slot. The write register is loaded only when empty
+       at the start of the cycle.
+   * - Read credits
+     - A beat may enter the read buffer in the cycle in which the RMW engine
+       takes one out.
+   * - Line cache
+     - Read data holds the line's value in the cycle the beat is taken. A
+       write takes effect in the cycle its response is returned.
+   * - Values
+     - Words hold 0 to 31 and add wraps at 32. Min is unsigned, because the
+       signedness of min does not affect ordering.
+
+Invariants
+----------
+
+Every invariant is checked in every reachable state. A slot's own fields are
+undefined while it is free, and stage fields are undefined while the stage
+is empty, which keeps the state count down and turns a use of stale data
+into a read of an undefined value. A ghost relation records, for each pair
+of live slots, which was allocated first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Kind
+     - Models
+     - Statement
+   * - one tail per live line
+     - ownership
+     - both
+     - a live slot is the tail of its line exactly when no live slot of the
+       line was allocated after it
+   * - predecessor is the next older entry of the line
+     - ownership
+     - both
+     - a waiting slot's predecessor is live, older and of the same line
+   * - free slots hold no references
+     - ownership
+     - message
+     - no message or write register names a free slot
+   * - messages match the slot state
+     - ownership
+     - message
+     - AR names a reading slot, a write or B a writing slot, the write
+       register a parked slot
+   * - staging elements belong to open slots of their operation
+     - ownership
+     - pipeline
+     - the lookup, merge and write stages hold only elements of open slots
+       with the element's operation
+   * - buffer, rmw and write register hold their own slots
+     - ownership
+     - pipeline
+     - read buffer entries and the RMW result belong to reading slots, the
+       write register to a parked slot
+   * - open and reading limits
+     - limits
+     - both
+     - no more open or reading slots than the limits
+   * - rmw engine waits at most two cycles
+     - arbitration
+     - pipeline
+     - the bound claimed in the Specification (Bank arbitration)
+   * - no entry passes an older entry of its line
+     - order
+     - both
+     - A reading, parked or writing slot has no older live slot of its
+       line. An assertion makes the same check as each read is issued.
+   * - line read for the rmw engine while it is staging
+     - order
+     - pipeline
+     - An assertion checks that the RMW engine never reads the staged
+       words of a slot that has an element between lookup and staging
+       write.
+   * - memory equals stream order once a line is idle
+     - data
+     - both
+     - once no slot holds the line, every word equals a reference memory
+       to which each element was applied at its hazard lookup, which is
+       stream order within a slice
+   * - review case reaches 18, add then min reaches 7
+     - data
+     - both
+     - the final memory of the review cases
+   * - deadlock
+     - deadlock freedom
+     - both
+     - no reachable state in which every enabled rule leads back to the
+       same state
+
+A drained run restarts from reset, so a run that cannot finish is the only
+state that stutters. The stream is bounded, so a run whose slots wait on each
+other ends in such a state once its elements are used up. Livelock, a cycle
+of distinct states that never drains, is not checked.
+
+Cover properties check that the interesting states are reached: the two
+review situations, two lines live at once, a read held by the reading limit
+(message model), and in the pipeline model a merge forwarded from the write
+stage, a staging read held off by the RMW engine, the RMW engine held off by
+a staging write, an element waiting for a slot and a full read buffer.
+
+Findings
+--------
+
+The three findings below are counterexamples to a literal reading of the
+Specification. The committed models take the reading in Decisions, under
+which every check passes. The testbench cases that reproduce them are in
+Model counterexamples.
+
+1. Predecessor slot reused
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Specification (RMW engine) issues the read of a closed slot "whose
+predecessor has been freed". If that is read as a test of the predecessor
+slot's state, the pointer goes stale when the predecessor is freed and its
+slot is allocated again before the successor issues its read. The checkers
+found a deadlock in both models. In the pipeline model an add entry and a
+min entry of one line are open together. The add entry is written and
+freed while the min entry is still open. A later add to the line finds the
+min entry as tail, allocates the freed slot, which is the lowest free one,
+and names the min entry as its predecessor. The min entry then waits for
+its own successor, and neither reads again.
+
+The models release a successor when the predecessor's write response
+arrives, and ignore the pointer afterwards. The Specification should say
+that the write response clears the successor's wait, and that the pointer
+is not compared with slot states.
+
+2. Allocation in the cycle of the predecessor's write response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the release of finding 1, an element whose hazard lookup falls in the
+cycle in which its tail slot takes its write response still sees the tail
+in the slot registers. It allocates with that slot as predecessor, the
+release has already passed, and the new slot waits forever. The checker
+found this deadlock in the first review case, when the add of 3 reaches
+lookup in the cycle of the write response of the add of 5. Memory stays at
+15.
+
+The models allocate with no predecessor when the matched tail takes its
+write response in the same cycle. The Specification (Hazard lookup and
+allocation) should state this bypass, or state that the lookup ignores a
+tail slot whose write response is being taken.
+
+3. Close while an element is on its way to the staging write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Specification (Close policy) keeps a slot open while an element that
+merged into it is still in the staging loop, and (Staging loop) names the
+read, merge and write stages. Two cases escape that rule. An element can
+merge in the very cycle in which the slot closes, and an element that has
+merged waits in the lookup register, outside the read stage, while its bank
+is written or the RMW engine waits. In both cases the slot closes, its read
+returns at the minimum latency, and the RMW engine reads the staged words
+before the element's staging write. The RMW engine is held off by staging
+writes but not by an element that has yet to enter the read stage. The
+checker found the RMW engine reading a slot with an element between lookup
+and write, and a lost update in memory, with ``CLOSE_AGE`` at its reset
+value of 16 and the chains never holding. The element is held off by one
+staging write of another line's entry and by the RMW engine's three
+accesses for a line whose data returned just before.
+
+The models count an element as in the staging loop from the cycle of its
+hazard lookup until its staging write. The Specification should say so.
+
+Reading limit
+~~~~~~~~~~~~~
+
+The Specification (Line slots) limits reading slots to 16 without saying
+how. This is a gap, not a counterexample, and is listed under Decisions.
+
+Review cases
+------------
+
+Two cases from review run as scenarios of both models, each with word 0 of
+line 0 holding 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Elements
+     - Required result
+     - Result
+   * - second add behind an outstanding read
+     - add 5, then add 3, to word 0 of line 0
+     - The add of 3 allocates a new entry behind the first, which closes
+       but does not read before the first is written. Memory reaches 18.
+     - Passes in both models, and both situations are covered.
+   * - two combining entries for one line
+     - add 5, then min 7, to word 0 of line 0
+     - Separate entries are written in stream order. Memory reaches 7.
+     - Passes in both models. Both entries open together, and the min entry
+       closed behind the writing add entry, are covered.
+
+With the literal reading of finding 2 the first case deadlocks, as noted
+above.
+
+Seeded faults
+-------------
+
+Every check was seen to fail. Each model was run once with a rule broken
+on purpose, and with the checks that would have fired first taken out where
+a later check was to be shown. These edits are not committed. States is the
+count at which the checker stopped.
+
+.. list-table:: Message model
+   :header-rows: 1
+
+   * - Change
+     - First check to fail
+     - States
+   * - predecessor tested by slot state (finding 1)
+     - predecessor is the next older entry of the line
+     - 118
+   * - as above, that invariant taken out
+     - deadlock
+     - 1,000
+   * - slot freed as its write enters the chain
+     - free slots hold no references
+     - 103
+   * - as above, ownership and data invariants taken out
+     - unexpected write response
+     - 107
+   * - slot left parked when its write enters the chain
+     - messages match the slot state
+     - 102
+   * - slot left closed when its read is issued
+     - read ID reused while outstanding
+     - 64
+   * - as above, the ID check taken out
+     - unexpected read data
+     - 57
+   * - write register sent twice
+     - write ID reused while outstanding
+     - 102
+   * - reading limit ignored
+     - open and reading limits
+     - 384
+   * - predecessor wait dropped
+     - assertion at read issue
+     - 97
+   * - as above, assertion taken out
+     - no entry passes an older entry of its line
+     - 99
+   * - as above, order invariant taken out
+     - read meets an outstanding access of its line
+     - 171
+   * - as above, line cache checks taken out
+     - one tail per live line
+     - 198
+   * - as above, tail invariant taken out
+     - memory equals stream order once a line is idle
+     - 116
+   * - as above, data invariant taken out
+     - add then min reaches 7
+     - 239
+   * - as above, that check taken out
+     - review case reaches 18
+     - 116
+   * - merge leaves the mask bit clear
+     - memory equals stream order once a line is idle
+     - 3,099
+   * - release on write response dropped, predecessor invariant taken out
+     - deadlock
+     - 106
+
+.. list-table:: Pipeline model
+   :header-rows: 1
+
+   * - Change
+     - First check to fail
+     - States
+   * - predecessor tested by slot state (finding 1), predecessor invariant
+       taken out
+     - deadlock
+     - 5,286
+   * - no bypass for a predecessor freed during lookup (finding 2)
+     - predecessor is the next older entry of the line
+     - 474
+   * - as above, that invariant taken out
+     - deadlock
+     - 600
+   * - close allowed in the cycle of a merge (finding 3)
+     - staging elements belong to open slots of their operation
+     - 216
+   * - as above, that invariant taken out
+     - line read for the rmw engine while it is staging
+     - 8,518
+   * - as above, that assertion taken out
+     - memory equals stream order once a line is idle
+     - 127,965
+   * - only the read, merge and write stages counted in the staging loop
+       (finding 3), ownership invariant taken out
+     - line read for the rmw engine while it is staging
+     - 17,426
+   * - close ignores the staging loop
+     - staging elements belong to open slots of their operation
+     - 28
+   * - duplicate read data accepted
+     - buffer, rmw and write register hold their own slots
+     - 313
+   * - open limit ignored
+     - open and reading limits
+     - 335
+   * - staging read given priority over a waiting RMW engine
+     - rmw engine waits at most two cycles
+     - 17,263
+   * - predecessor wait dropped
+     - assertion at read issue
+     - 172
+   * - as above, assertion taken out
+     - no entry passes an older entry of its line
+     - 166
+   * - as above, tail and order invariants taken out
+     - memory equals stream order once a line is idle
+     - 936
+   * - as above, data invariant taken out
+     - add then min reaches 7
+     - 1,524
+   * - as above, that check taken out
+     - review case reaches 18
+     - 1,383
+   * - merge leaves the mask bit clear
+     - memory equals stream order once a line is idle
+     - 801
+   * - no forwarding from the write stage
+     - read of an undefined value in the merge stage
+     - 79
+   * - release on write response dropped, predecessor invariant taken out
+     - deadlock
+     - 548
+
+To turn the findings into testbench timing, the pipeline model was also
+run with ``CLOSE_AGE`` fixed at 16, with the chains never holding, and with
+no close forced by a waiting element, which the open limit of two would
+cause far more often than the real limit of 16. Finding 1 was found again
+at 153,632 states, finding 2 at 1,225, the merge in the closing cycle at
+271,403 and the element waiting outside the read stage at 6,221,066. A
+cover property that can never be reached (more beats in the read buffer than
+it holds) made the message model fail after its full 6,328,971 states.
+
+Run figures
+-----------
+
+Each checker ran on four threads of the shared build machine. The figures
+are from ``make -C murphi model``, with peak memory from a second run of the
+same checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Memory
+   * - message
+     - 6,328,971
+     - 15,209,946
+     - 57 s
+     - 0.6 GB
+   * - pipeline
+     - 4,375,573
+     - 13,285,124
+     - 195 s
+     - 0.4 GB
+
+Both checkers report no error, and every cover property is reached. The
+whole ``make -C murphi model``, with generation and compilation, took 4
+minutes 41 seconds. With four elements in its free run instead of five, the
+pipeline model needs about 560,000 states and half a minute.
