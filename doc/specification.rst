@@ -218,7 +218,10 @@ has been allocated for the same line.
 - A rejected element neither merges nor allocates.
 
 The tags are registers, so an element allocated in one cycle is matched by
-the next element in the following cycle. Allocation needs a free slot and
+the next element in the following cycle. A slot whose write response arrives
+in the lookup cycle is freed in that cycle, so the new slot gets no
+predecessor. The lookup passes a first-update flag for the word to the
+staging loop, because the mask bit is already set when the element merges. Allocation needs a free slot and
 fewer than 16 open slots; otherwise the element waits in the stage and the
 oldest open slot is closed at once.
 
@@ -232,8 +235,10 @@ Close policy
 
 Open slots are kept in allocation order. The oldest closes when it has been
 open for ``CLOSE_AGE`` cycles, or at once when an element is waiting for a
-slot. A slot does not close while an element that merged into it is still in
-the staging loop.
+slot. Once the oldest slot is due to close it takes no more merges, and later
+elements of its line allocate a slot behind it, so that a stream of merges
+cannot hold it open. A slot does not close while an element that merged into
+it is between its lookup and its staging write.
 
 Staging loop
 ~~~~~~~~~~~~
@@ -262,8 +267,11 @@ stage, so it waits at most two cycles.
 RMW engine
 ~~~~~~~~~~
 
-``rmw_engine`` issues the read of a closed slot whose predecessor has been
-freed, lowest slot first, with ID ``{slice_id, slot}``. When read data is
+``rmw_engine`` issues the read of a closed slot that no longer waits for a
+predecessor, lowest slot first, while fewer than 16 slots are reading, with ID
+``{slice_id, slot}``. A slot's wait is cleared when its predecessor's write
+response arrives, and the pointer is not looked at again, because the
+predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and
 the ALU computes each word as the operation of the slot applied to the read
 word and the staged word, where the mask bit is set; other words keep the
