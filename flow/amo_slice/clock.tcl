@@ -10,6 +10,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # tree is routed on M5 and M6.
 set_wire_rc -clock -layer M5
 
+# every switching port gets a buffer of its own
+buffer_ports
+
+# test_mode holds scan_out low in this mode, so buffer_ports passes it by
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
+}
+detailed_placement
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops. Take their clock pins off now and hang them on the
 # register tree once it stands.
@@ -35,24 +46,21 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
   -max_slew 45 -max_skew 40
 
-# each SRAM clock pin joins the nearest leaf net of the ungated tree
-# A leaf below a clock gate runs only while that gate is open, so the search
-# walks each leaf back to the clock port and drops it at the first ICG.
+# Each SRAM clock pin joins the leaf net that passes nearest to it, among
+# the leaves that reach the clock port through buffers alone. A leaf behind a
+# clock gate would stop the SRAM's clock with the gate.
 proc ungated {net} {
-  while 1 {
+  for {set depth 0} {$depth < 32} {incr depth} {
     lassign [net_driver $net] kind driver
     if {$kind eq "port"} {
       return 1
     }
-    if {$kind ne "iterm"} {
+    if {$kind ne "iterm" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
+    set net [[through_input [$driver getInst]] getNet]
   }
+  return 0
 }
 
 proc leaf_nets {block} {
@@ -61,11 +69,8 @@ proc leaf_nets {block} {
     set net [[$flop findITerm CLK] getNet]
     lassign [net_driver $net] kind driver
     if {$kind eq "iterm" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
-      dict set leaves [$net getName] $driver
+      dict set leaves [$net getName] $net
     }
-  }
-  if {[dict size $leaves] == 0} {
-    error "clock: no ungated leaf net for the SRAM clock pins"
   }
   return $leaves
 }
@@ -76,16 +81,21 @@ foreach entry $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  dict for {name driver} $leaves {
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
+  dict for {name net} $leaves {
+    foreach leaf_pin [$net getITerms] {
+      lassign [[$leaf_pin getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
     }
   }
+  if {$best eq ""} {
+    error "clock: no ungated leaf net for [[$iterm getInst] getName]"
+  }
   $iterm connect [$block findNet $best]
-  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+  puts [format "clock: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 

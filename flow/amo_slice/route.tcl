@@ -3,6 +3,10 @@ set step [env_or FLOW_ROUTE_STEP global]
 set ::clock_tree_built 1
 
 if {$step eq "global"} {
+  # Only in shift is scan_en free and scan_in timed, so the scan_en tree and
+  # the chain heads are repaired in that mode first. The functional SDC read
+  # after it replaces every constraint that the two modes share.
+  set ::env(SIGNOFF_MODE) shift
   load_stage clock
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,10 +15,21 @@ if {$step eq "global"} {
   global_route -guide_file $build_dir/route.guide \
     -congestion_report_file $build_dir/reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
-  report_stage global_route_first
+  report_stage global_route_shift
 
   # repairs on the global routes, rerouting only the nets they touch
   global_route -start_incremental
+  repair_design
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin 5
+  set_dont_use {HB*_ASAP7*}
+
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_stage global_route_first
+
   repair_design
   repair_timing -setup
   unset_dont_use {HB*_ASAP7*}
