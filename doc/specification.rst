@@ -251,9 +251,12 @@ applied to the staged word and the operand, where swap keeps the operand.
 
 When the element in the write stage is for the same slot and bank as the
 element in the merge stage, the merge stage takes the half-line from the
-write stage instead of from the bank. An element enters the read stage only
-when its bank is not written in that cycle, so that no other forwarding is
-needed.
+write stage instead of from the bank. An element for the same slot and bank
+as the element in the merge stage therefore makes no bank read. It moves on
+in the next cycle and takes that element's result from the write stage, so a
+stream of elements on one half-line is merged at one element a cycle. Every
+other element reads its bank only in a cycle in which that bank is not
+written, so that no other forwarding is needed.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -261,8 +264,9 @@ Bank arbitration
 Each bank is single-port. In each cycle the order of priority is: the
 staging write; an access of the RMW engine, which uses both banks at once;
 the staging read. The RMW engine is granted a cycle only when no staging
-write falls into it, and while it is waiting no element enters the read
-stage, so it waits at most two cycles.
+write falls into it, and while it is waiting or busy no element leaves the
+read stage, not even one that makes no bank read, so it waits at most two
+cycles.
 
 RMW engine
 ~~~~~~~~~~
@@ -367,8 +371,10 @@ TAP and memory BIST
 
 ``tap_ctrl`` holds the TAP state machine, the instruction register and
 ``tdo_en``, reset asynchronously by ``trst_n``, and the data registers. A
-1 written by Update-DR of ``MBIST_START`` toggles a request level that
-``mbist_top`` synchronizes into ``clk``.
+1 written by Update-DR of ``MBIST_START`` raises a request for one TCK
+cycle, which ``mbist_top`` synchronizes into ``clk``. A rising edge of the
+request starts a run. The request resets to 0 with ``trst_n``, so a TAP
+reset never starts one.
 
 ``mbist_top`` pulses ``bist_start`` to all slices. Each ``slice_mbist`` runs
 March C- on its five macros at once over 64 addresses; the 32-deep key macros

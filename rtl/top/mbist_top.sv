@@ -32,8 +32,8 @@ module mbist_top (
     .q   (request_sync)
   );
 
-  // This stage has no reset, so a toggle made before or during reset does
-  // not start a run afterwards.
+  // This stage has no reset, so a request made during reset does not start a
+  // run afterwards.
   always_ff @(posedge clk) begin
     request_seen <= request_sync;
   end
@@ -47,7 +47,7 @@ module mbist_top (
       done       <= 1'b0;
     end else begin
       bist_start <= 1'b0;
-      if (request_sync != request_seen) begin
+      if (request_sync && !request_seen) begin
         state      <= WAIT_CLEAR;
         bist_start <= 1'b1;
         bist_shift <= 1'b0;

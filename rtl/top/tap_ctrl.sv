@@ -113,10 +113,12 @@ module tap_ctrl (
     end
   end
 
-  // The request toggles and has no reset. Clearing it on TAP reset would be
-  // seen as one more toggle and start a run.
-  always_ff @(posedge tck) begin
-    if (state == UPDATE_DR && ir == IR_MBIST_START && dr[0]) mbist_request <= !mbist_request;
+  // BIST request
+  // High for one TCK cycle after Update-DR, at least two clk cycles in every
+  // mode. Only its rising edge starts a run, so the reset to 0 never does.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) mbist_request <= 1'b0;
+    else         mbist_request <= (state == UPDATE_DR) && (ir == IR_MBIST_START) && dr[0];
   end
 
   // test data out
