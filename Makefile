@@ -5,7 +5,8 @@ export FLOW_HOME PLATFORM_DIR
 
 SLICE = build/amo_slice
 TOP = build/amo_top
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 -include flow/physical.mk
@@ -44,10 +45,10 @@ $(TOP)/synth.v: $(TOP)/synth.sha256
 bench: bench-top bench-slice
 
 bench-top:
-	signoff run signoff/amo_top.toml --only $(BENCH_CHECKS) --out build/signoff/amo_top.bench -j $(THREADS)
+	signoff run signoff/amo_top.toml --only $(BENCH_CHECKS) --out build/signoff/amo_top.bench -j $(SIGNOFF_JOBS)
 
 bench-slice:
-	signoff run signoff/amo_slice.toml --only $(BENCH_CHECKS) --out build/signoff/amo_slice.bench -j $(THREADS)
+	signoff run signoff/amo_slice.toml --only $(BENCH_CHECKS) --out build/signoff/amo_slice.bench -j $(SIGNOFF_JOBS)
 
 # constraints and taps before routing
 early: early-slice early-top
@@ -99,6 +100,7 @@ signoff:
 	signoff run signoff/amo_slice.toml -j $(THREADS)
 	$(MAKE) $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/amo_top.toml -j $(THREADS)
+	$(MAKE) checks
 
 FORCE:
 include checks.mk
