@@ -106,7 +106,9 @@ from the values at the start of the cycle.
      - element that has merged or allocated and waits to enter the read
        stage
    * - merge
-     - element and the half-line read from its bank
+     - element and the half-line read from its bank, or no half-line when
+       the element follows one on the same slot and takes its result from
+       the write stage
    * - write
      - element and merged half-line, written into the bank in this cycle
    * - read buffer
@@ -286,7 +288,8 @@ of distinct states that never drains, is not checked.
 Cover properties check that the interesting states are reached: the two
 review situations, two lines live at once, a read held by the reading limit
 (message model), and in the pipeline model a merge forwarded from the write
-stage, a staging read held off by the RMW engine, the RMW engine held off by
+stage, an element that makes no bank read because it follows one on the same
+slot, a staging read held off by the RMW engine, the RMW engine held off by
 a staging write, an element waiting for a slot and a full read buffer.
 
 Findings
@@ -517,6 +520,9 @@ count at which the checker stopped.
    * - no forwarding from the write stage
      - read of an undefined value in the merge stage
      - 79
+   * - bank read skipped behind an element on another slot
+     - read of an undefined value in the merge stage
+     - 1,581
    * - release on write response dropped, predecessor invariant taken out
      - deadlock
      - 548

@@ -239,10 +239,17 @@ begin
   return NONE;
 end;
 
+-- an element on the slot of the element just ahead of it reads no bank, and
+-- takes that element's result from the write stage in the next cycle
+function forwards(): boolean;
+begin
+  return now.lookup.valid & now.merge.valid & now.merge.slot = now.lookup.slot;
+end;
+
 function lookup_advances(): boolean;
 begin
   return !now.lookup.valid |
-         !now.write.valid & rmw_access() = NONE;
+         (!now.write.valid | forwards()) & rmw_access() = NONE;
 end;
 
 function merges(): boolean;
@@ -368,7 +375,7 @@ begin
   -- bank arbitration
   access := rmw_access();
   granted := access != NONE & !now.write.valid;
-  enters_read := now.lookup.valid & !now.write.valid & access = NONE;
+  enters_read := now.lookup.valid & (!now.write.valid | forwards()) & access = NONE;
   if access != NONE & !granted then
     n.rmw_wait := now.rmw_wait + 1;
   else
@@ -401,7 +408,11 @@ begin
   -- staging read
   if enters_read then
     n.merge := now.lookup;
-    n.merge.half := now.bank[now.lookup.slot];
+    if forwards() then
+      undefine n.merge.half;
+    else
+      n.merge.half := now.bank[now.lookup.slot];
+    end;
     clear_stage(n.lookup);
   else
     clear_stage(n.merge);
@@ -673,6 +684,9 @@ cover "min entry closed behind a writing add entry"
 
 cover "merge forwarded from the write stage"
   now.merge.valid & now.write.valid & now.merge.slot = now.write.slot;
+
+cover "element forwarded without a bank read"
+  forwards() & now.write.valid & rmw_access() = NONE;
 
 cover "staging read held off by the rmw engine"
   now.lookup.valid & !now.write.valid & rmw_access() != NONE;

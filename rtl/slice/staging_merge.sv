@@ -38,6 +38,7 @@ module staging_merge (
   input  logic [255:0] bank1_rdata
 );
 
+  logic             merge_bank;
   logic             write_bank;
   logic [3:0][63:0] write_half;
 
@@ -83,27 +84,36 @@ module staging_merge (
   logic bank1_store;
   logic bank0_engine;
   logic bank1_engine;
+  logic read_forward;
+  logic read_fetch;
 
   assign engine_grant = engine_req && !write_stage_valid && !merge_stage_valid;
   assign bank0_engine = (engine_grant || engine_busy) && engine_bank[0];
   assign bank1_engine = (engine_grant || engine_busy) && engine_bank[1];
+
+  // An element on the half-line of the element just ahead of it takes that
+  // element's result from the write stage a cycle later, so it makes no bank
+  // read and needs no free bank.
+  assign read_forward = merge_stage_valid && (merge_stage_slot == read_stage_slot) && (merge_bank == read_bank);
+
   assign bank0_store = write_stage_valid && !write_bank;
   assign bank1_store = write_stage_valid && write_bank;
-  assign read_go = read_stage_valid && !engine_req && !engine_busy && !(write_stage_valid && (write_bank == read_bank));
+  assign read_go = read_stage_valid && !engine_req && !engine_busy
+                && (read_forward || !(write_stage_valid && (write_bank == read_bank)));
+  assign read_fetch = read_go && !read_forward;
   assign ready = !read_stage_valid || read_go;
 
-  assign bank0_ce = bank0_store || bank0_engine || (read_go && !read_bank);
+  assign bank0_ce = bank0_store || bank0_engine || (read_fetch && !read_bank);
   assign bank0_we = bank0_store || (bank0_engine && engine_we);
   assign bank0_addr = bank0_store ? write_stage_slot : (bank0_engine ? engine_slot : read_stage_slot);
   assign bank0_wdata = bank0_store ? write_half : engine_wdata[255:0];
 
-  assign bank1_ce = bank1_store || bank1_engine || (read_go && read_bank);
+  assign bank1_ce = bank1_store || bank1_engine || (read_fetch && read_bank);
   assign bank1_we = bank1_store || (bank1_engine && engine_we);
   assign bank1_addr = bank1_store ? write_stage_slot : (bank1_engine ? engine_slot : read_stage_slot);
   assign bank1_wdata = bank1_store ? write_half : engine_wdata[511:256];
 
   // merge stage register
-  logic        merge_bank;
   logic [1:0]  merge_word;
   logic [63:0] merge_operand;
   logic [2:0]  merge_op;
