@@ -114,9 +114,10 @@ from the values at the start of the cycle.
    * - read buffer
      - two beats of read data
    * - RMW result
-     - line computed by the ALU, waiting to be written into its slot
+     - line computed by the ALU, waiting to go to the write register if that
+       was free at the staged read, or to be written into its slot
    * - write register
-     - parked slot read out for the write chain
+     - result or parked slot read out for the write chain, with its data
 
 The parameters of the cycle rule are the inputs that the rest of the chip
 chooses in that cycle: whether an element arrives and which one, whether the
@@ -139,7 +140,8 @@ in ``c+4``, so the beat is in the read buffer at the end of ``c+4`` and the
 RMW engine can use it in ``c+5``. The model allows read data in ``c+4`` or
 any later cycle. A write response is allowed from the cycle after the write
 entered the chain, which is earlier than the port can deliver it and only
-adds behaviour.
+adds behaviour. A write carries the line held in the write register when it
+entered the chain, and the line cache stores it at the write response.
 
 The pipeline model leaves out the ingress queue, the key check and key
 writes, so an element reaches the key register at most once a cycle with
@@ -290,7 +292,9 @@ review situations, two lines live at once, a read held by the reading limit
 (message model), and in the pipeline model a merge forwarded from the write
 stage, an element that makes no bank read because it follows one on the same
 slot, a staging read held off by the RMW engine, the RMW engine held off by
-a staging write, an element waiting for a slot and a full read buffer.
+a staging write, a result sent straight to the write register and one
+parked behind a full write register, an element waiting for a slot and a
+full read buffer.
 
 Findings
 --------
@@ -523,6 +527,9 @@ count at which the checker stopped.
    * - bank read skipped behind an element on another slot
      - read of an undefined value in the merge stage
      - 1,581
+   * - result sent to the write register while it is full
+     - read of an undefined value at the write response
+     - 1,935
    * - release on write response dropped, predecessor invariant taken out
      - deadlock
      - 548
@@ -557,12 +564,12 @@ same checker.
      - 57 s
      - 0.6 GB
    * - pipeline
-     - 4,375,573
-     - 13,285,124
-     - 195 s
+     - 4,898,208
+     - 16,095,794
+     - 247 s
      - 0.4 GB
 
 Both checkers report no error, and every cover property is reached. The
-whole ``make -C murphi model``, with generation and compilation, took 4
-minutes 41 seconds. With four elements in its free run instead of five, the
-pipeline model needs about 560,000 states and half a minute.
+pipeline model was checked again after the staging bypass and the direct
+load of the write register were added, and the message model, which
+neither changes, gave the same count of states.

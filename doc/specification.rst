@@ -191,12 +191,12 @@ and a tail bit, and is in one of these states:
      - its read request enters the chain
    * - reading
      - read outstanding
-     - read data is taken and the result is parked
+     - read data is taken and the result is computed
    * - parked
      - result in the banks, waits for the write chain
      - its write enters the chain
    * - writing
-     - write outstanding
+     - write outstanding, or result loaded straight into the write register
      - write response: freed
 
 At most 16 slots are open and at most 16 are reading. The others hold lines
@@ -280,8 +280,11 @@ taken from the buffer it reads the slot's staged line from both banks, and
 the ALU computes each word as the operation of the slot applied to the read
 word and the staged word, where the mask bit is set; other words keep the
 read data. ``ALU_LANES`` lanes each handle one word, so a line takes
-``8/ALU_LANES`` cycles. The result is written into the slot (parked). A
-parked slot is read out into the slice's write register, which enters the
+``8/ALU_LANES`` cycles. When the slice's write register is free in the cycle
+in which the staged line is read, the result is loaded straight into it and
+the slot becomes writing. Otherwise the result is written into the slot
+(parked), and a parked slot is read out into the write register once that
+is free, before any further result is taken. The write register enters the
 write chain with strobes from the mask. The write response frees the slot,
 and any slot whose predecessor it was may then issue its read.
 

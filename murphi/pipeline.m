@@ -69,6 +69,7 @@ type
     tail: boolean;
     countdown: countdown_t;
     returned: boolean;
+    sent: line_data_t;
   end;
 
   buffer_entry_r: record
@@ -78,6 +79,7 @@ type
 
   rmw_r: record
     busy: boolean;
+    direct: boolean;
     slot: slot_t;
     result: line_data_t;
   end;
@@ -85,6 +87,7 @@ type
   write_register_r: record
     valid: boolean;
     slot: slot_t;
+    data: line_data_t;
   end;
 
   slice_r: record
@@ -315,6 +318,7 @@ begin
   n.slot[s].tail := false;
   undefine n.slot[s].countdown;
   undefine n.slot[s].returned;
+  undefine n.slot[s].sent;
   undefine n.bank[s];
   for t: slot_t do
     n.older[s][t] := false;
@@ -336,11 +340,13 @@ begin
   undefine now.buffer;
   now.buffered := 0;
   now.rmw.busy := false;
+  now.rmw.direct := false;
   now.rmw_wait := 0;
   undefine now.rmw.slot;
   undefine now.rmw.result;
   now.write_register.valid := false;
   undefine now.write_register.slot;
+  undefine now.write_register.data;
   for l: line_t do
     for x: word_t do
       if now.scenario = 0 then
@@ -422,8 +428,18 @@ begin
   if granted then
     switch access
       case RESULT_WRITE:
-        n.bank[now.rmw.slot] := now.rmw.result;
-        n.slot[now.rmw.slot].state := PARKED;
+        -- a result whose write register was free at the staged read goes
+        -- there and is written, the others are parked in the banks
+        if now.rmw.direct then
+          n.write_register.valid := true;
+          n.write_register.slot := now.rmw.slot;
+          n.write_register.data := now.rmw.result;
+          n.slot[now.rmw.slot].state := WRITING;
+        else
+          n.bank[now.rmw.slot] := now.rmw.result;
+          n.slot[now.rmw.slot].state := PARKED;
+        end;
+        n.rmw.direct := false;
         undefine n.slot[now.rmw.slot].countdown;
         undefine n.slot[now.rmw.slot].returned;
         n.rmw.busy := false;
@@ -433,6 +449,7 @@ begin
         h := now.buffer[0].slot;
         assert !in_staging(h) "line read for the rmw engine while it is staging";
         n.rmw.busy := true;
+        n.rmw.direct := !now.write_register.valid;
         n.rmw.slot := h;
         for x: word_t do
           if now.slot[h].mask[x] then
@@ -449,14 +466,17 @@ begin
       case WRITE_OUT:
         n.write_register.valid := true;
         n.write_register.slot := lowest_parked();
+        n.write_register.data := now.bank[lowest_parked()];
     end;
   end;
 
   -- write chain
   if now.write_register.valid & write_admitted then
     n.slot[now.write_register.slot].state := WRITING;
+    n.slot[now.write_register.slot].sent := now.write_register.data;
     n.write_register.valid := false;
     undefine n.write_register.slot;
+    undefine n.write_register.data;
   end;
 
   -- read data from the line cache
@@ -476,7 +496,7 @@ begin
   if response != SLOTS then
     for x: word_t do
       if now.slot[response].mask[x] then
-        n.memory[now.slot[response].line][x] := now.bank[response][x];
+        n.memory[now.slot[response].line][x] := now.slot[response].sent[x];
       end;
     end;
     clear_slot(n, response);
@@ -578,7 +598,8 @@ end;
 ruleset code: code_t; aged: boolean; returned: slot_or_none_t;
         response: slot_or_none_t; read_admitted: boolean; write_admitted: boolean do
   rule "cycle"
-    (response != SLOTS -> now.slot[response].state = WRITING) &
+    (response != SLOTS -> (now.slot[response].state = WRITING &
+                           !(now.write_register.valid & now.write_register.slot = response))) &
     (!write_admitted -> now.write_register.valid) &
     (returned != SLOTS ->
       (now.slot[returned].state = READING & !now.slot[returned].returned &
@@ -630,7 +651,8 @@ invariant "buffer, rmw and write register hold their own slots"
        (now.slot[now.buffer[i].slot].state = READING & now.slot[now.buffer[i].slot].returned)
    end) &
   (now.rmw.busy -> now.slot[now.rmw.slot].state = READING) &
-  (now.write_register.valid -> now.slot[now.write_register.slot].state = PARKED);
+  (now.write_register.valid -> (now.slot[now.write_register.slot].state = PARKED |
+                                now.slot[now.write_register.slot].state = WRITING));
 
 invariant "rmw engine waits at most two cycles"
   now.rmw_wait <= 2;
@@ -693,6 +715,12 @@ cover "staging read held off by the rmw engine"
 
 cover "rmw engine held off by a staging write"
   now.write.valid & rmw_access() != NONE;
+
+cover "rmw result sent straight to the write register"
+  now.rmw.busy & now.rmw.direct;
+
+cover "rmw result parked behind a full write register"
+  now.rmw.busy & !now.rmw.direct;
 
 cover "element waits for a slot"
   waiting();

@@ -192,6 +192,7 @@ module amo_slice #(
   logic         ar_issue;
   logic         rmw_done;
   logic [5:0]   rmw_slot;
+  logic         rmw_direct;
   logic         park_ready;
   logic [5:0]   park_slot;
   logic         write_issue;
@@ -240,6 +241,7 @@ module amo_slice #(
     .ar_issue          (ar_issue),
     .rmw_done          (rmw_done),
     .rmw_slot          (rmw_slot),
+    .rmw_direct        (rmw_direct),
     .park_ready        (park_ready),
     .park_slot         (park_slot),
     .write_issue       (write_issue),
@@ -346,6 +348,7 @@ module amo_slice #(
     .ar_issue     (ar_issue),
     .rmw_done     (rmw_done),
     .rmw_slot     (rmw_slot),
+    .rmw_direct   (rmw_direct),
     .park_ready   (park_ready),
     .park_slot    (park_slot),
     .write_issue  (write_issue),

@@ -29,6 +29,7 @@ module hazard_lookup (
   input  logic        ar_issue,
   input  logic        rmw_done,
   input  logic [5:0]  rmw_slot,
+  input  logic        rmw_direct,
   output logic        park_ready,
   output logic [5:0]  park_slot,
   input  logic        write_issue,
@@ -224,7 +225,7 @@ module hazard_lookup (
       end else if (ar_select[slot]) begin
         slot_state[slot] <= READING;
       end else if (park_select[slot]) begin
-        slot_state[slot] <= PARKED;
+        slot_state[slot] <= rmw_direct ? WRITING : PARKED;
       end else if (write_select[slot]) begin
         slot_state[slot] <= WRITING;
       end else if (free_select[slot]) begin

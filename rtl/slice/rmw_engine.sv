@@ -39,6 +39,7 @@ module rmw_engine #(
   output logic         ar_issue,
   output logic         rmw_done,
   output logic [5:0]   rmw_slot,
+  output logic         rmw_direct,
   input  logic         park_ready,
   input  logic [5:0]   park_slot,
   output logic         write_issue,
@@ -135,16 +136,20 @@ module rmw_engine #(
   assign head_data = buffer_data[buffer_read];
 
   // sequencer
-  // A line is read from both banks in the grant cycle, and the ALU writes its
-  // result straight back in the next cycle, or bank by bank in two cycles
-  // with four lanes. The bank outputs hold the staged line meanwhile, because
-  // no staging read is let in while the engine is busy.
+  // A line is read from both banks in the grant cycle, and the ALU result is
+  // taken in the next cycle, or half by half in two cycles with four lanes.
+  // It goes straight into the write register when that is free at the grant,
+  // and is otherwise parked in the banks. The bank outputs hold the staged
+  // line meanwhile, because no staging read is let in while the engine is
+  // busy.
   phase_t      phase;
   logic        pass_index;
   logic        last_pass;
   logic [5:0]  current_slot;
   logic [2:0]  current_op;
   logic [7:0]  current_mask;
+  logic        current_direct;
+  logic        direct_grant;
   logic        park_capture;
   logic [5:0]  park_slot_held;
   logic        write_full;
@@ -154,6 +159,7 @@ module rmw_engine #(
   assign last_pass = (PASSES == 1) || pass_index;
   assign park_want = park_ready && !write_full && !park_capture;
   assign rmw_want = (phase == IDLE) && buffer_valid && !park_want && !park_capture;
+  assign direct_grant = engine_grant && !park_want && !write_full;
 
   // The slot read port serves the parked line being captured, then a line
   // about to be read from the banks, then the read request chain.
@@ -169,7 +175,7 @@ module rmw_engine #(
 
   assign engine_req = (phase == IDLE) && (park_want || rmw_want);
   assign engine_busy = (phase == PASS);
-  assign engine_we = (phase == PASS);
+  assign engine_we = (phase == PASS) && !current_direct;
 
   always_comb begin
     if (phase == PASS) begin
@@ -182,7 +188,9 @@ module rmw_engine #(
   end
 
   always_comb begin
-    if (phase != PASS || PASSES == 1) begin
+    if (phase == PASS && current_direct) begin
+      engine_bank = 2'b00;
+    end else if (phase != PASS || PASSES == 1) begin
       engine_bank = 2'b11;
     end else begin
       engine_bank = pass_index ? 2'b10 : 2'b01;
@@ -192,18 +200,21 @@ module rmw_engine #(
   assign buffer_pop = (phase == PASS) && last_pass;
   assign rmw_done = buffer_pop;
   assign rmw_slot = current_slot;
+  assign rmw_direct = current_direct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       pass_index <= 1'b0;
       park_capture <= 1'b0;
+      current_direct <= 1'b0;
     end else begin
       park_capture <= engine_grant && park_want;
       if (phase == IDLE) begin
         if (engine_grant && !park_want) begin
           phase <= PASS;
           pass_index <= 1'b0;
+          current_direct <= !write_full;
         end
       end else if (last_pass) begin
         phase <= IDLE;
@@ -255,15 +266,25 @@ module rmw_engine #(
   assign engine_wdata = {lane_result[LANES-1 -: 4], lane_result[3:0]};
 
   // write register
-  logic [511:0] write_data;
+  // A direct result takes the register from its grant, so write_full stays
+  // low over the passes and rises with the last one.
+  logic [255:0] write_low;
+  logic [255:0] write_high;
   logic [41:0]  write_line;
   logic [7:0]   write_mask;
   logic         write_clk;
+  logic         direct_low;
+  logic         direct_high;
+  logic         low_clk;
+  logic         high_clk;
+
+  assign direct_low = (phase == PASS) && current_direct && !pass_index;
+  assign direct_high = (phase == PASS) && current_direct && last_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_full <= 1'b0;
-    end else if (park_capture) begin
+    end else if (park_capture || direct_high) begin
       write_full <= 1'b1;
     end else if (write_issue) begin
       write_full <= 1'b0;
@@ -272,16 +293,37 @@ module rmw_engine #(
 
   clock_gate u_write_gate (
     .clk     (clk),
-    .en      (park_capture),
+    .en      (park_capture || direct_grant),
     .test_en (scan_en),
     .gclk    (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_data <= {bank1_rdata, bank0_rdata};
     write_line <= view_line;
     write_mask <= view_mask;
-    write_slot <= park_slot_held;
+    write_slot <= park_capture ? park_slot_held : head_slot;
+  end
+
+  clock_gate u_low_gate (
+    .clk     (clk),
+    .en      (park_capture || direct_low),
+    .test_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    write_low <= park_capture ? bank0_rdata : engine_wdata[255:0];
+  end
+
+  clock_gate u_high_gate (
+    .clk     (clk),
+    .en      (park_capture || direct_high),
+    .test_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    write_high <= park_capture ? bank1_rdata : engine_wdata[511:256];
   end
 
   // read request chain stage
@@ -345,7 +387,7 @@ module rmw_engine #(
       wr_out_line <= write_line;
       wr_out_id <= {slice_id, write_slot};
       wr_out_strb <= write_mask;
-      wr_out_data <= write_data;
+      wr_out_data <= {write_high, write_low};
     end
   end
 
