@@ -43,13 +43,40 @@
       "rtl/top/reg_block.sv",
       "rtl/top/tap_ctrl.sv",
       "rtl/top/mbist_top.sv",
-      "rtl/top/amo_top.sv"
+      "rtl/top/amo_top.sv",
+      "tb/msg_driver.sv",
+      "tb/axi_responder.sv",
+      "tb/reg_host.sv",
+      "tb/tap_driver.sv",
+      "tb/amo_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/sizes.hex",
+      "tests/cases/keys.hex",
+      "tests/cases/init.hex",
+      "tests/cases/beats.hex",
+      "tests/cases/completions.hex",
+      "tests/cases/memory.hex",
+      "tests/cases/registers.hex"
+    ],
     "seconds": 40,
-    "plusargs": [],
-    "instance": "dut.u_slice_0"
+    "plusargs": [
+      "+test=workload",
+      "+test=slicepeak",
+      "+test=portrate",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=keys",
+      "+test=core_reset",
+      "+test=regs",
+      "+test=tap_reset",
+      "+test=bist",
+      "+test=framing",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_slice_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/amo_model.py",

@@ -6,6 +6,11 @@ synth = "build/amo_slice/synth.v"
 def = "build/amo_slice/final.def"
 gds = "build/amo_slice/final.gds"
 
+# each slice copy is signed off at the activity of one busy slice, which the
+# top then counts for every copy (Specification, Peak power)
+[power]
+workload = "test=slicepeak"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/amo_slice.sdc"]
