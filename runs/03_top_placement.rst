@@ -92,11 +92,8 @@ timing-driven placement, and the ``rst_n`` path came out 51 ps better, which
 shows how loosely this path is held. The hold misses are at input ports
 with a minimum delay of 0 against ideal clocks.
 
-.. code-block:: text
-
-   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total
-   M4      2097474    925223   44.11%      2 / 0 / 1718
-   M6      1245995    556454   44.66%      3 / 0 / 528
+The trial route of the third run used 44% of the M4 and 45% of the M6
+tracks.
 
 That is the third run's route. Its busiest gcells, at (611.0, 145.9) to
 (613.3, 148.2) um, were loaded to 126% of their routable capacity, and 0.8%

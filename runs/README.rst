@@ -19,3 +19,30 @@ standard-cell area in um2 without macros.
      - Overflow
      - DRC
      - Area
+   * - 01_first_synthesis
+     - both
+     - synthesis
+     - met (estimate)
+     - 
+     - 
+     - 
+     - 
+     - slice 9,421; top 3,287
+   * - 02_slice_placement
+     - ``amo_slice``
+     - global placement
+     - +0.073
+     - 0
+     - -0.008
+     - 
+     - 
+     - 10,652 with macros
+   * - 03_top_placement
+     - ``amo_top``
+     - global placement
+     - +0.063
+     - 0
+     - -0.005
+     - 5,671 (trial route)
+     - 
+     - 176,748 with slices
