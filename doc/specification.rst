@@ -273,7 +273,10 @@ RMW engine
 
 ``rmw_engine`` issues the read of a closed slot that no longer waits for a
 predecessor, lowest slot first, while fewer than 16 slots are reading, with ID
-``{slice_id, slot}``. A slot's wait is cleared when its predecessor's write
+``{slice_id, slot}``. A slice inserts its own reads into the chain at least
+``READ_GAP`` cycles apart (7). This keeps read data for one slice close to the
+rate at which its engine takes it, because a burst of beats for one slice
+would fill the read buffer of ``axi_port`` and stop read data for all. A slot's wait is cleared when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and

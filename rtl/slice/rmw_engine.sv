@@ -1,5 +1,6 @@
 module rmw_engine #(
-  parameter int ALU_LANES = 8
+  parameter int ALU_LANES = 8,
+  parameter int READ_GAP = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -327,21 +328,32 @@ module rmw_engine #(
   end
 
   // read request chain stage
+  // Own reads are spaced READ_GAP cycles apart, near the rate at which the
+  // engine takes read data, so that beats for one slice cannot fill the port's
+  // shared read buffer and stop read data for the others.
   logic [4:0] reading_count;
+  logic [2:0] read_pause;
   logic       ar_own;
 
-  assign ar_own = ar_ready && (reading_count < 5'd16) && !park_capture && !rmw_want;
+  assign ar_own = ar_ready && (reading_count < 5'd16) && (read_pause == '0) && !park_capture
+               && !rmw_want;
   assign ar_issue = !ar_hold && !ar_in_valid && ar_own;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_out_valid <= 1'b0;
       reading_count <= '0;
+      read_pause <= '0;
     end else begin
       if (!ar_hold) begin
         ar_out_valid <= ar_in_valid || ar_own;
       end
       reading_count <= reading_count + 5'(ar_issue) - 5'(rmw_done);
+      if (ar_issue) begin
+        read_pause <= 3'(READ_GAP - 1);
+      end else if (read_pause != '0) begin
+        read_pause <= read_pause - 3'd1;
+      end
     end
   end
 
