@@ -393,6 +393,75 @@ line 0 holding 10.
 With the literal reading of finding 2 the first case deadlocks, as noted
 above.
 
+Slice tests of the findings
+---------------------------
+
+The cases of Model counterexamples run against the RTL of ``amo_slice`` in a
+slice-level testbench, ``tests/model_cases/run.sh``, which builds it with
+Verilator. The testbench plays the part of ``axi_port`` and the line cache.
+Read data is driven three cycles after the request is seen on
+``ar_out_valid``, and the write response one to three cycles after the write
+is seen on ``wr_out_valid``. Every case point starts from reset, ends when
+every slot is free and all retire tokens are back with a count of one, and
+fails on a watchdog of 3,000 cycles.
+
+The cycle of the write response is measured in a first run of each case
+without the late elements, and the late elements are placed relative to it.
+Each case is swept over 13 cycles or more, and for every write response
+latency. Internal counters prove that the critical coincidence was hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Coincidence counted
+     - Points
+     - Hits
+     - Result
+   * - 1
+     - predecessor slot reused
+     - the last add allocates the freed slot 0 behind the open min slot,
+       whose predecessor pointer still names slot 0
+     - 117
+     - 24
+     - passes, line A ends at 3 and 5
+   * - 2
+     - lookup in the cycle of the predecessor's write response
+     - lookup of the add of 3 with ``bresp_valid`` for its tail, and with the
+       release of the tail one cycle later
+     - 21
+     - 3 and 3
+     - passes, word 0 ends at 18
+   * - 3
+     - merge in the closing cycle
+     - lookup of the last element while its tail slot is due to close
+     - 39
+     - 3
+     - passes, line A ends at 5 and 4, line B at 5
+   * - 3
+     - merged element waiting outside the read stage
+     - the close of line B's slot deferred while a merged element is in the
+       staging loop
+     - 39
+     - 15
+     - passes, words end at 2 and 5
+
+Case 1 differs from the model trace in two ways. The lookup holds its pick
+of a free slot until an allocation uses it, rather than taking the lowest
+free slot in every cycle, so slot 0 is reused only after one more element
+(on line B) has taken the held pick. The min element is also placed 12 to 16
+cycles before the write response instead of 18, so that it is still open
+when slot 0 can be reused.
+
+The testbench also checks, in every cycle of every point, that no element
+merges into a slot in the cycle in which it closes, that the RMW engine
+never reads the staged words of a slot with an element between lookup and
+staging write, and that a closed slot without a predecessor issues its read
+within 64 cycles. The line cache model flags a read or write that meets an
+outstanding access of its line. With one expected value changed (18 for 19
+in case 2) the run reports 21 failures and exits non-zero.
+
 Seeded faults
 -------------
 
