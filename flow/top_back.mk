@@ -1,5 +1,7 @@
 TOP_THREADS ?= 6
 PYTHON_EXE ?= python3
+TOP_CLOCK_HOOK ?= tools/hooks/top_clock.tcl
+TOP_ROUTE_HOOK ?= tools/hooks/top_route.tcl
 
 .PHONY: route-top top-picture
 
@@ -11,23 +13,23 @@ endef
 
 # clock tree, balanced against the slices' own insertion delay
 $(TOP_DIR)/clock.sum: $(TOP_DIR)/place.sum FORCE
-	$(call flow_stamp,$< constraints/amo_top.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/clock.tcl)
+	$(call flow_stamp,$< constraints/amo_top.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/clock.tcl $(TOP_CLOCK_HOOK))
 
 $(TOP_DIR)/clock.odb: $(TOP_DIR)/clock.sum | $(TOP_DIR)/place.odb
-	$(call top_stage,flow/amo_top/clock.tcl,$(TOP_DIR)/clock.log)
+	FLOW_CLOCK_HOOK=$(TOP_CLOCK_HOOK) $(call top_stage,flow/amo_top/clock.tcl,$(TOP_DIR)/clock.log)
 
 # global route, judged before the detailed route starts
 $(TOP_DIR)/global_route.sum: $(TOP_DIR)/clock.sum FORCE
-	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl)
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl $(TOP_ROUTE_HOOK))
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.sum | $(TOP_DIR)/clock.odb
-	FLOW_ROUTE_STEP=global $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/global_route.log)
+	FLOW_ROUTE_STEP=global FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/global_route.log)
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/global_route.sum FORCE
-	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl)
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/route.tcl $(TOP_ROUTE_HOOK))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
-	FLOW_ROUTE_STEP=detailed $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
+	FLOW_ROUTE_STEP=detailed FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
 
 # fill, final database and DEF, with its own timing
 $(TOP_DIR)/final.sum: $(TOP_DIR)/route.sum FORCE

@@ -1,20 +1,49 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan.tcl
 load_stage place
+set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# A lockup latch takes the clock of the flop before it, which for 53 of them
+# is a gated clock whose branch reaches across the spine. Behind such a gate
+# a latch at a slice entry came out 300 ps late, and its half cycle into the
+# slice missed by 155 ps on global routes. The latches move to the free clock
+# ahead of their gate, which test_en holds open in shift.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_chain_*_lockup_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  lassign [net_driver [$clock getNet]] kind driver
+  if {$kind ne "iterm" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set free [[[$driver getInst] findITerm CLK] getNet]
+  $clock disconnect
+  $clock connect $free
+  incr moved
+}
+puts "scan: $moved lockup latches moved ahead of their clock gates"
+
+# settings of the tree builder that OpenROAD does not have
+set clock_tree_options {}
+set hook [env_or FLOW_CLOCK_HOOK ""]
+if {$hook ne ""} {
+  source $hook
+}
 
 # The tree is balanced against each slice's own insertion delay, which its
 # timing view gives as the clock tree path of the clk pin. SLVT cells keep
 # the latency near 500 ps, where RVT took 600 on the placed slice views
 # and the 5% derate on that much tree cost about 60 ps of hold at every
-# input port. The skew bound keeps the builder from spending skew on the
-# data paths. At 30 ps it could not be met, and the slice clock pins came
-# out 44 ps apart; at 60 ps they are within 14 ps of each other.
+# input port.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -max_skew 60
+  {*}$clock_tree_options
 
 # Port budgets now follow the mean arrival at the registers. The first named
 # mode takes the place of the one read with the ideal clocks. Shift is timed

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage route
 
 # Fill only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
@@ -26,7 +26,9 @@ foreach {corner tag} $corners {
   }]
   define_scene shift_$corner -mode shift -liberty $libs
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 
 report_stage final
 set report $build_dir/reports/final_modes.rpt
