@@ -264,9 +264,18 @@ Bank arbitration
 Each bank is single-port. In each cycle the order of priority is: the
 staging write; an access of the RMW engine, which uses both banks at once;
 the staging read. The RMW engine is granted a cycle only when no staging
-write falls into it, and while it is waiting or busy no element leaves the
-read stage, not even one that makes no bank read, so it waits at most two
-cycles.
+write falls into it, and while it is waiting no element leaves the read
+stage, not even one that makes no bank read, so it waits at most two cycles.
+
+While the engine is busy, an element may leave the read stage if its bank is
+neither accessed by the engine in that cycle nor read by a later pass. With
+two passes this allows bank 0 in the first pass of a result that goes
+straight to the write register, either bank in its last pass, and bank 0 in
+the last pass of a parked result. The read data appears only after the edge,
+so the pass in progress still sees the staged line, and the element's
+staging write falls after the engine's last pass. In a pass, no element
+leaves the read stage while a second beat waits in the engine's buffer,
+because its staging write would hold off the grant for that beat.
 
 RMW engine
 ~~~~~~~~~~

@@ -260,6 +260,7 @@ module amo_slice #(
   logic         engine_req;
   logic         engine_busy;
   logic [1:0]   engine_bank;
+  logic [1:0]   engine_keep;
   logic         engine_we;
   logic [5:0]   engine_slot;
   logic [511:0] engine_wdata;
@@ -295,6 +296,7 @@ module amo_slice #(
     .engine_req        (engine_req),
     .engine_busy       (engine_busy),
     .engine_bank       (engine_bank),
+    .engine_keep       (engine_keep),
     .engine_we         (engine_we),
     .engine_slot       (engine_slot),
     .engine_wdata      (engine_wdata),
@@ -362,6 +364,7 @@ module amo_slice #(
     .engine_req   (engine_req),
     .engine_busy  (engine_busy),
     .engine_bank  (engine_bank),
+    .engine_keep  (engine_keep),
     .engine_we    (engine_we),
     .engine_slot  (engine_slot),
     .engine_wdata (engine_wdata),

@@ -56,6 +56,7 @@ module rmw_engine #(
   output logic         engine_req,
   output logic         engine_busy,
   output logic [1:0]   engine_bank,
+  output logic [1:0]   engine_keep,
   output logic         engine_we,
   output logic [5:0]   engine_slot,
   output logic [511:0] engine_wdata,
@@ -140,9 +141,7 @@ module rmw_engine #(
   // A line is read from both banks in the grant cycle, and the ALU result is
   // taken in the next cycle, or half by half in two cycles with four lanes.
   // It goes straight into the write register when that is free at the grant,
-  // and is otherwise parked in the banks. The bank outputs hold the staged
-  // line meanwhile, because no staging read is let in while the engine is
-  // busy.
+  // and is otherwise parked in the banks.
   phase_t      phase;
   logic        pass_index;
   logic        last_pass;
@@ -195,6 +194,21 @@ module rmw_engine #(
       engine_bank = 2'b11;
     end else begin
       engine_bank = pass_index ? 2'b10 : 2'b01;
+    end
+  end
+
+  // A staging read may start in a pass on a bank that the engine neither
+  // accesses now nor reads in a later pass. Its data appears only after the
+  // edge, so the pass in progress still sees the staged line. Both banks are
+  // kept while a second beat waits, because the element would then hold off
+  // the next grant until the staging loop drains.
+  always_comb begin
+    if (&buffer_full) begin
+      engine_keep = 2'b11;
+    end else if (phase == PASS && !last_pass) begin
+      engine_keep = engine_bank | 2'b10;
+    end else begin
+      engine_keep = engine_bank;
     end
   end
 

@@ -21,6 +21,7 @@ module staging_merge (
   input  logic         engine_req,
   input  logic         engine_busy,
   input  logic [1:0]   engine_bank,
+  input  logic [1:0]   engine_keep,
   input  logic         engine_we,
   input  logic [5:0]   engine_slot,
   input  logic [511:0] engine_wdata,
@@ -98,7 +99,7 @@ module staging_merge (
 
   assign bank0_store = write_stage_valid && !write_bank;
   assign bank1_store = write_stage_valid && write_bank;
-  assign read_go = read_stage_valid && !engine_req && !engine_busy
+  assign read_go = read_stage_valid && !engine_req && !(engine_busy && engine_keep[read_bank])
                 && (read_forward || !(write_stage_valid && (write_bank == read_bank)));
   assign read_fetch = read_go && !read_forward;
   assign ready = !read_stage_valid || read_go;
