@@ -278,6 +278,10 @@ written. The checks that had ended are listed below.
      - pass, 54 of 54 items
    * - electrical
      - pass, 19 of 19 items
+   * - bench, power
+     - pass
+   * - rtl
+     - fail, 4 of 6 items
    * - crossings
      - fail, 6 of 7 items
 
@@ -289,7 +293,21 @@ written. The checks that had ended are listed below.
 
 The configuration lists ``scan_in`` as a crossing in ``func`` and ``mbist``,
 and sign-off holds it at 0 there, so the entry matches nothing. The row
-stands in the pending list. The DRC deck had marked the rules M4.W.5,
+stands in the pending list.
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 3105 s
+           fail registers: 5168 of 10801 registers' next states differ from the RTL: u_hazard.g_slot[0].line[0], ...
+           fail macros: 2 of 782 macro inputs differ from the RTL: u_bank1.u_macro/ce_in, u_bank0.u_macro/ce_in
+
+The same registers and pins failed on the third layout, whose RTL had
+changed under the run. On the fourth the staging loop changed again after
+synthesis (49bb008), while sign-off proves the routed netlist equal to the
+synthesized one, each register's clock included. Whether the difference
+comes from the RTL change, from synthesis or from the comparison with the
+clock-gated slot lines is not settled, and both items stand in the pending
+list. The DRC deck had marked the rules M4.W.5,
 M5.W.5 and GCUT.AUX.1, which stock blocks do not break, in its first ten
 windows. The M4 and M5 width markers are short jogs of 24 nm, as the
 router's patches on wide clock wires leave them, and the gate cut markers
