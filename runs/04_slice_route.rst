@@ -280,6 +280,8 @@ written. The checks that had ended are listed below.
      - pass, 19 of 19 items
    * - bench, power
      - pass
+   * - routing
+     - pass, 6 of 6 items
    * - rtl
      - fail, 4 of 6 items
    * - crossings
