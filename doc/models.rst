@@ -153,6 +153,14 @@ cycles, so fairness between slices is not checked. With two lines no more
 than two slots can read at once, so the reading limit never stalls here and
 is covered by the message model instead.
 
+The RMW engine is modelled as holding both banks for its whole access. The
+RTL lets a staging read start during an ALU pass on a bank that the engine
+neither uses in that cycle nor reads in a later pass, and it spaces a
+slice's own read requests at least seven cycles apart. Neither is in the
+pipeline model. The spacing only delays issue. The staging reads during a
+pass are covered by the testbench and the slice tests of the findings, not
+by this model.
+
 Decisions
 ---------
 
