@@ -2,6 +2,7 @@ TOP_THREADS ?= 6
 PYTHON_EXE ?= python3
 TOP_CLOCK_HOOK ?= tools/hooks/top_clock.tcl
 TOP_ROUTE_HOOK ?= tools/hooks/top_route.tcl
+TOP_FINISH_HOOK ?= tools/hooks/top_finish.tcl
 
 .PHONY: route-top top-picture
 
@@ -33,10 +34,10 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
 
 # fill, final database and DEF, with its own timing
 $(TOP_DIR)/final.sum: $(TOP_DIR)/route.sum FORCE
-	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/finish.tcl)
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/finish.tcl $(TOP_FINISH_HOOK))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum | $(TOP_DIR)/route.odb
-	$(call top_stage,flow/amo_top/finish.tcl,$(TOP_DIR)/finish.log)
+	FLOW_FINISH_HOOK=$(TOP_FINISH_HOOK) $(call top_stage,flow/amo_top/finish.tcl,$(TOP_DIR)/finish.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 	@test -s $@
@@ -47,7 +48,7 @@ $(TOP_DIR)/gds.sum: $(TOP_DIR)/final.sum FORCE
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum | $(TOP_DIR)/final.def
 	$(PYTHON_EXE) scripts/def2gds.py --def $(TOP_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --allow-empty 'fake.*' -o $@ > $(TOP_DIR)/gds.log 2>&1 \
+	  --lef $(abspath $(TOP_LEFS)) --gds $(CELL_GDS) $(SLICE_DIR)/final.gds --allow-empty 'fake.*' -o $@ > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
 
 top-picture: $(TOP_DIR)/routed.png

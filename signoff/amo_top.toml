@@ -1,6 +1,9 @@
 include = "signoff/amo_top.limits.toml"
 design = "design.json"
 
+# the top's GDS holds eight routed slices and three million fill cells
+patience = 3
+
 [files]
 synth = "build/amo_top/synth.v"
 def = "build/amo_top/final.def"
