@@ -46,3 +46,12 @@ standard-cell area in um2 without macros.
      - 5,671 (trial route)
      - 
      - 176,748 with slices
+   * - 04_slice_route
+     - ``amo_slice``
+     - GDS and views; whole sign-off not ended
+     - +0.041
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 11,452 with macros
