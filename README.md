@@ -25,7 +25,8 @@ Closed:
 - RTL of both levels at full size, with `ALU_LANES` at 4 from the first
   synthesis count (`runs/01_first_synthesis.rst`)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants, and the reference model in `model/`
+  levels, with coverage at both and mutants at the slice, and the reference
+  model in `model/`
 - both levels placed within the timing goal of the placed trial netlist
   (runs 02 and 03), and the slice routed with setup and hold met at every
   corner on extracted wires (run 04)
@@ -37,6 +38,8 @@ Open:
 
 - the throughput goals: 866 stream beats and 749 line writes per 1,000
   cycles against 980 (`signoff/pending`)
+- the top's mutants: 24 of 30 caught against 26, with six survivors to test
+  (`signoff/pending`)
 - routing of the top, the whole sign-off of both levels, flat timing, power
   and IR drop
 - the own checks on the final netlists; the routed slice fills 56.9% of its
