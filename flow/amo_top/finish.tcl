@@ -26,7 +26,12 @@ foreach {corner tag} $corners {
   }]
   define_scene shift_$corner -mode shift -liberty $libs
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set extraction_options {}
+set hook [env_or FLOW_FINISH_HOOK ""]
+if {$hook ne ""} {
+  source $hook
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
