@@ -55,3 +55,12 @@ standard-cell area in um2 without macros.
      - 0
      - 0
      - 11,452 with macros
+   * - 05_top_route
+     - ``amo_top``
+     - detailed route bounded, GDS; sign-off fails
+     - -0.021
+     - -0.021
+     - -0.003
+     - 0
+     - 6,915
+     - 
