@@ -398,7 +398,12 @@ the background and reports a mismatch, and the controller records fail and
 first failing address for each macro. When every slice shows done,
 ``mbist_top`` shifts the slices' 35-bit result registers out of the
 ``bist_sin``/``bist_sout`` chain, in the order ``u_slice_0`` to
-``u_slice_7``, into a 280-bit result register and sets done. The TAP
+``u_slice_7``, into a 280-bit result register and sets done. The hop from
+``u_slice_4`` at the east end of the long arm to ``u_slice_5`` above its
+west end is about 600 um, too long for one cycle behind the slice's clock to
+``bist_sout``, so a register of the top shifts with the slices between them.
+The chain is therefore 281 bits long, and ``mbist_top`` drops the bit that
+this register holds when shifting starts. The TAP
 captures that register after synchronizing done into ``tck``. Its contents
 are stable from done onwards.
 

@@ -239,6 +239,11 @@ what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "lockup latches where a scan chain changes clock or enters and leaves a slice"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words and ignores the byte offset (Interface, Register port)"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -415,11 +415,24 @@ module amo_top (
   );
 
   // result chain from u_slice_0 to u_slice_7, so u_slice_0 lands in the low bits
+  logic bist_hop;
+
   assign bist_sin[0] = 1'b0;
 
   for (genvar slice = 1; slice < 8; slice++) begin : g_bist_chain
-    assign bist_sin[slice] = bist_sout[slice - 1];
+    if (slice != 5) begin : g_direct
+      assign bist_sin[slice] = bist_sout[slice - 1];
+    end
   end
+
+  // The hop from the long arm's east end to the short arm is too long for
+  // one cycle, so it takes a stage of its own, which mbist_top shifts past.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)     bist_hop <= 1'b0;
+    else if (bist_shift) bist_hop <= bist_sout[4];
+  end
+
+  assign bist_sin[5] = bist_hop;
 
   // the flow stitches the chains and gates scan_out with test_mode
   logic [7:0][7:0] unused_slice_scan_out;

@@ -14,6 +14,11 @@ module mbist_top (
 
   localparam int RESULT_BITS = 280;
 
+  // the chain has one register between u_slice_4 and u_slice_5, which comes
+  // out after the 105 bits of u_slice_7 to u_slice_5
+  localparam int CHAIN_BITS = RESULT_BITS + 1;
+  localparam int HOP_BIT = RESULT_BITS - 105;
+
   typedef enum logic [1:0] {
     IDLE,
     WAIT_CLEAR,
@@ -62,7 +67,7 @@ module mbist_top (
             end
           end
           SHIFT: begin
-            if (shift_count == 9'(RESULT_BITS - 1)) begin
+            if (shift_count == 9'(CHAIN_BITS - 1)) begin
               state      <= IDLE;
               bist_shift <= 1'b0;
               done       <= 1'b1;
@@ -80,9 +85,13 @@ module mbist_top (
     else                shift_count <= shift_count + 9'd1;
   end
 
+  logic [CHAIN_BITS-1:0] chain;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)              result <= '0;
-    else if (state == SHIFT) result <= {result[RESULT_BITS-2:0], bist_sout};
+    if (!rst_n)              chain <= '0;
+    else if (state == SHIFT) chain <= {chain[CHAIN_BITS-2:0], bist_sout};
   end
+
+  assign result = {chain[CHAIN_BITS-1:HOP_BIT+1], chain[HOP_BIT-1:0]};
 
 endmodule

@@ -19,6 +19,8 @@ module bist_harness (
   logic         bist_shift;
   logic [7:0]   slice_done;
   logic [8:0]   chain;
+  logic [7:0]   chain_in;
+  logic         hop;
 
   reset_sync u_rst_sync (
     .clk       (clk),
@@ -53,6 +55,16 @@ module bist_harness (
 
   assign chain[0] = 1'b0;
 
+  // the top's register between u_slice_4 and u_slice_5
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)     hop <= 1'b0;
+    else if (bist_shift) hop <= chain[5];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_link
+    assign chain_in[s] = (s == 5) ? hop : chain[s];
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_slice
     bist_slice u_slice (
       .clk      (clk),
@@ -60,7 +72,7 @@ module bist_harness (
       .start    (bist_start),
       .done     (slice_done[s]),
       .shift    (bist_shift),
-      .sin      (chain[s]),
+      .sin      (chain_in[s]),
       .sout     (chain[s+1])
     );
   end
