@@ -43,8 +43,10 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# No non-default rule on the root nets: the routed slice that had one showed
+# narrow M4 and M5 jogs at sign-off (M4.W.5, M5.W.5).
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_slew 45 -max_skew 40
+  -max_slew 45 -max_skew 40 -apply_ndr none
 
 # Each SRAM clock pin joins the leaf net that passes nearest to it, among
 # the leaves that reach the clock port through buffers alone. A leaf behind a

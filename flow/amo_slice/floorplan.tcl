@@ -8,7 +8,7 @@ set dbu [$block getDefUnits]
 
 # outline
 set utilization 0.53
-set placement_growth 0.03
+set placement_growth 0.14
 set margin 2.16
 set cell_area [expr {[scan_area_after_swap $block] * (1.0 + $placement_growth)}]
 set macro_area 0.0
