@@ -86,6 +86,13 @@ foreach row [$block getRows] {
 }
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
 
+# Each slice brings about 2,400 pins to its edge. The first detailed route
+# left its shorts and spacing faults in the rows next to those edges, so the
+# cells keep a band clear along them for the wires to fan out.
+set pin_band 5.4
+create_blockage -region [list 0 $spine_bottom $die_width [expr {$spine_bottom + $pin_band}]]
+create_blockage -region [list 0 [expr {$spine_top - $pin_band}] $notch_left $spine_top]
+
 proc port_names {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
@@ -103,13 +110,20 @@ foreach group {ar r aw w b} {
 set axi_left [expr {$notch_left + 2.0}]
 set axi_right [expr {$die_width - $margin - 2.0}]
 set axi_step [expr {($axi_right - $axi_left) / ([llength $axi_pins] - 1)}]
+# These pins stand inside the die, where place_pins does not reach, so each
+# is drawn at its layer's width on the nearest track.
 set pin_length 0.4
 set index 0
 foreach port $axi_pins {
   set layer [lindex {M5 M7} [expr {$index % 2}]]
-  set x [expr {$axi_left + $index * $axi_step}]
+  set tech_layer [[$db getTech] findLayer $layer]
+  set tracks [lrange [[$block findTrackGrid $tech_layer] getGridX] 0 1]
+  set offset [expr {double([lindex $tracks 0]) / $dbu}]
+  set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+  set x [expr {$offset + round(($axi_left + $index * $axi_step - $offset) / $pitch) * $pitch}]
+  set width [expr {double([$tech_layer getWidth]) / $dbu}]
   place_pin -pin_name $port -layer $layer -location [list $x [expr {$spine_top - $pin_length / 2.0 - 0.1}]] \
-    -pin_size [list 0.032 $pin_length]
+    -pin_size [list $width $pin_length]
   incr index
 }
 

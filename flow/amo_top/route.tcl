@@ -50,9 +50,7 @@ if {$step eq "global"} {
   exit
 }
 
-# The spine does not route clean: an open-ended run went from 91,000
-# violations after the first routing to 19,000 in its fourth iteration and
-# was still falling by only a tenth an iteration, so the route is bounded.
+# bounded, so that a spine that does not converge still ends with a database
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 6
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 save_stage route
