@@ -41,11 +41,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, chains and scan_out gates are added by the layout flow"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func", "mbist"]
-reason = "scan_in reaches only SI pins, which load nothing while scan_en is held low"
 
 # Budgets of the slice's ports, derived from the top's in the Constraints
 # chapter, section Slice port budgets.

@@ -272,9 +272,8 @@ scheme = "other"
 from = ["u_mbist.result"]
 reason = "stable from BIST done onwards; MBIST_STATUS shows the synchronized done in bit 0, and the host takes the result only once done reads 1"
 
-# scan input
+# scan chains
 [[crossing]]
 scheme = "other"
-from = ["scan_in"]
-modes = ["func", "mbist"]
-reason = "scan_in reaches only the slices' scan inputs and SI pins, which load nothing while scan_en is held low"
+from = ["scan_chain_*_lockup_*"]
+reason = "a chain that leaves the reg_clk registers enters a slice through a lockup latch; only the scan path crosses, which scan_en holds idle in func and mbist, and shift drives clk and reg_clk in phase"
