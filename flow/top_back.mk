@@ -4,7 +4,7 @@ TOP_CLOCK_HOOK ?= tools/hooks/top_clock.tcl
 TOP_ROUTE_HOOK ?= tools/hooks/top_route.tcl
 TOP_FINISH_HOOK ?= tools/hooks/top_finish.tcl
 
-.PHONY: route-top top-picture
+.PHONY: route-top top-picture bumps
 
 route-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
 
@@ -56,3 +56,7 @@ top-picture: $(TOP_DIR)/routed.png
 $(TOP_DIR)/routed.png: $(TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
+
+# supply bumps for the sign-off's drop analysis, from the final M9 straps
+bumps: $(TOP_DIR)/final.def
+	$(PYTHON_EXE) scripts/bumps.py $< -o signoff/amo_top.bumps.toml
