@@ -15,9 +15,16 @@ TOP_DB ?= $(TOP)/$(CHECK_DB_STAGE).odb
 SLICE_CHAINS ?= $(SLICE)/scan_chains.json
 TOP_CHAINS ?= $(TOP)/scan_chains.json
 SLICE_LEF ?= $(SLICE)/amo_slice.lef
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+SIGNOFF_OUT ?= build/signoff
+TOP_SPEF_SS ?= $(SIGNOFF_OUT)/amo_top/parasitics/SS.spef
+TOP_SPEF_FF ?= $(SIGNOFF_OUT)/amo_top/parasitics/FF.spef
+SLICE_SPEF_SS ?= $(SIGNOFF_OUT)/amo_slice/parasitics/SS.spef
+SLICE_SPEF_FF ?= $(SIGNOFF_OUT)/amo_slice/parasitics/FF.spef
 
 CHECKS = check-scan-shift check-bist-netlist check-xcheck check-vt-share check-chain-balance \
-	check-utilization check-channels check-clock-tree
+	check-utilization check-channels check-clock-tree check-flat-timing
 
 .PHONY: checks check-cases $(CHECKS)
 
@@ -66,6 +73,12 @@ check-clock-tree:
 	python3 scripts/clock_tree.py amo_top $(TOP_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
 	  --slice-report $(CHECK_OUT)/clock_tree/amo_slice.json
 
+# the routed netlists only, since the parasitics come from sign-off
+check-flat-timing:
+	python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" --out $(CHECK_OUT)/flat_timing \
+	  --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) --slice-spef-ss $(SLICE_SPEF_SS) \
+	  --slice-spef-ff $(SLICE_SPEF_FF)
+
 # Every check must fail on its bad input in tests/cases, and say FAIL.
 define must_fail
 @mkdir -p $(CHECK_OUT)/cases
@@ -89,3 +102,6 @@ check-cases:
 	$(call must_fail,channels,python3 scripts/channels.py tests/cases/channels_wide.def $(SLICE_LEF))
 	$(call must_fail,clock_tree,python3 scripts/clock_tree.py amo_slice $(SLICE)/place.odb --pnr "$(PNR)" \
 	  --out $(CHECK_OUT)/cases/clock_tree)
+	$(call must_fail,flat_timing,python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" \
+	  --out $(CHECK_OUT)/cases/flat_timing --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
+	  --slice-spef-ss $(CHECK_OUT)/cases/flat_timing/no_slice.spef --slice-spef-ff $(SLICE_SPEF_FF))

@@ -50,6 +50,10 @@ passes only if every one of them fails.
    * - ``check-clock-tree``
      - ``scripts/clock_tree.py``
      - database of each level
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.py``
+     - final netlist of each level, and each level's own parasitics from
+       sign-off at SS and FF
 
 Gate-level simulation
 ---------------------
@@ -149,6 +153,112 @@ cost a path whose launch and capture clocks part at the root up to 10% of
 its insertion delay, so an insertion delay of 500 ps costs at most 50 ps,
 which is the skew limit again. The slice's own figures are written to
 ``build/checks/clock_tree/amo_slice.json`` and read by the top's run.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's final netlist is timed with the slice's final netlist under each
+of ``u_slice_0`` to ``u_slice_7``. Each level's wires carry its own
+extracted parasitics, read under its own instance for the slices. The
+constraints are the top's, read once for each mode, with every clock
+propagated. In ``mbist`` the slice's strap on its BIST sequencer's
+``running`` register is applied in every slice too, because the top's
+constraints cannot reach it. The layout tool runs
+``scripts/flat_timing.tcl`` once for each corner and mode, so a generated
+clock's latency never mixes corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Modes
+     - Check
+   * - SS
+     - ``func``, ``mbist``, ``shift``
+     - setup
+   * - FF
+     - ``func``, ``mbist``, ``shift``
+     - hold
+   * - SS
+     - ``shift``
+     - hold
+
+Every worst slack in this table must be at least 0, and so must the worst
+slack of the paths that cross a slice boundary. Such a path starts inside a
+slice and ends outside it or in another slice, or starts outside the slices
+and ends inside one. Recovery and removal checks count as setup and hold.
+The crossing paths are taken from the 200 worst of each path group that
+pass a pin of a slice, one for each endpoint. The total negative slack and
+the worst path of each check are reported with the worst slack, and written
+to ``summary.md`` in the check's folder.
+
+The check also fails when an instance of the slice is not linked to the
+slice's netlist, a cell has no timing view (fillers and taps excepted), a
+parasitics file annotates no driver or names a net or pin that the netlist
+lacks, or a report line cannot be read. ``make check-cases`` runs it with
+the slice's SS parasitics missing, which gives ``no slice SPEF at SS``.
+A slice netlist without ``amo_slice`` stopped the run with ``u_slice_0 LEF
+master amo_slice not found``, and a slice SPEF of one unknown net gave
+``the parasitics of u_slice_0 annotated no net``.
+
+Each run took 40 to 50 seconds on four threads, about two and a quarter
+minutes for the three modes of a corner. The sign-off parasitics of the top
+did not exist yet, so the first run took the top's parasitics from the
+flow's own extraction at both corners and the slice's from a sign-off run
+older than the slice's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Check
+     - Worst slack (ps)
+     - Total (ps)
+     - Crossing worst (ps)
+   * - SS ``func``
+     - setup
+     - -514.6
+     - -2,479,417
+     - -61.0
+   * - SS ``mbist``
+     - setup
+     - -514.6
+     - -2,456,169
+     - 53.0
+   * - SS ``shift``
+     - setup
+     - 554.4
+     - 0
+     - 3,448.6
+   * - SS ``shift``
+     - hold
+     - -14.4
+     - -39.7
+     - 83.9
+   * - FF ``func``
+     - hold
+     - -31.9
+     - -22,660
+     - 9.0
+   * - FF ``mbist``
+     - hold
+     - -31.9
+     - -22,198
+     - 9.0
+   * - FF ``shift``
+     - hold
+     - -31.9
+     - -22,725
+     - 9.0
+
+The run fails. The slice's parasitics name at least 3,000 nets and pins
+that its final netlist lacks, and 25,517 drivers are left without
+parasitics. The worst setup path lies inside ``u_slice_4``, from
+``u_key.check_line[39]`` to ``u_hazard.u_open_order.count[2]``. The worst
+crossing in ``func`` runs from the top's ``u_regs.key_base_hi[7]`` to the
+write data of ``u_slice_4/u_key_low``. Hold fails at the top's
+``msg_data`` inputs. The check times coupling capacitance as grounded, and
+the SRAMs have one timing view for both corners.
 
 Results on the placed netlists
 ------------------------------
