@@ -43,14 +43,15 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# No non-default rule on the root nets: the routed slice that had one showed
-# narrow M4 and M5 jogs at sign-off (M4.W.5, M5.W.5).
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_slew 45 -max_skew 40 -apply_ndr none
+  -max_slew 45 -max_skew 40
 
-# Each SRAM clock pin joins the leaf net that passes nearest to it, among
-# the leaves that reach the clock port through buffers alone. A leaf behind a
-# clock gate would stop the SRAM's clock with the gate.
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
+# that feeds the nearest leaf buffer, so the SRAM is clocked with that leaf's
+# registers. Hung on the leaf nets themselves, four pins loaded one leaf to a
+# 408 ps edge and came 126 ps after the registers. Only leaves that reach the
+# clock port through buffers alone count: one behind a clock gate would stop
+# the SRAM's clock with the gate.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     lassign [net_driver $net] kind driver
@@ -65,41 +66,53 @@ proc ungated {net} {
   return 0
 }
 
-proc leaf_nets {block} {
+proc leaf_buffers {block} {
   set leaves [dict create]
   foreach flop [scan_flops $block] {
     set net [[$flop findITerm CLK] getNet]
     lassign [net_driver $net] kind driver
     if {$kind eq "iterm" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
-      dict set leaves [$net getName] $net
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
   }
   return $leaves
 }
 
-set leaves [leaf_nets $block]
+set leaves [leaf_buffers $block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm old_net
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  dict for {name net} $leaves {
-    foreach leaf_pin [$net getITerms] {
-      lassign [[$leaf_pin getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
+  dict for {name buffer} $leaves {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "clock: no ungated leaf net for [[$iterm getInst] getName]"
+    error "clock: no ungated leaf buffer for [[$iterm getInst] getName]"
   }
-  $iterm connect [$block findNet $best]
-  puts [format "clock: %s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $best [expr {double($best_distance) / [$block getDefUnits]}]]
+  set feed [[through_input $best] getNet]
+  set name sram_clock_$index
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s/%s on %s, fed like %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
+  incr index
 }
+detailed_placement
+global_connect
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
