@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command judges function, timing, layout and the match with the
 RTL, but it does not trace scan chains, run the BIST on a netlist, or hold
-the layout to the project's own sizes. Eight checks of the project cover
+the layout to the project's own sizes. Nine checks of the project cover
 these. Each is a short script that takes its inputs as arguments, prints
 one line that starts with PASS or FAIL and gives its figure, and exits
 non-zero on failure. A missing input, a line it cannot read or a tool that
@@ -12,7 +12,7 @@ stops is a failure.
 Running
 -------
 
-``make checks`` runs all eight on the final products of both levels and
+``make checks`` runs all nine on the final products of both levels and
 ends with a count. ``CHECK_STAGE=placed`` runs them on the placed netlists
 and DEFs instead, and ``SLICE_NETLIST``, ``TOP_DEF``, ``SLICE_DB`` and the
 other variables in ``checks.mk`` point a check at any other file.

@@ -14,10 +14,12 @@ Outline
 ~~~~~~~
 
 The slice is square, and its core is sized for 53% utilization, counted as
-standard cells, taps and macros over the core area. The flops are swapped
-for their scan twins after the floorplan, so the outline is derived from the
-area after that swap, with an allowance for the buffers and resizing that
-placement adds.
+standard cells, taps and macros over the core area, in the routed slice. The
+flops are swapped for their scan twins after the floorplan, so the outline is
+derived from the area after that swap, with an allowance for what the clock
+tree, hold repair and timing repair add up to the route. The first routed
+slice grew 14% from its scan netlist and came out at 57.0% in a core sized
+with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +28,14 @@ placement adds.
      - Value
      - Derivation
    * - Standard cells from synthesis
-     - 6,034 um2
-     - 36,788 cells, 10,799 of them flops
-   * - Scan swap
-     - +787 um2
-     - 10,799 flops, each 0.0729 um2 larger as SDFH
-   * - Placement allowance
-     - +3%
-     - repair and timing-driven buffering, 4.1% in the first run
+     - 6,018 um2
+     - 37,531 cells, 10,803 of them flops
+   * - After the scan swap
+     - 6,900 um2
+     - every flop as SDFH, the scan enable buffered
+   * - Growth to the route
+     - +14%
+     - tree, hold and setup repair, 14.0% in the first routed slice
    * - Taps
      - +0.6%
      - TAPCELL every 25 um in every row
@@ -41,11 +43,15 @@ placement adds.
      - 3,483 um2
      - two fakeram7_64x256, one fakeregfile_64x64, two fakeram_32x46
    * - Core
-     - 141.264 x 140.940 um
-     - 10,550 um2 / 0.53, width on a 0.432 um grid, height in row pairs
+     - 146.448 x 146.880 um
+     - (6,900 x 1.14 x 1.006 + 3,483) um2 / 0.53, width on a 0.432 um
+       grid, height in row pairs
    * - Die
-     - 145.584 x 145.260 um
+     - 150.768 x 151.200 um
      - core plus a 2.16 um margin on every side
+
+The routed slice of this outline fills 52.76% of its core (7,795 um2 of
+cells, 73 um2 of taps), with 13.0% growth from the scan netlist.
 
 The margin of 2.16 um is the least common multiple of the row pair (0.54 um)
 and the M4 pitch (0.048 um), so that macros placed on the core edge have
