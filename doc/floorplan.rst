@@ -119,10 +119,10 @@ M1 to M9, with no grid in it.
      - Value
      - Derivation
    * - Slice
-     - 145.584 x 145.260 um
+     - 150.768 x 151.200 um
      - from the slice
    * - Slice pitch
-     - 155.520 um
+     - 160.704 um
      - slice width plus 10 um, on a 0.144 um grid
    * - Channel
      - 9.936 um
@@ -131,18 +131,21 @@ M1 to M9, with no grid in it.
      - 90.18 um
      - see below
    * - Die
-     - 771.984 x 385.020 um
+     - 797.904 x 396.900 um
      - five slices and four channels wide, two slices and the spine high,
        with a 2.16 um margin
    * - Notch
-     - from x = 468.720 um, y = 237.600 um
+     - from x = 484.272 um, y = 243.540 um
      - one channel east of ``u_slice_7``, above the spine
 
 The slice origins stay on the 0.144 um grid, the least common multiple of
 the M3 and M5 pitches, so the slice pins fall on the top's tracks.
 
-The channels are plain. Rows exist only in the spine, 1.08 um clear of the
-slices, so no cell is placed in a channel or in the notch. The 2.16 um
+The channels are plain. Rows exist only in the spine, 5.4 um clear of the
+slices, so no cell is placed in a channel or in the notch, and the wires
+from each slice's 2,400 pins fan out over a band free of cells. With 1.08 um
+of clearance the first detailed route left its shorts and spacing faults in
+the rows next to the pin edges. The 2.16 um
 margin between each slice and the die edge is blocked on M1 to M7, because
 the router otherwise takes it as a bypass for the spine, down over a slice
 on M7 and back.

@@ -75,9 +75,13 @@ foreach region $outer {
 }
 
 # Standard cells live in the spine alone: rows elsewhere would sit in the
-# channels, which stay plain, or in the notch.
-set row_bottom [expr {$spine_bottom + 1.08}]
-set row_top [expr {$spine_top - 1.08}]
+# channels, which stay plain, or in the notch. Each slice brings about 2,400
+# pins to its edge, and the first detailed route left its shorts and spacing
+# faults in the rows next to those edges, so the rows keep a band clear along
+# both sides of the spine for the wires to fan out.
+set pin_band 5.4
+set row_bottom [expr {$spine_bottom + $pin_band}]
+set row_top [expr {$spine_top - $pin_band}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < round($row_bottom * $dbu) || [$box yMax] > round($row_top * $dbu)} {
@@ -85,13 +89,6 @@ foreach row [$block getRows] {
   }
 }
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
-
-# Each slice brings about 2,400 pins to its edge. The first detailed route
-# left its shorts and spacing faults in the rows next to those edges, so the
-# cells keep a band clear along them for the wires to fan out.
-set pin_band 5.4
-create_blockage -region [list 0 $spine_bottom $die_width [expr {$spine_bottom + $pin_band}]]
-create_blockage -region [list 0 [expr {$spine_top - $pin_band}] $notch_left $spine_top]
 
 proc port_names {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
