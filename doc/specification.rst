@@ -127,11 +127,39 @@ slices, in the order ``u_slice_5``, ``u_slice_0``, ``u_slice_6``,
 ``u_slice_1``, ``u_slice_7``, ``u_slice_2``, ``u_slice_3``, ``u_slice_4``.
 Each slice holds one register stage of each chain. In every cycle in which
 ``hold`` is low, a stage loads the upstream request if there is one, and
-otherwise its own, if it has one ready. While ``hold`` is high every stage
-keeps its contents and the slice inserts nothing. A slice nearer the head of
-the chain therefore has priority; a slice further down waits at most until
-the slices ahead of it run out of work, which the credit stall at the parser
-bounds. The chain's first stage has its inputs tied off.
+otherwise its own, if it has one ready and the passing wave is open to it.
+While ``hold`` is high every stage keeps its contents and the slice inserts
+nothing. The chain's first stage has its inputs tied off.
+
+Each slice counts the cycles in which the chain's ``hold`` is low, modulo 16,
+and all counts are equal because reset and ``hold`` reach every slice in the
+same cycle. A request that enters at chain position ``p`` (0 for
+``u_slice_5`` to 7 for ``u_slice_4``) when the count is ``t`` travels in wave
+``(t - p) mod 16``. Every wave has an owner position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waves
+     - Owner position
+   * - 0 to 7
+     - the wave number
+   * - 8 to 14
+     - the wave number minus 8
+   * - 15
+     - 0
+
+A slice inserts its own request only into an empty wave whose owner is its
+own position or a position ahead of it, because such a wave has already
+passed its owner. Position 0 therefore owns three waves of 16, positions 1 to
+6 two each and position 7 one, and every position also takes the waves that
+the positions ahead of it leave empty. A slice whose last own request entered
+a chain 16 or more cycles before may also take any empty wave of it, so that
+a lone request is not delayed by the frame and the read of a lone line
+follows ``CLOSE_AGE`` exactly. A slice ahead can therefore take at most one
+wave of another position in 16 cycles, and no slice is kept out of a chain by
+the slices ahead of it. Both chains follow the same rules with their own
+counts.
 
 ``axi_port`` raises ``ar_hold`` and ``wr_hold`` from registers, when its
 queue for that channel has room for no more than the one request that may
@@ -283,9 +311,10 @@ RMW engine
 ``rmw_engine`` issues the read of a closed slot that no longer waits for a
 predecessor, lowest slot first, while fewer than 16 slots are reading, with ID
 ``{slice_id, slot}``. A slice inserts its own reads into the chain at least
-``READ_GAP`` cycles apart (7). This keeps read data for one slice close to the
-rate at which its engine takes it, because a burst of beats for one slice
-would fill the read buffer of ``axi_port`` and stop read data for all. A slot's wait is cleared when its predecessor's write
+``READ_GAP`` cycles apart (3), which is the engine's time for a line with
+four lanes. This keeps read data for one slice close to the rate at which its
+engine takes it, because a burst of beats for one slice would fill the read
+buffer of ``axi_port`` and stop read data for all. A slot's wait is cleared when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and

@@ -1,6 +1,6 @@
 module rmw_engine #(
   parameter int ALU_LANES = 8,
-  parameter int READ_GAP = 7
+  parameter int READ_GAP = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -341,6 +341,82 @@ module rmw_engine #(
     write_high <= park_capture ? bank1_rdata : engine_wdata[511:256];
   end
 
+  // request chain turns
+  // A request entered at chain position p in chain cycle t stays in wave
+  // t - p, and each wave of a 16-wave frame belongs to one position. A slice
+  // inserts its own request only into a wave of its own or of a position
+  // ahead of it, which that position has left empty, so every position keeps
+  // a share. The head owns three waves and the tail one, because the tail
+  // also takes every wave left over ahead of it.
+  localparam logic [15:0][2:0] WAVE_OWNER = {
+    3'd0, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0,
+    3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
+  };
+
+  logic [2:0] position;
+
+  always_comb begin
+    case (slice_id)
+      3'd5:    position = 3'd0;
+      3'd0:    position = 3'd1;
+      3'd6:    position = 3'd2;
+      3'd1:    position = 3'd3;
+      3'd7:    position = 3'd4;
+      3'd2:    position = 3'd5;
+      3'd3:    position = 3'd6;
+      default: position = 3'd7;
+    endcase
+  end
+
+  logic [3:0] ar_time;
+  logic [3:0] wr_time;
+  logic [3:0] ar_wave;
+  logic [3:0] wr_wave;
+  logic       ar_turn;
+  logic       wr_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_time <= '0;
+      wr_time <= '0;
+    end else begin
+      if (!ar_hold) begin
+        ar_time <= ar_time + 4'd1;
+      end
+      if (!wr_hold) begin
+        wr_time <= wr_time + 4'd1;
+      end
+    end
+  end
+
+  // A slice whose last own request is 16 cycles old takes any empty wave, so
+  // a lone request is not delayed by the frame and the close age stays exact.
+  logic [3:0] ar_quiet;
+  logic [3:0] wr_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_quiet <= '0;
+      wr_quiet <= '0;
+    end else begin
+      if (ar_issue) begin
+        ar_quiet <= 4'd15;
+      end else if (ar_quiet != '0) begin
+        ar_quiet <= ar_quiet - 4'd1;
+      end
+      if (write_issue) begin
+        wr_quiet <= 4'd15;
+      end else if (wr_quiet != '0) begin
+        wr_quiet <= wr_quiet - 4'd1;
+      end
+    end
+  end
+
+  assign ar_wave = ar_time - 4'(position);
+  assign wr_wave = wr_time - 4'(position);
+  assign ar_turn = (ar_quiet == '0) || (WAVE_OWNER[ar_wave] <= position);
+  assign wr_turn = (wr_quiet == '0) || (WAVE_OWNER[wr_wave] <= position);
+
   // read request chain stage
   // Own reads are spaced READ_GAP cycles apart, near the rate at which the
   // engine takes read data, so that beats for one slice cannot fill the port's
@@ -350,7 +426,7 @@ module rmw_engine #(
   logic       ar_own;
 
   assign ar_own = ar_ready && (reading_count < 5'd16) && (read_pause == '0) && !park_capture
-               && !rmw_want;
+               && !rmw_want && ar_turn;
   assign ar_issue = !ar_hold && !ar_in_valid && ar_own;
 
   always_ff @(posedge clk) begin
@@ -382,17 +458,19 @@ module rmw_engine #(
   end
 
   // write chain stage
+  logic write_own;
   logic chain_load;
   logic chain_clk;
 
-  assign write_issue = !wr_hold && !wr_in_valid && write_full;
-  assign chain_load = !wr_hold && (wr_in_valid || write_full);
+  assign write_own = write_full && wr_turn;
+  assign write_issue = !wr_hold && !wr_in_valid && write_own;
+  assign chain_load = !wr_hold && (wr_in_valid || write_own);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_out_valid <= 1'b0;
     end else if (!wr_hold) begin
-      wr_out_valid <= wr_in_valid || write_full;
+      wr_out_valid <= wr_in_valid || write_own;
     end
   end
 
