@@ -156,8 +156,11 @@ is covered by the message model instead.
 The RMW engine is modelled as holding both banks for its whole access. The
 RTL lets a staging read start during an ALU pass on a bank that the engine
 neither uses in that cycle nor reads in a later pass, and it spaces a
-slice's own read requests at least seven cycles apart. Neither is in the
-pipeline model. The spacing only delays issue. The staging reads during a
+slice's own read requests at least three cycles apart and inserts them and
+its writes only in the waves of the chains' frame that its position may
+take. Neither is in the pipeline model. The spacing and the frame only
+delay issue, which the model's free choice of admission to the chains
+already covers. The staging reads during a
 pass are covered by the testbench and the slice tests of the findings, not
 by this model.
 
