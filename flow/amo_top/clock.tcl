@@ -88,8 +88,13 @@ report_clock_latency -include_internal_latency -digits 3
 # Every input port has a minimum delay of 0 from the mean arrival, and the
 # registers spread over 100 ps behind a tree that waits for the slices, so
 # some 6,500 ends take hold buffers. That is over the default cap of 20%.
+# The HB delay cells give that delay with one cell where plain buffers took
+# up to three, so they are freed for hold repair alone.
 repair_design
-repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -setup
+unset_dont_use {HB*_ASAP7*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use {HB*_ASAP7*}
 detailed_placement
 check_placement
 

@@ -5,16 +5,21 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
-set place_density 0.55
+# The spine is 85% free, but at a density of 0.55 some 4,300 repair buffers
+# of the buses stood in the first 20 um of the spine between x = 450 and
+# 650 um, around u_slice_3, and nearly all of the detailed route's faults
+# (72,000 after its second pass) lay there, on M2 to M6. Spreading the cells gives the buses
+# and the slice pins' wires their tracks.
+set place_density 0.30
 
 # first placement, for stitching by location
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/amo_top/scan.tcl
 
 # the SDC cuts the scan inputs only once they drive the chains
 read_sdc $sdc
 
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 

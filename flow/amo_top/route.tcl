@@ -39,7 +39,10 @@ if {$step eq "global"} {
   # corner of u_slice_3 and u_slice_4. Buffers stay in setup repair, so that
   # hold buffers from the clock stage are not taken out and put back.
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 40
+  repair_timing -setup -skip_buffer_removal
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 40
+  set_dont_use {HB*_ASAP7*}
   detailed_placement
   global_route -end_incremental
   check_placement
