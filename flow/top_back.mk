@@ -32,11 +32,18 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/global_route.sum FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
 	FLOW_ROUTE_STEP=detailed FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
 
+# timing mended on the routed database
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.sum FORCE
+	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/eco.tcl $(TOP_ROUTE_HOOK))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum | $(TOP_DIR)/route.odb
+	FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
+
 # fill, final database and DEF, with its own timing
-$(TOP_DIR)/final.sum: $(TOP_DIR)/route.sum FORCE
+$(TOP_DIR)/final.sum: $(TOP_DIR)/eco.sum FORCE
 	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/finish.tcl $(TOP_FINISH_HOOK))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum | $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum | $(TOP_DIR)/eco.odb
 	FLOW_FINISH_HOOK=$(TOP_FINISH_HOOK) $(call top_stage,flow/amo_top/finish.tcl,$(TOP_DIR)/finish.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 
 # Fill only: decap cells placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
