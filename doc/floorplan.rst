@@ -28,10 +28,10 @@ with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
      - Value
      - Derivation
    * - Standard cells from synthesis
-     - 6,018 um2
-     - 37,531 cells, 10,803 of them flops
+     - 6,065 um2
+     - 37,930 cells, 10,819 of them flops
    * - After the scan swap
-     - 6,900 um2
+     - 6,949 um2
      - every flop as SDFH, the scan enable buffered
    * - Growth to the route
      - +14%
@@ -43,15 +43,15 @@ with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
      - 3,483 um2
      - two fakeram7_64x256, one fakeregfile_64x64, two fakeram_32x46
    * - Core
-     - 146.448 x 146.880 um
-     - (6,900 x 1.14 x 1.006 + 3,483) um2 / 0.53, width on a 0.432 um
+     - 146.880 x 146.880 um
+     - (6,949 x 1.14 x 1.006 + 3,483) um2 / 0.53, width on a 0.432 um
        grid, height in row pairs
    * - Die
-     - 150.768 x 151.200 um
+     - 151.200 x 151.200 um
      - core plus a 2.16 um margin on every side
 
-The routed slice of this outline fills 52.76% of its core (7,795 um2 of
-cells, 73 um2 of taps), with 13.0% growth from the scan netlist.
+The routed slice of this outline fills 53.04% of its core (7,888 um2 of
+cells, 73 um2 of taps), with 13.5% growth from the scan netlist (run 06).
 
 The margin of 2.16 um is the least common multiple of the row pair (0.54 um)
 and the M4 pitch (0.048 um), so that macros placed on the core edge have
@@ -119,10 +119,10 @@ M1 to M9, with no grid in it.
      - Value
      - Derivation
    * - Slice
-     - 150.768 x 151.200 um
+     - 151.200 x 151.200 um
      - from the slice
    * - Slice pitch
-     - 160.704 um
+     - 161.136 um
      - slice width plus 10 um, on a 0.144 um grid
    * - Channel
      - 9.936 um
@@ -131,11 +131,11 @@ M1 to M9, with no grid in it.
      - 90.18 um
      - see below
    * - Die
-     - 797.904 x 396.900 um
+     - 800.064 x 396.900 um
      - five slices and four channels wide, two slices and the spine high,
        with a 2.16 um margin
    * - Notch
-     - from x = 484.272 um, y = 243.540 um
+     - from x = 485.568 um, y = 243.540 um
      - one channel east of ``u_slice_7``, above the spine
 
 The slice origins stay on the 0.144 um grid, the least common multiple of
