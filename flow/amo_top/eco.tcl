@@ -23,26 +23,35 @@ if {$hook ne ""} {
   source $hook
 }
 
-# The last misses are mended on the routed database. Timing comes from the
-# global routes, which read setup 20 to 45 ps worse than the extracted
-# wires, so the repair leaves margin; only nets whose pins change are routed
-# again.
+# Timing is judged on extracted wires. Sign-off read hold about 1.3 ps
+# worse than the flow on the slice, so hold needs 2 ps in hand here.
+set hold_goal 2.0
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= $hold_goal} {
+  puts "eco: nothing to mend"
+  save_stage eco
+  exit
+}
+
+# The repair keeps the extracted wires of the nets it does not touch; only
+# nets whose pins change are routed again. Timed on global routes instead,
+# hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
 global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-repair_timing -setup -skip_buffer_removal
-unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin 3 -skip_buffer_removal
-set_dont_use {HB*_ASAP7*}
+if {$setup < 0} {
+  repair_timing -setup -skip_buffer_removal
+}
+if {$hold < $hold_goal} {
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin $hold_goal -skip_buffer_removal
+  set_dont_use {HB*_ASAP7*}
+}
 detailed_placement
 check_placement
 global_route -end_incremental
 global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 12
