@@ -126,9 +126,10 @@ Checks
        skew over every register clock pin of a clock, SRAMs included, is at
        most 50 ps, and the insertion delay at most 500 ps. The top counts
        each slice's registers at its clock pin's arrival plus the slice's
-       own fastest and slowest insertion. A clock whose registers are
-       driven from its port, or from a net of more than 100 sinks, has no
-       tree and fails.
+       own fastest and slowest insertion. A register behind an inverted
+       clock pin is measured from the clock's falling edge and against the
+       others of that edge. A clock whose registers are driven from its
+       port, or from a net of more than 100 sinks, has no tree and fails.
 
 The reset check leaves out the data outputs, whose value means nothing
 until their control says so: ``cpl_msg_id``, ``cpl_status``,

@@ -36,6 +36,9 @@ set_propagated_clock [all_clocks]
 %(parasitics)s
 
 set out [open {%(dump)s} w]
+foreach clock [all_clocks] {
+  puts $out [join [list clock [get_name $clock] [get_property $clock period]] "\t"]
+}
 set fanout [dict create]
 foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -54,7 +57,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   lassign [dict get $fanout $net_name] loads driver_cell
   set master [get_property [get_property $pin instance] ref_name]
   puts $out [join [list sink [get_full_name $pin] [join $clocks ,] [get_property $pin arrival_max_rise] \
-    $master $loads $driver_cell $net_name] "\t"]
+    [get_property $pin arrival_max_fall] $master $loads $driver_cell $net_name] "\t"]
 }
 puts $out end
 close $out
@@ -77,6 +80,7 @@ def read_dump(path):
     if not os.path.isfile(path):
         raise CheckError("the layout tool wrote no arrivals")
     sinks = []
+    periods = {}
     unclocked = 0
     ended = False
     with open(path) as handle:
@@ -86,16 +90,37 @@ def read_dump(path):
                 ended = True
             elif words and words[0] == "unclocked":
                 unclocked += 1
+            elif words and words[0] == "clock":
+                try:
+                    periods[words[1]] = float(words[2])
+                except (IndexError, ValueError):
+                    raise CheckError("%s:%d: cannot read '%s'" % (path, number, line.strip()[:100]))
             else:
                 try:
-                    _, pin, clocks, arrival, master, loads, driver, net = line.rstrip("\n").split("\t")
+                    _, pin, clocks, arrival, fall, master, loads, driver, net = line.rstrip("\n").split("\t")
                     sinks.append({"pin": pin, "clocks": clocks.split(","), "arrival": float(arrival),
+                                  "fall": float(fall),
                                   "master": master, "kind": kind_of(master), "loads": int(loads),
                                   "driver": driver, "net": net})
                 except ValueError:
                     raise CheckError("%s:%d: cannot read '%s'" % (path, number, line.strip()[:100]))
     if not ended:
         raise CheckError("the arrivals in %s end early" % path)
+    if not periods:
+        raise CheckError("the arrivals in %s name no clock period" % path)
+
+    # Every clock has a 50% waveform. A register behind an inverted clock pin
+    # sees its pin rise after the clock falls, half a period late: its
+    # insertion delay counts from that edge, and its skew against the others
+    # of that edge.
+    for sink in sinks:
+        sink["edge"] = "rise"
+        period = periods.get(sink["clocks"][0])
+        if period is None:
+            raise CheckError("no period for clock %s" % sink["clocks"][0])
+        if sink["arrival"] > sink["fall"]:
+            sink["edge"] = "fall"
+            sink["arrival"] -= period / 2.0
     return sinks, unclocked
 
 
@@ -110,7 +135,8 @@ def judge(sinks, block_figures, options):
     by_clock = {}
     for sink in sinks:
         for clock in sink["clocks"]:
-            by_clock.setdefault(clock, []).append(sink)
+            name = clock if sink["edge"] == "rise" else clock + " (falling edge)"
+            by_clock.setdefault(name, []).append(sink)
     if not by_clock:
         raise CheckError("no register clock pin has a clock")
 
