@@ -83,8 +83,8 @@ reason = "held by clk from the access until the request falls, and read in reg_c
 
 [[crossing]]
 scheme = "other"
-from = ["u_mbist.result"]
-reason = "stable from BIST done onwards; MBIST_STATUS shows the synchronized done in bit 0, and the host takes the result only once done reads 1"
+from = ["u_mbist.chain"]
+reason = "the result register, stable from BIST done onwards; MBIST_STATUS shows the synchronized done in bit 0, and the host takes the result only once done reads 1"
 
 # scan chains
 [[crossing]]

@@ -159,14 +159,18 @@ set_io_pin_constraint -pin_names {tck trst_n tms tdi tdo tdo_en test_mode scan_e
   -region bottom:[format %.3f $left]-[format %.3f $right]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7}
 
-# scan flops; the TAP's registers stay off the chains
+# Scan flops. The TAP's registers stay off the chains, and so does the first
+# stage of each synchronizer, which must feed its second stage alone.
 set excluded {}
 foreach inst [$block getInsts] {
-  if {[scan_twin [[$inst getMaster] getName]] ne "" && [clock_root $inst] eq "tck"} {
+  if {[scan_twin [[$inst getMaster] getName]] eq ""} {
+    continue
+  }
+  if {[clock_root $inst] eq "tck" || [regexp {_sync\.meta\$} [$inst getName]]} {
     lappend excluded [$inst getName]
   }
 }
-puts "scan: [llength $excluded] registers on tck stay unscanned"
+puts "scan: [llength $excluded] registers on tck and synchronizer first stages stay unscanned"
 scan_swap_flops $block scan_en $excluded
 
 save_stage floorplan
