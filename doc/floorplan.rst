@@ -243,7 +243,8 @@ its ``--self-test`` shows every check failing on a spoiled copy.
    * - Check
      - Rule
    * - utilization
-     - slice within 1 point of 53%
+     - placed slice from 49% to 54%, which leaves the room of the 14%
+       growth to the route under the routed 53%
    * - macros
      - slice: banks MY and R0 in the south corners, small macros on the
        south edge between them; top: the arrangement above, channels over 0

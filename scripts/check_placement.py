@@ -9,6 +9,9 @@ import sys
 from dataclasses import dataclass, field
 
 UTILIZATION = 0.53
+# The placed slice leaves room for what the clock tree, hold repair and
+# timing repair add up to the route, about 3 points at a 14% allowance.
+PLACED_ROOM = 0.04
 UTILIZATION_TOLERANCE = 0.01
 TAP_REACH_UM = 30.0
 CHAIN_BALANCE = 0.02
@@ -415,9 +418,10 @@ def check_utilization(context):
         used += master.width * master.height
     share = used / core
     context["figures"]["utilization_pct"] = round(100 * share, 2)
-    if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append("utilization %.1f%% is not within %.0f points of %.0f%%"
-                      % (100 * share, 100 * UTILIZATION_TOLERANCE, 100 * UTILIZATION))
+    if share < UTILIZATION - PLACED_ROOM or share > UTILIZATION + UTILIZATION_TOLERANCE:
+        faults.append("utilization %.1f%% is not within %.0f%% to %.0f%%"
+                      % (100 * share, 100 * (UTILIZATION - PLACED_ROOM),
+                         100 * (UTILIZATION + UTILIZATION_TOLERANCE)))
     return faults
 
 
