@@ -98,7 +98,7 @@ signoff:
 	rm -rf $(SLICE) $(TOP)
 	$(MAKE) $(SLICE)/final.def $(SLICE)/final.gds
 	signoff run signoff/amo_slice.toml -j $(THREADS)
-	$(MAKE) $(TOP)/final.def $(TOP)/final.gds
+	$(MAKE) $(TOP)/final.def $(TOP)/final.gds bumps
 	signoff run signoff/amo_top.toml -j $(THREADS)
 	$(MAKE) checks
 
