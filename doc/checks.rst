@@ -202,11 +202,9 @@ A slice netlist without ``amo_slice`` stopped the run with ``u_slice_0 LEF
 master amo_slice not found``, and a slice SPEF of one unknown net gave
 ``the parasitics of u_slice_0 annotated no net``.
 
-Each run took 40 to 50 seconds on four threads, about two and a quarter
-minutes for the three modes of a corner. The sign-off parasitics of the top
-did not exist yet, so the first run took the top's parasitics from the
-flow's own extraction at both corners and the slice's from a sign-off run
-older than the slice's final netlist.
+Each run takes 40 to 50 seconds on four threads, about two and a quarter
+minutes for the three modes of a corner. On the final netlists of runs 06
+and 07 with their sign-off parasitics the check passes:
 
 .. list-table::
    :header-rows: 1
@@ -218,48 +216,108 @@ older than the slice's final netlist.
      - Crossing worst (ps)
    * - SS ``func``
      - setup
-     - -514.6
-     - -2,479,417
-     - -61.0
+     - 55.7
+     - 0
+     - 139.8
    * - SS ``mbist``
      - setup
-     - -514.6
-     - -2,456,169
-     - 53.0
+     - 55.7
+     - 0
+     - 139.8
    * - SS ``shift``
      - setup
-     - 554.4
+     - 641.3
      - 0
-     - 3,448.6
+     - 2,619.8
    * - SS ``shift``
      - hold
-     - -14.4
-     - -39.7
-     - 83.9
+     - 9.6
+     - 0
+     - 86.4
    * - FF ``func``
      - hold
-     - -31.9
-     - -22,660
-     - 9.0
+     - 2.8
+     - 0
+     - 29.5
    * - FF ``mbist``
      - hold
-     - -31.9
-     - -22,198
-     - 9.0
+     - 2.8
+     - 0
+     - 29.5
    * - FF ``shift``
      - hold
-     - -31.9
-     - -22,725
-     - 9.0
+     - 2.8
+     - 0
+     - 29.5
 
-The run fails. The slice's parasitics name at least 3,000 nets and pins
-that its final netlist lacks, and 25,517 drivers are left without
-parasitics. The worst setup path lies inside ``u_slice_4``, from
-``u_key.check_line[39]`` to ``u_hazard.u_open_order.count[2]``. The worst
-crossing in ``func`` runs from the top's ``u_regs.key_base_hi[7]`` to the
-write data of ``u_slice_4/u_key_low``. Hold fails at the top's
-``msg_data`` inputs. The check times coupling capacitance as grounded, and
-the SRAMs have one timing view for both corners.
+The worst setup path lies inside ``u_slice_5``, in its staging loop. The
+worst hold path runs from the top's ``msg_data[212]`` input into the
+parser. The worst crossing for setup runs from the credit register of
+``u_slice_4``'s ingress to the element distributor, and for hold from
+``u_slice_5``'s pending table to the completion unit. 329 drivers have no
+parasitics in every run, the same in each mode. The check times coupling
+capacitance as grounded, and the SRAMs have one timing view for both
+corners.
+
+An earlier run on products that did not belong together (the top's own
+flow extraction with a slice SPEF older than its netlist) failed, as it
+must: the slice's parasitics named some 3,000 nets that its netlist lacked.
+
+Results on the final netlists
+-----------------------------
+
+The final netlists, DEFs and databases of runs 06 and 07 gave these
+figures. Only the clock tree check fails, at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - scan shift, slice
+     - 8 chains of 1,352 to 1,353 flops, 10,957 bits compared
+     - pass
+   * - scan shift, top
+     - 64 chains of 1,521 to 1,523 flops, 98,552 bits compared
+     - pass
+   * - BIST
+     - 40 macros clean in two runs, 40 of 40 planted faults reported at
+       their address, from both seeds
+     - pass
+   * - reset
+     - 9 of 9 controls known in 200 cycles
+     - pass
+   * - SLVT share
+     - slice 3.7% of 49,294 cells, top 15.3% of 54,973, block 5.1% of
+       449,325
+     - pass
+   * - chain balance
+     - slice 0.07%, top 0.13%
+     - pass
+   * - utilization
+     - 53.04%
+     - pass
+   * - channels
+     - 9.936 um
+     - pass
+   * - clock tree, slice
+     - ``clk`` insertion 224 to 267 ps, skew 42.8 ps
+     - pass
+   * - clock tree, top
+     - ``clk`` insertion 520 to 603 ps, skew 83.0 ps; ``reg_clk``
+       insertion 533 to 539 ps
+     - fail
+   * - flat timing
+     - setup +55.7 ps at SS, hold +2.8 ps at FF
+     - pass
+
+The top's tree reaches the slice clock pins 253 to 276 ps after the edge,
+and each slice adds 224 to 267 ps of its own, so the slices' registers lie
+between 477 and 543 ps before derates, around the top's own registers at
+479 ps on average. Both the sum and the spread of the two levels' trees are
+over the limits, which were set for one tree. ``reg_clk`` is brought level
+with ``clk`` for ``shift`` and inherits its insertion delay.
 
 Results on the placed netlists
 ------------------------------
