@@ -312,10 +312,10 @@ figures. Only the clock tree check fails, at the top.
      - setup +55.7 ps at SS, hold +2.8 ps at FF
      - pass
 
-The top's tree reaches the slice clock pins 253 to 276 ps after the edge,
-and each slice adds 224 to 267 ps of its own, so the slices' registers lie
-between 477 and 543 ps before derates, around the top's own registers at
-479 ps on average. Both the sum and the spread of the two levels' trees are
+At SS the top's tree reaches the slice clock pins 253 to 313 ps after the
+edge, from the earliest to the latest arrival, and each slice adds 224 to
+267 ps of its own. The top's own registers are clocked 479 ps after the
+edge on average. Both the sum and the spread of the two levels' trees are
 over the limits, which were set for one tree. ``reg_clk`` is brought level
 with ``clk`` for ``shift`` and inherits its insertion delay.
 
