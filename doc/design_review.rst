@@ -89,8 +89,9 @@ not yet run says so.
        the port bounds line RMWs to one a cycle, so no traffic keeps more
        lanes busy in total. A single slice can be busier than the average,
        which row S3 covers.
-     - Sign-off ``power`` and ``ir`` at both levels (not yet run); the
-       derivation in the Specification, Peak power.
+     - Sign-off ``power`` and ``ir`` at both levels, runs 06 and 07 (the
+       slice's drop is over its share, see those records); the derivation
+       in the Specification, Peak power.
    * - R8
      - The locked cell counts are twice the plan, so an oversized slice
        would pass and not force ``ALU_LANES`` down.
@@ -112,7 +113,10 @@ not yet run says so.
      - medium
      - Spine sized for at most 60% of the M4 and M6 tracks, about 90 um at
        first estimate (Floorplan).
-     - Top global route with no overflow in the spine (not yet run).
+     - Top global route, run 07: no overflow in the spine; one track short
+       in the channel beside ``u_slice_0``, where ``scan_out[0]`` runs, which
+       the detailed route resolved. The spine's derivation from its track
+       count is in the Floorplan chapter, section Spine height.
    * - R11
      - The 776 SRAM inputs of a slice may need several thousand hold
        buffers, which the cell estimate leaves out.

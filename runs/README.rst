@@ -64,3 +64,21 @@ standard-cell area in um2 without macros.
      - 0
      - 6,915
      - 
+   * - 06_slice_route
+     - ``amo_slice``
+     - GDS and views at the frozen outline; whole sign-off
+     - +0.039
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 11,444 with macros
+   * - 07_top_route
+     - ``amo_top``
+     - GDS with an ECO stage; sign-off partly finished
+     - +0.067
+     - 0
+     - +0.007 (``mbist``)
+     - 0 in the spine
+     - 1
+     - 191,428 with slices

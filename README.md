@@ -9,13 +9,21 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Placed top with its eight slices](runs/03_top_placement.png)
+![Routed top with its eight slices](runs/07_top_route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, both levels
-through placement and the slice through routing and GDS are in place; the
-top's routing and the whole sign-off of both levels are not finished.
+The design is **not signed off**. Both levels are routed to GDS. The whole
+sign-off ran on the slice (run 06), and on the top in parts, of which the
+DRC and some timing and drop checks had not finished when run 07 was
+recorded. The figures below come from the RTL and flow of commit
+`bd1c76b`, whose RTL is that of `a229fce`.
+
+**RTL freeze.** The RTL is frozen at commit `a229fce`. The slice's outline
+follows from it: a core of 146.880 um square, which the routed slice fills
+to 53.04%, derived in the Floorplan chapter (section Outline). From here on
+an RTL change needs a reason from a sign-off report, a review or a failing
+test, named in its commit.
 
 Closed:
 
@@ -25,48 +33,62 @@ Closed:
 - RTL of both levels at full size, with `ALU_LANES` at 4 from the first
   synthesis count (`runs/01_first_synthesis.rst`)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage at both and mutants at the slice, and the reference
-  model in `model/`
-- both levels placed within the timing goal of the placed trial netlist
-  (runs 02 and 03), and the slice routed with setup and hold met at every
-  corner on extracted wires (run 04)
-- CI: `make ci` (bench, coverage and mutants at both levels, the slice through
-  global placement, equivalence of the placed slice with the RTL, early
-  sign-off at both levels, placement checks)
+  levels, with coverage and mutants at both, and the reference model in
+  `model/`
+- the slice routed to GDS and views at its frozen outline (run 06): every
+  layout, timing and function check of its whole sign-off passes; the drop
+  at its key SRAMs stands open
+- the top routed to GDS with the eight routed slices (run 07): one router
+  violation left, LVS, grid and crossings pass in its sign-off
+- own checks on the final netlists: scan shift through all 64 chains,
+  BIST through the TAP with every macro passing and planted faults found,
+  no unknown control output after reset, SLVT share, chain balance,
+  utilization and channel widths pass; flat timing across both levels passes
+  in every mode (setup +55.7 ps, hold +2.8 ps)
+- CI: `make ci` (bench, coverage and mutants at both levels, the slice
+  through global placement, equivalence of the placed slice with the RTL,
+  early sign-off at both levels, placement checks)
 
-Open:
+Open (each with its figure in `signoff/pending` or the run records):
 
-- the throughput goals: 866 stream beats and 749 line writes per 1,000
-  cycles against 980 (`signoff/pending`)
-- the top's mutants: 24 of 30 caught against 26, with six survivors to test
-  (`signoff/pending`)
-- routing of the top, the whole sign-off of both levels, flat timing, power
-  and IR drop
-- the own checks on the final netlists; the routed slice fills 56.9% of its
-  core against 53%
-- RTL freeze, which waits for the throughput work
+- the throughput goals: 863 stream beats and 825 line writes per 1,000
+  cycles against 980
+- the slice's static drop at its key SRAMs, 1.49% against its 0.8% share
+- the top's sign-off: the detailed route left one spacing fault, and the
+  sign-off's own routing check marks more, where the ECO stage's extraction
+  dropped the router's patches of the nets it did not route again (run
+  07); the top's DRC ran on only part of its windows; its timing, power
+  and drop checks had not all come in when run 07 was recorded
+- the own clock tree check at the top: `clk` reaches the slices' registers
+  up to 603 ps after the edge, with 83 ps of skew over the block, against
+  500 ps and 50 ps
+- a mutant of the request chains' wave rule survives the top's bench; no
+  bench model of the wave frame checks the order of reads under contention
+- the cell counts are about 1.5 times the plan's estimates (slice 37,930,
+  top 22,704 of its own)
 
 ## Targets and results
 
-Figures name the run that made them. The bench figures are from the sign-off
-bench at commit `49bb008`; the placement figures from runs 02 and 03, made
-from the first synthesis; the routed slice from run 04.
+Figures name the run that made them. Bench figures are from the sign-off
+bench at commit `a229fce`, layout figures from runs 06 (slice) and 07 (top).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice placed +73 ps, top placed +63 ps; slice routed +41 ps (`func`, SS) | runs 02, 03, 04 |
-| hold, FF | slack at least 0 | slice routed +7 ps (`func`) | run 04 |
-| stream beats per 1,000 cycles | at least 980 | 866 | bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 749 | bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +39.4 ps (sign-off); top +48.0 ps (flow, extracted); flat +55.7 ps | runs 06, 07, `make checks` |
+| hold, FF | slack at least 0 | slice +7.0 ps (sign-off); top +6.5 ps (flow, extracted); flat +2.8 ps | runs 06, 07, `make checks` |
+| stream beats per 1,000 cycles | at least 980 | 863 | bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 825 | bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
-| slice utilization | 53% | 53.5% placed, 56.9% routed | runs 02, 04 |
-| SLVT share | at most 28% | slice 6.8%, top 9.3%, block 7.1% (placed) | `doc/checks.rst` |
-| chain lengths | within 2% | slice 0.07%, top 0.13% (placed) | `doc/checks.rst` |
-| channels between slices | at most 12 um | 9.936 um | `doc/floorplan.rst` |
-| cells | slice 25,000, top 14,000 (estimates) | slice 37,750, top about 22,600 | run 04, `runs/01_first_synthesis.rst` |
-| IR drop | 3% per rail at 1.25 times peak | not run | |
-| coverage, lines and branches | at least 90% | 99.0% and 96.3% | sign-off bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass on the placed netlists | `doc/checks.rst` |
+| slice utilization | 53% | 53.04% routed | run 06 |
+| SLVT share | at most 28% | slice 3.7%, top 15.3%, block 5.1% (final) | `make checks` |
+| chain lengths | within 2% | slice 0.07%, top 0.13% (final) | `make checks` |
+| channels between slices | at most 12 um | 9.936 um | `make checks` |
+| router violations | none | slice 0, top 1 | runs 06, 07 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 1.49% (VDD), 1.35% (VSS); top not finished | runs 06, 07 |
+| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 42.8 ps, 267 ps; top 83.0 ps, 603 ps | `make checks` |
+| cells | slice 25,000, top 14,000 (estimates) | slice 37,930, top 22,704 | synthesis at `a229fce` |
+| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top passes, 17 places uncovered | runs 06, 07 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass | `make checks` |
 
 ## Contents
 
@@ -78,11 +100,11 @@ from the first synthesis; the routed slice from run 04.
 | `model/` | reference model of the block at its ports, with its tests |
 | `murphi/` | ordering models of the slice, run by `make model` |
 | `constraints/` | SDC of each level for the modes `func`, `mbist` and `shift` |
-| `flow/` | Tcl flow of each level: setup, floorplan, power grid, scan, placement, clock tree, routing |
-| `scripts/` | the project's own checks and the layout pictures |
-| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `flow/` | Tcl flow of each level: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
+| `scripts/` | the project's own checks, the supply bumps and the layout pictures |
+| `signoff/` | sign-off configuration of each level, the locked limits, the bumps and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | own tests (latency, BIST) and their case files |
+| `tests/` | own tests (latency, BIST, protocol cases, gate-level benches) and their case files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building
@@ -97,6 +119,8 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, grid, scan and placement of each level |
 | `make route-slice` | the slice's clock tree, routing, GDS and hand-off views |
+| `make route-top` | the top's clock tree, routing, ECO, GDS and picture |
+| `make bumps` | the supply bumps for the drop analysis, from the top's final DEF |
 | `make checks` | the project's own checks on the final products (`doc/checks.rst`) |
 | `make model` | the protocol models, outside CI |
 | `make signoff` | a full rebuild of both levels and the whole sign-off, outside CI |
