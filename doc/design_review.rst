@@ -89,9 +89,9 @@ not yet run says so.
        the port bounds line RMWs to one a cycle, so no traffic keeps more
        lanes busy in total. A single slice can be busier than the average,
        which row S3 covers.
-     - Sign-off ``power`` and ``ir`` at both levels, runs 06 and 07 (the
-       slice's drop is over its share, see those records); the derivation
-       in the Specification, Peak power.
+     - Sign-off ``power`` and ``ir`` at the slice (run 06, whose drop is
+       over its share) and ``power`` at the top (run 07, where ``ir`` had
+       not finished); the derivation in the Specification, Peak power.
    * - R8
      - The locked cell counts are twice the plan, so an oversized slice
        would pass and not force ``ALU_LANES`` down.
