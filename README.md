@@ -57,8 +57,16 @@ Open (each with its figure in `signoff/pending` or the run records):
 - the top's sign-off: the detailed route left one spacing fault, and the
   sign-off's own routing check marks more, where the ECO stage's extraction
   dropped the router's patches of the nets it did not route again (run
-  07); the top's DRC ran on only part of its windows; its timing, power
-  and drop checks had not all come in when run 07 was recorded
+  07); the top's DRC ran on only part of its windows; its drop, part of
+  its timing and its constraint audits had not come in when run 07 was
+  recorded
+- sign-off figures are not yet recorded in `runs/signoff.csv` for the top,
+  which the record check needs
+- a limit of the sign-off command (pending rows starting with `tool:`): it
+  can exempt only the top's own ports from the comparison with the RTL and
+  the synthesized netlist, not the 64 slice `scan_in` pins that layout
+  feeds from the stitched chains; the scan shift simulation through all 64
+  chains of the final netlists (`make check-scan-shift`) stands in
 - the own clock tree check at the top: `clk` reaches the slices' registers
   up to 603 ps after the edge, with 83 ps of skew over the block, against
   500 ps and 50 ps
