@@ -141,20 +141,20 @@ was written:
      - error
      - ``u_dist.el_group`` undecided behind the lockup latches, and the
        same 64 pins
-   * - grid, lvs, power
+   * - grid, lvs, power, macros
      - pass but for their pending rows
      - written for run 05, with nothing left under them, and now gone
    * - timing (partial)
      - pass so far
      - ``func`` SS setup +0.067 ns, hold +0.010 ns; ``mbist`` FF hold
        +0.007 ns; TT setup +0.271 ns
-   * - routing, macros, ir, slack, clocks, electrical, sdc, exceptions,
+   * - routing, ir, slack, clocks, electrical, sdc, exceptions,
        constrained, corners, levels, record
      - not finished
      -
    * - drc
      - not finished
-     - 277 of 648 windows read
+     - 414 of 648 windows read
 
 .. code-block:: text
 
@@ -190,9 +190,9 @@ only the nets it touched, and saves the database without the patches of
 the others. The timing must be judged in a session of its own, or the
 patches restored by a full detailed route, before the next layout.
 
-Among the DRC windows read so far, the markers outside the classes that
-stock blocks break are GCUT.AUX.1 (179), M4.W.5 (162), V1.M2.EN.2 (24),
-M2.A.1 (11), M3.A.1 (10) and ACTIVE.AUX.1 (10). The DRC has no verdict.
+Among the first 414 DRC windows, the markers outside the classes that
+stock blocks break are GCUT.AUX.1 (290), M4.W.5 (268), V1.M2.EN.2 (33),
+M2.A.1 (18), M3.A.1 (14) and ACTIVE.AUX.1 (10). The DRC has no verdict.
 
 Not checked
 -----------
