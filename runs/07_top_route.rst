@@ -144,12 +144,13 @@ was written:
    * - grid, lvs, power, macros
      - pass but for their pending rows
      - written for run 05, with nothing left under them, and now gone
-   * - timing (partial)
-     - pass so far
-     - ``func`` SS setup +0.067 ns, hold +0.010 ns; ``mbist`` FF hold
-       +0.007 ns; TT setup +0.271 ns
-   * - routing, ir, slack, clocks, electrical, sdc, exceptions,
-       constrained, corners, levels, record
+   * - slack, corners
+     - pass but for their pending rows
+     - setup +0.067 ns at SS, +0.271 at TT, +0.340 at FF in ``func`` and
+       ``mbist``; hold +0.010, +0.009 and +0.007 ns; ``shift`` setup
+       +0.707 ns at SS, hold as in ``func``
+   * - routing, ir, clocks, electrical, sdc, exceptions, constrained,
+       levels, record
      - not finished
      -
    * - drc
@@ -197,10 +198,8 @@ M2.A.1 (18), M3.A.1 (14) and ACTIVE.AUX.1 (10). The DRC has no verdict.
 Not checked
 -----------
 
-- The DRC, the routing check to its end, and the timing of ``func`` at FF
-  and of ``shift`` at SS and FF, together with the drop, the clocks and the
-  constraint audits, which had not finished. The flow's own timing and flat
-  timing cover ``func`` and ``shift`` at both corners.
+- The DRC, the routing check to its end, the drop, the clocks, the
+  electrical limits and the constraint audits, which had not finished.
 - A route without the last spacing fault at ``u_slice_1`` and with the
   router's patches kept through the ECO stage.
 - The own clock tree limits, which the two levels' trees together miss

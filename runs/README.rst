@@ -78,7 +78,7 @@ standard-cell area in um2 without macros.
      - GDS with an ECO stage; sign-off partly finished
      - +0.067
      - 0
-     - +0.007 (``mbist``)
+     - +0.007
      - 0 in the spine
      - 1
      - 191,428 with slices

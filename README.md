@@ -39,7 +39,8 @@ Closed:
   layout, timing and function check of its whole sign-off passes; the drop
   at its key SRAMs stands open
 - the top routed to GDS with the eight routed slices (run 07): one router
-  violation left, LVS, grid and crossings pass in its sign-off
+  violation left; timing at every corner and mode, LVS, grid, macros,
+  power and crossings pass in its sign-off
 - own checks on the final netlists: scan shift through all 64 chains,
   BIST through the TAP with every macro passing and planted faults found,
   no unknown control output after reset, SLVT share, chain balance,
@@ -57,8 +58,8 @@ Open (each with its figure in `signoff/pending` or the run records):
 - the top's sign-off: the detailed route left one spacing fault, and the
   sign-off's own routing check marks more, where the ECO stage's extraction
   dropped the router's patches of the nets it did not route again (run
-  07); the top's DRC ran on only part of its windows; its drop, part of
-  its timing and its constraint audits had not come in when run 07 was
+  07); the top's DRC ran on only part of its windows; its drop, clocks,
+  electrical limits and constraint audits had not come in when run 07 was
   recorded
 - sign-off figures are not yet recorded in `runs/signoff.csv` for the top,
   which the record check needs
@@ -82,8 +83,8 @@ bench at commit `a229fce`, layout figures from runs 06 (slice) and 07 (top).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +39.4 ps (sign-off); top +48.0 ps (flow, extracted); flat +55.7 ps | runs 06, 07, `make checks` |
-| hold, FF | slack at least 0 | slice +7.0 ps (sign-off); top +6.5 ps (flow, extracted); flat +2.8 ps | runs 06, 07, `make checks` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +39.4 ps, top +66.9 ps (sign-off); flat +55.7 ps | runs 06, 07, `make checks` |
+| hold, FF | slack at least 0 | slice +7.0 ps, top +6.5 ps (sign-off); flat +2.8 ps | runs 06, 07, `make checks` |
 | stream beats per 1,000 cycles | at least 980 | 863 | bench `test=workload` |
 | line writes per 1,000 cycles | at least 980 | 825 | bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
