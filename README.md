@@ -61,7 +61,7 @@ Open (each with its figure in `signoff/pending` or the run records):
   07); the top's DRC ran on only part of its windows; its drop, clocks,
   electrical limits and constraint audits had not come in when run 07 was
   recorded
-- sign-off figures are not yet recorded in `runs/signoff.csv` for the top,
+- sign-off figures are not yet recorded in `runs/signoff.csv` for either level,
   which the record check needs
 - a limit of the sign-off command (pending rows starting with `tool:`): it
   can exempt only the top's own ports from the comparison with the RTL and
