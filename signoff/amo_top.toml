@@ -43,10 +43,10 @@ name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops, chains, lockup latches and scan_out gates are added by the layout flow"
+reason = "the scan flops, chains, lockup latches and scan_out gates are added by the layout flow; the layout feeds each slice's scan_in pins from the top's chain segments where the RTL takes them from the scan_in ports, and a slice reads them only while scan_en is 1"
 
 [[allow]]
 what = "latch"
