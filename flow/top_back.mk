@@ -32,12 +32,14 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/global_route.sum FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
 	FLOW_ROUTE_STEP=detailed FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
 
-# timing mended on the routed database
+# timing mended on the routed database: extraction in a session of its own,
+# then the repair
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/route.sum FORCE
 	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/eco.tcl $(TOP_ROUTE_HOOK))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum | $(TOP_DIR)/route.odb
-	FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
+	FLOW_ECO_STEP=measure FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco_measure.log)
+	FLOW_ECO_STEP=repair FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
 
 # fill, final database and DEF, with its own timing
 $(TOP_DIR)/final.sum: $(TOP_DIR)/eco.sum FORCE

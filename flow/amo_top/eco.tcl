@@ -1,4 +1,11 @@
+# Timing mended on the routed database, in two sessions. The first
+# (FLOW_ECO_STEP measure) extracts the wires and writes them as SPEF with the
+# slack they give; the second (repair) reads that SPEF and repairs. Extraction
+# leaves the router's patches out of the database that the session holds, so
+# a database saved after it lost them on nets that no repair touched, and the
+# sign-off's routing check then found end-of-line, spacing and width faults.
 source [file join [file dirname [info script]] setup.tcl]
+set step [env_or FLOW_ECO_STEP repair]
 load_stage route
 
 # func and shift at both corners, as in the route stage
@@ -26,20 +33,35 @@ if {$hook ne ""} {
 # Timing is judged on extracted wires. Sign-off read hold about 1.3 ps
 # worse than the flow on the slice, so hold needs 2 ps in hand here.
 set hold_goal 2.0
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= $hold_goal} {
-  puts "eco: nothing to mend"
-  save_stage eco
+set spef $build_dir/eco_measure.spef
+set measure $build_dir/eco_measure.txt
+if {$step eq "measure"} {
+  file delete $spef $measure
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set channel [open $measure w]
+  puts $channel [format "%.3f %.3f" [worst_slack -max] [worst_slack -min]]
+  close $channel
   exit
 }
 
-# The repair keeps the extracted wires of the nets it does not touch; only
+read_spef $spef
+set channel [open $measure]
+lassign [string trim [read $channel]] setup hold
+close $channel
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# where each cell stands before the repair
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The repair times the nets it does not touch on the extracted SPEF; only
 # nets whose pins change are routed again. Timed on global routes instead,
 # hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
 global_route -start_incremental
+
 if {$setup < 0} {
   repair_timing -setup -skip_buffer_removal
 }
@@ -50,6 +72,26 @@ if {$hold < $hold_goal} {
 }
 detailed_placement
 check_placement
+
+# Nets on a cell that is new, resized or moved lose their wires and are
+# routed again; the wires of every other net stay as the router left them.
+set block [ord::get_db_block]
+set rerouted 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
 
