@@ -12,6 +12,12 @@ define top_stage
 FLOW_THREADS=$(TOP_THREADS) $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); rm -f $@; exit 1; }
 endef
 
+# the ECO's repair and route ran on four threads in run 11
+TOP_ECO_THREADS ?= 4
+define eco_stage
+FLOW_THREADS=$(TOP_ECO_THREADS) $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); rm -f $@; exit 1; }
+endef
+
 # clock tree, balanced against the slices' own insertion delay
 $(TOP_DIR)/clock.sum: $(TOP_DIR)/place.sum FORCE
 	$(call flow_stamp,$< constraints/amo_top.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/clock.tcl $(TOP_CLOCK_HOOK))
@@ -39,7 +45,7 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/route.sum FORCE
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum | $(TOP_DIR)/route.odb
 	FLOW_ECO_STEP=measure FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco_measure.log)
-	FLOW_ECO_STEP=repair FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
+	FLOW_ECO_STEP=repair FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call eco_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
 
 # fill, final database and DEF, with its own timing
 $(TOP_DIR)/final.sum: $(TOP_DIR)/eco.sum FORCE

@@ -62,6 +62,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 # hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
 global_route -start_incremental
 
+# Run 09's sign-off found 478 ports wired straight to logic, and test_mode
+# driven across the die by one buffer at a 2.7 ns edge, since repair passes
+# by every net that case analysis holds constant. Every port gets a buffer
+# of its own, and the test_mode nets are repaired with the strap lifted in
+# both modes. Without a margin six edges came out up to 6 ps over the limit
+# on the final extraction.
+buffer_ports -inputs -outputs
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+repair_design -slew_margin 5
+set_mode func
+set_case_analysis 0 [get_ports test_mode]
+set_mode shift
+set_case_analysis 1 [get_ports test_mode]
+set_mode func
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: with the port buffers setup %.1f ps, hold %.1f ps" $setup $hold]
+
 if {$setup < 0} {
   repair_timing -setup -skip_buffer_removal
 }
