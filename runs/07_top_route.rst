@@ -28,14 +28,8 @@ Detailed route
 --------------
 
 The rows now keep 5.4 um clear of the slice pin edges. At the placement
-density of 0.55 the detailed route still fell only slowly:
-
-.. code-block:: text
-
-   Number of violations = 172748.
-   Number of violations = 106509.
-   Number of violations = 71730.
-   Number of violations = 62180.
+density of 0.55 the detailed route still fell only slowly, from 172,748
+violations to 62,180 in its first three passes.
 
 Nearly all of these lay in the first 20 um of the spine between x = 450 and
 650 um, where the placer had packed some 4,300 repair buffers of the buses.

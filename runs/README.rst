@@ -82,3 +82,39 @@ standard-cell area in um2 without macros.
      - 0 in the spine
      - 1
      - 191,428 with slices
+   * - 08_slice_grid
+     - ``amo_slice``
+     - GDS and views; whole sign-off passes, recorded
+     - +0.030
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 11,454 with macros
+   * - 09_top_route
+     - ``amo_top``
+     - GDS; whole sign-off recorded, fails electrical and ir
+     - +0.060
+     - 0
+     - +0.009
+     - 1 gcell edge in the spine
+     - 0
+     - 191,749 with slices
+   * - 10_throughput_study
+     - RTL copy
+     - sign-off bench only; not adopted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 40,653 cells synthesized
+   * - 11_top_eco
+     - ``amo_top``
+     - ECO of run 09 with port buffers; sign-off timing in part
+     - +0.047
+     - 0
+     - 
+     - 
+     - 0
+     - 191,851 with slices

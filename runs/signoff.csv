@@ -1,0 +1,32 @@
+name,figure,value
+amo_slice,bench_beats_per_kcycle,863
+amo_slice,bench_rmw_per_kcycle,825
+amo_slice,bench_slice_elements_per_kcycle,699
+amo_slice,cell_area_um2,7898.67
+amo_slice,core_area_um2,21573.7
+amo_slice,die_area_um2,22861.4
+amo_slice,excepted_endpoints,16
+amo_slice,exceptions,5
+amo_slice,hold_slack_ns,0.006751
+amo_slice,period_ns,1.25
+amo_slice,power_mw,27.8702
+amo_slice,setup_slack_ns,0.029666
+amo_slice,synth_cells,37925
+amo_slice,timed_endpoints,80434
+amo_slice,wire_length_um,481472
+amo_top,bench_beats_per_kcycle,863
+amo_top,bench_rmw_per_kcycle,825
+amo_top,bench_slice_elements_per_kcycle,699
+amo_top,cell_area_um2,8706.2
+amo_top,core_area_um2,63166.2
+amo_top,die_area_um2,317545
+amo_top,excepted_endpoints,2560
+amo_top,exceptions,12
+amo_top,hold_slack_ns,0.008769
+amo_top,max_delays_ns,1.25
+amo_top,period_ns,1.25
+amo_top,power_mw,235.839
+amo_top,setup_slack_ns,0.060031
+amo_top,synth_cells,22696
+amo_top,timed_endpoints,119976
+amo_top,wire_length_um,2.37204e+06
