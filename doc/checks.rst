@@ -203,8 +203,8 @@ master amo_slice not found``, and a slice SPEF of one unknown net gave
 ``the parasitics of u_slice_0 annotated no net``.
 
 Each run takes 40 to 50 seconds on four threads, about two and a quarter
-minutes for the three modes of a corner. On the final netlists of runs 06
-and 07 with their sign-off parasitics the check passes:
+minutes for the three modes of a corner. On the final netlists of runs 08
+and 09 with their sign-off parasitics the check passes:
 
 .. list-table::
    :header-rows: 1
@@ -216,46 +216,46 @@ and 07 with their sign-off parasitics the check passes:
      - Crossing worst (ps)
    * - SS ``func``
      - setup
-     - 55.7
+     - 43.1
      - 0
-     - 139.8
+     - 83.2
    * - SS ``mbist``
      - setup
-     - 55.7
+     - 43.1
      - 0
-     - 139.8
+     - 96.6
    * - SS ``shift``
      - setup
-     - 641.3
+     - 551.0
      - 0
-     - 2,619.8
+     - 3,053.7
    * - SS ``shift``
      - hold
-     - 9.6
+     - 12.9
      - 0
-     - 86.4
+     - 93.8
    * - FF ``func``
      - hold
-     - 2.8
+     - 8.5
      - 0
-     - 29.5
+     - 40.4
    * - FF ``mbist``
      - hold
-     - 2.8
+     - 8.5
      - 0
-     - 29.5
+     - 40.4
    * - FF ``shift``
      - hold
-     - 2.8
+     - 8.5
      - 0
-     - 29.5
+     - 40.4
 
-The worst setup path lies inside ``u_slice_5``, in its staging loop. The
-worst hold path runs from the top's ``msg_data[212]`` input into the
-parser. The worst crossing for setup runs from the credit register of
-``u_slice_4``'s ingress to the element distributor, and for hold from
-``u_slice_5``'s pending table to the completion unit. 329 drivers have no
-parasitics in every run, the same in each mode. The check times coupling
+The worst setup path lies inside ``u_slice_6``, in its staging loop. The
+worst hold path lies inside ``u_slice_3``, into a scan input of its RMW
+engine. The worst crossing for setup runs from the register port's key tag
+into the high key SRAM of ``u_slice_4``, and for hold from ``u_slice_5``'s
+pending table to the completion unit. 302 drivers have no parasitics in
+every run, the same in each mode. The check times coupling
 capacitance as grounded, and the SRAMs have one timing view for both
 corners.
 
@@ -266,8 +266,8 @@ must: the slice's parasitics named some 3,000 nets that its netlist lacked.
 Results on the final netlists
 -----------------------------
 
-The final netlists, DEFs and databases of runs 06 and 07 gave these
-figures. Only the clock tree check fails, at the top.
+The final netlists, DEFs and databases of runs 08 and 09 gave these
+figures. Only the clock tree check fails, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -289,32 +289,34 @@ figures. Only the clock tree check fails, at the top.
      - 9 of 9 controls known in 200 cycles
      - pass
    * - SLVT share
-     - slice 3.7% of 49,294 cells, top 15.3% of 54,973, block 5.1% of
-       449,325
+     - slice 2.8% of 48,892 cells, top 16.8% of 64,137, block 4.8% of
+       455,273
      - pass
    * - chain balance
      - slice 0.07%, top 0.13%
      - pass
    * - utilization
-     - 53.04%
+     - 53.09%
      - pass
    * - channels
      - 9.936 um
      - pass
    * - clock tree, slice
-     - ``clk`` insertion 224 to 267 ps, skew 42.8 ps
-     - pass
+     - ``clk`` insertion 229 to 288 ps, skew 59.1 ps
+     - fail
    * - clock tree, top
-     - ``clk`` insertion 520 to 603 ps, skew 83.0 ps; ``reg_clk``
-       insertion 533 to 539 ps
+     - ``clk`` insertion 514 to 609 ps, skew 95.2 ps; ``reg_clk``
+       insertion 549 to 557 ps
      - fail
    * - flat timing
-     - setup +55.7 ps at SS, hold +2.8 ps at FF
+     - setup +43.1 ps at SS, hold +8.5 ps at FF
      - pass
 
-At SS the top's tree reaches the slice clock pins 253 to 313 ps after the
-edge, from the earliest to the latest arrival, and each slice adds 224 to
-267 ps of its own. The top's own registers are clocked 479 ps after the
+In the slice the latest sink is the clock pin of ``u_key_high``, 59 ps
+after the earliest register, where run 06 had 43 ps over the whole tree.
+At SS the top's tree reaches the slice clock pins 239 to 295 ps after the
+edge, from the earliest to the latest arrival, and each slice adds 229 to
+288 ps of its own. The top's own registers are clocked 461 ps after the
 edge on average. Both the sum and the spread of the two levels' trees are
 over the limits, which were set for one tree. ``reg_clk`` is brought level
 with ``clk`` for ``shift`` and inherits its insertion delay.

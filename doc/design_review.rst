@@ -89,9 +89,10 @@ not yet run says so.
        the port bounds line RMWs to one a cycle, so no traffic keeps more
        lanes busy in total. A single slice can be busier than the average,
        which row S3 covers.
-     - Sign-off ``power`` and ``ir`` at the slice (run 06, whose drop is
-       over its share) and ``power`` at the top (run 07, where ``ir`` had
-       not finished); the derivation in the Specification, Peak power.
+     - Sign-off ``power`` and ``ir`` at the slice (run 08, drop 0.38%
+       against its 0.8% share) and at the top (run 09, 2.84% and 3.63%
+       against 1.6%, open); the derivation in the Specification, Peak
+       power.
    * - R8
      - The locked cell counts are twice the plan, so an oversized slice
        would pass and not force ``ALU_LANES`` down.
@@ -113,10 +114,11 @@ not yet run says so.
      - medium
      - Spine sized for at most 60% of the M4 and M6 tracks, about 90 um at
        first estimate (Floorplan).
-     - Top global route, run 07: no overflow in the spine; one track short
-       in the channel beside ``u_slice_0``, where ``scan_out[0]`` runs, which
-       the detailed route resolved. The spine's derivation from its track
-       count is in the Floorplan chapter, section Spine height.
+     - Top global route, run 09: one gcell edge in the spine one track
+       short (30 wires for 29 tracks), which the detailed route resolved
+       with no violation left; run 07 had none in the spine. The spine's
+       derivation from its track count is in the Floorplan chapter, section
+       Spine height.
    * - R11
      - The 776 SRAM inputs of a slice may need several thousand hold
        buffers, which the cell estimate leaves out.

@@ -9,19 +9,22 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices](runs/07_top_route.png)
+![Routed top with its eight slices](runs/09_top_route.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The whole
-sign-off ran on the slice (run 06), and on the top in parts, of which the
-DRC and some timing and drop checks had not finished when run 07 was
-recorded. The figures below come from the RTL and flow of commit
-`bd1c76b`, whose RTL is that of `a229fce`.
+The design is **not signed off**. Both levels are routed to GDS and their
+whole sign-off figures are recorded in `runs/signoff.csv`. The slice's
+whole sign-off passes (run 08). The top's (run 09) ends in SIGNOFF FAIL on
+its electrical limits and static drop, with the throughput goals open; all
+its other checks pass. Layout and sign-off figures below come from the
+flow at commit `478fe83` (runs 08 and 09), whose RTL is that of `a229fce`;
+the ECO stage at later commits adds port buffers and a `test_mode` tree
+(run 11, partial sign-off only).
 
 **RTL freeze.** The RTL is frozen at commit `a229fce`. The slice's outline
 follows from it: a core of 146.880 um square, which the routed slice fills
-to 53.04%, derived in the Floorplan chapter (section Outline). From here on
+to 53.09%, derived in the Floorplan chapter (section Outline). From here on
 an RTL change needs a reason from a sign-off report, a review or a failing
 test, named in its commit.
 
@@ -35,17 +38,19 @@ Closed:
 - the top's testbench: twelve runs pass in the sign-off bench at both
   levels, with coverage and mutants at both, and the reference model in
   `model/`
-- the slice routed to GDS and views at its frozen outline (run 06): every
-  layout, timing and function check of its whole sign-off passes; the drop
-  at its key SRAMs stands open
-- the top routed to GDS with the eight routed slices (run 07): one router
-  violation left; timing at every corner and mode, LVS, grid, macros,
-  power and crossings pass in its sign-off
+- the slice routed to GDS and views at its frozen outline, with its own
+  straps over the narrow SRAMs: its whole sign-off ends in SIGNOFF PASS and
+  its figures are in `runs/signoff.csv` (run 08)
+- the top routed to GDS with the eight slices of run 08 and no router
+  violation (run 09): timing at every corner and mode, DRC over all 648
+  windows, LVS, routing, equivalence, the comparison with the RTL, grid,
+  macros, power, crossings, levels and the constraint audits pass in its
+  recorded whole sign-off
 - own checks on the final netlists: scan shift through all 64 chains,
   BIST through the TAP with every macro passing and planted faults found,
   no unknown control output after reset, SLVT share, chain balance,
   utilization and channel widths pass; flat timing across both levels passes
-  in every mode (setup +55.7 ps, hold +2.8 ps)
+  in every mode (setup +43.1 ps, hold +8.5 ps)
 - CI: `make ci` (bench, coverage and mutants at both levels, the slice
   through global placement, equivalence of the placed slice with the RTL,
   early sign-off at both levels, placement checks)
@@ -53,24 +58,21 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - the throughput goals: 863 stream beats and 825 line writes per 1,000
-  cycles against 980
-- the slice's static drop at its key SRAMs, 1.49% against its 0.8% share
-- the top's sign-off: the detailed route left one spacing fault, and the
-  sign-off's own routing check marks more, where the ECO stage's extraction
-  dropped the router's patches of the nets it did not route again (run
-  07); the top's DRC ran on only part of its windows; its drop, clocks,
-  electrical limits and constraint audits had not come in when run 07 was
-  recorded
-- sign-off figures are not yet recorded in `runs/signoff.csv` for either level,
-  which the record check needs
-- a limit of the sign-off command (pending rows starting with `tool:`): it
-  can exempt only the top's own ports from the comparison with the RTL and
-  the synthesized netlist, not the 64 slice `scan_in` pins that layout
-  feeds from the stitched chains; the scan shift simulation through all 64
-  chains of the final netlists (`make check-scan-shift`) stands in
-- the own clock tree check at the top: `clk` reaches the slices' registers
-  up to 603 ps after the edge, with 83 ps of skew over the block, against
-  500 ps and 50 ps
+  cycles against 980; a study on a copy of the RTL reached 991 and 916
+  (run 10, not adopted)
+- the top's electrical limits in run 09: 116 pins over the slew limit,
+  nearly all on the `test_mode` net, and 478 ports without a buffer of
+  their own; the ECO stage of run 11 buffers every port and rebuilds the
+  `test_mode` tree, after which the sign-off's slew reports at SS show one
+  pin 3 ps over the limit, and its electrical verdict was not reached
+- the top's static drop at the slices: 2.84% (VDD) and 3.63% (VSS) against
+  1.6% (run 09)
+- the top's whole sign-off on the layout of run 11, which the flow now
+  builds, has not been run
+- the own clock tree check at both levels: `clk` reaches the slices'
+  registers up to 609 ps after the edge with 95.2 ps of skew over the
+  block, and the slice's own tree has 59.1 ps of skew, against 500 ps and
+  50 ps
 - a mutant of the request chains' wave rule survives the top's bench; no
   bench model of the wave frame checks the order of reads under contention
 - the cell counts are about 1.5 times the plan's estimates (slice 37,930,
@@ -79,24 +81,25 @@ Open (each with its figure in `signoff/pending` or the run records):
 ## Targets and results
 
 Figures name the run that made them. Bench figures are from the sign-off
-bench at commit `a229fce`, layout figures from runs 06 (slice) and 07 (top).
+bench at commit `a229fce`, layout figures from runs 08 (slice) and 09 (top)
+at commit `478fe83`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +39.4 ps, top +66.9 ps (sign-off); flat +55.7 ps | runs 06, 07, `make checks` |
-| hold, FF | slack at least 0 | slice +7.0 ps, top +6.5 ps (sign-off); flat +2.8 ps | runs 06, 07, `make checks` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +29.7 ps, top +60.0 ps (sign-off); flat +43.1 ps | runs 08, 09, `make checks` |
+| hold, FF | slack at least 0 | slice +6.8 ps, top +8.8 ps (sign-off); flat +8.5 ps | runs 08, 09, `make checks` |
 | stream beats per 1,000 cycles | at least 980 | 863 | bench `test=workload` |
 | line writes per 1,000 cycles | at least 980 | 825 | bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
-| slice utilization | 53% | 53.04% routed | run 06 |
-| SLVT share | at most 28% | slice 3.7%, top 15.3%, block 5.1% (final) | `make checks` |
+| slice utilization | 53% | 53.09% routed | run 08 |
+| SLVT share | at most 28% | slice 2.8%, top 16.8%, block 4.8% (final) | `make checks` |
 | chain lengths | within 2% | slice 0.07%, top 0.13% (final) | `make checks` |
 | channels between slices | at most 12 um | 9.936 um | `make checks` |
-| router violations | none | slice 0, top 1 | runs 06, 07 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 1.49% (VDD), 1.35% (VSS); top not finished | runs 06, 07 |
-| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 42.8 ps, 267 ps; top 83.0 ps, 603 ps | `make checks` |
+| router violations | none | slice 0, top 0 | runs 08, 09 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 2.84% (VDD) and 3.63% (VSS) against 1.6% | runs 08, 09 |
+| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 59.1 ps, 288 ps; top 95.2 ps, 609 ps | `make checks` |
 | cells | slice 25,000, top 14,000 (estimates) | slice 37,930, top 22,704 | synthesis at `a229fce` |
-| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top passes, 17 places uncovered | runs 06, 07 |
+| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top passes | runs 08, 09 |
 | scan shift, BIST through the TAP | pass on the final netlist | pass | `make checks` |
 
 ## Contents
