@@ -14,9 +14,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 # Straps as long as the die need 1 um between VDD and VSS on M8 and M9: at
-# 0.4 um the detailed route's check marked every pair.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+# 0.4 um the detailed route's check marked every pair. In run 09 a bump's
+# current ran along one 1.6 um M9 strap to M8 straps 21.6 um apart, and the
+# drop at the slices came to 2.84% and 3.63%. Both layers carry only the
+# mesh, so they are filled with 1.8 um straps at the closest pitch that the
+# spacing allows (1.805 um and wider would need two cuts a via).
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
