@@ -39,13 +39,19 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum | $(TOP_DIR)/global_route.odb
 	FLOW_ROUTE_STEP=detailed FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/route.tcl,$(TOP_DIR)/route.log)
 
 # timing mended on the routed database: extraction in a session of its own,
-# then the repair
+# then the repair, then up to four rounds of the same for the slew and hold
+# of the nets routed anew, since a net routed again can detour round the spine
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/route.sum FORCE
 	$(call flow_stamp,$< constraints/amo_top.sdc $(FLOW_LIB) flow/amo_top/setup.tcl flow/amo_top/eco.tcl $(TOP_ROUTE_HOOK))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum | $(TOP_DIR)/route.odb
 	FLOW_ECO_STEP=measure FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco_measure.log)
 	FLOW_ECO_STEP=repair FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call eco_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco.log)
+	for round in 1 2 3 4; do \
+	  FLOW_ECO_STEP=measure FLOW_ECO_FROM=eco FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call top_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco_touchup_measure_$$round.log); \
+	  FLOW_ECO_STEP=touchup FLOW_ECO_FROM=eco FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call eco_stage,flow/amo_top/eco.tcl,$(TOP_DIR)/eco_touchup_$$round.log); \
+	  if grep -q "^eco: nothing to touch up" $(TOP_DIR)/eco_touchup_$$round.log; then break; fi; \
+	done
 
 # fill, final database and DEF, with its own timing
 $(TOP_DIR)/final.sum: $(TOP_DIR)/eco.sum FORCE

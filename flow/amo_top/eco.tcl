@@ -1,12 +1,15 @@
-# Timing mended on the routed database, in two sessions. The first
-# (FLOW_ECO_STEP measure) extracts the wires and writes them as SPEF with the
-# slack they give; the second (repair) reads that SPEF and repairs. Extraction
-# leaves the router's patches out of the database that the session holds, so
-# a database saved after it lost them on nets that no repair touched, and the
-# sign-off's routing check then found end-of-line, spacing and width faults.
+# Timing mended on the routed database, in sessions of their own. A measure
+# session (FLOW_ECO_STEP measure) extracts the wires and writes them as SPEF
+# with the slack they give; the repair session reads that SPEF and repairs.
+# Extraction leaves the router's patches out of the database that the session
+# holds, so a database saved after it lost them on nets that no repair
+# touched, and the sign-off's routing check then found end-of-line, spacing
+# and width faults. The touch-up measures the repaired database in turn and
+# mends what the repair could not see on its estimates.
 source [file join [file dirname [info script]] setup.tcl]
 set step [env_or FLOW_ECO_STEP repair]
-load_stage route
+set from [env_or FLOW_ECO_FROM route]
+load_stage $from
 
 # func and shift at both corners, as in the route stage
 set ::clock_tree_built 1
@@ -33,8 +36,8 @@ if {$hook ne ""} {
 # Timing is judged on extracted wires. Sign-off read hold about 1.3 ps
 # worse than the flow on the slice, so hold needs 2 ps in hand here.
 set hold_goal 2.0
-set spef $build_dir/eco_measure.spef
-set measure $build_dir/eco_measure.txt
+set spef $build_dir/eco_measure_$from.spef
+set measure $build_dir/eco_measure_$from.txt
 if {$step eq "measure"} {
   file delete $spef $measure
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -57,39 +60,94 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The repair times the nets it does not touch on the extracted SPEF; only
-# nets whose pins change are routed again. Timed on global routes instead,
-# hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
-global_route -start_incremental
+if {$step eq "repair"} {
+  # The repair times the nets it does not touch on the extracted SPEF; only
+  # nets whose pins change are routed again. Timed on global routes instead,
+  # hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
+  global_route -start_incremental
 
-# Run 09's sign-off found 478 ports wired straight to logic, and test_mode
-# driven across the die by one buffer at a 2.7 ns edge, since repair passes
-# by every net that case analysis holds constant. Every port gets a buffer
-# of its own, and the test_mode nets are repaired with the strap lifted in
-# both modes. Without a margin six edges came out up to 6 ps over the limit
-# on the final extraction.
-buffer_ports -inputs -outputs
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports test_mode]
-}
-repair_design -slew_margin 5
-set_mode func
-set_case_analysis 0 [get_ports test_mode]
-set_mode shift
-set_case_analysis 1 [get_ports test_mode]
-set_mode func
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "eco: with the port buffers setup %.1f ps, hold %.1f ps" $setup $hold]
+  # Case analysis holds test_mode in every mode, and repair passes by the nets
+  # that it holds constant, so test_mode reached the 64 scan_out gates and the
+  # reset bypasses from one buffer at a 2.7 ns edge (run 09). Slew is repaired
+  # with the case analysis lifted.
+  proc repair_slew {margin} {
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports test_mode]
+    }
+    repair_design -slew_margin $margin
+    set_mode func
+    set_case_analysis 0 [get_ports test_mode]
+    set_mode shift
+    set_case_analysis 1 [get_ports test_mode]
+    set_mode func
+  }
 
-if {$setup < 0} {
-  repair_timing -setup -skip_buffer_removal
-}
-if {$hold < $hold_goal} {
-  unset_dont_use {HB*_ASAP7*}
-  repair_timing -hold -hold_margin $hold_goal -skip_buffer_removal
-  set_dont_use {HB*_ASAP7*}
+  # every port gets a buffer of its own
+  buffer_ports -inputs -outputs
+  repair_slew 10
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "eco: with the port buffers setup %.1f ps, hold %.1f ps" $setup $hold]
+
+  if {$setup < 0} {
+    repair_timing -setup -skip_buffer_removal
+  }
+  if {$hold < $hold_goal} {
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin $hold_goal -skip_buffer_removal
+    set_dont_use {HB*_ASAP7*}
+  }
+} else {
+  # touch-up
+  global_route -start_incremental
+
+  # After the repair the final extraction still showed a few pins over the
+  # slew limit (344 ps in run 11, where a BUFx3 drove 138 um of wire in the
+  # spine) and hold up to 15 ps off. The buffers that drive such pins on the
+  # extracted wires are sized up by two steps.
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  with_output_to_variable slews {report_check_types -max_slew -violators -digits 2}
+  set upsized [dict create]
+  foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $pin is over the slew limit on a net without one driver, left to repair"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $upsized $name]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavor]} {
+      puts "eco: $pin is over the slew limit behind $master, left to repair"
+      continue
+    }
+    set next [lsearch -exact $sizes $size]
+    if {$next < 0 || $next + 2 >= [llength $sizes]} {
+      puts "eco: $pin is over the slew limit behind $master, left to repair"
+      continue
+    }
+    replace_cell $cell [lindex $sizes [expr {$next + 2}]]$flavor
+    dict set upsized $name $master
+  }
+  puts "eco: [dict size $upsized] drivers sized up for slew on the extracted wires"
+  if {[dict size $upsized] == 0 && $hold >= $hold_goal} {
+    puts "eco: nothing to touch up"
+    exit
+  }
+
+  if {$hold < $hold_goal} {
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin $hold_goal -skip_buffer_removal
+    set_dont_use {HB*_ASAP7*}
+  }
 }
 detailed_placement
 check_placement
