@@ -61,7 +61,7 @@ Element distribution
 
 ``element_dist`` loads the group into the broadcast register, with a 4-bit
 lane mask for each slice, and drives it to all eight slices through repeated
-wires with no further register. It keeps a credit count for each slice, 16 at
+wires with no further register. It keeps a credit count for each slice, 32 at
 reset, which is the depth of the slice's ingress queue. A group is issued
 only when every slice that it names has credit for its lanes; a slice returns
 one credit for each element its queue releases.
@@ -143,23 +143,23 @@ same cycle. A request that enters at chain position ``p`` (0 for
    * - Waves
      - Owner position
    * - 0 to 7
-     - the wave number
-   * - 8 to 14
-     - the wave number minus 8
-   * - 15
-     - 0
+     - 7 minus the wave number
+   * - 8 to 15
+     - 15 minus the wave number
 
 A slice inserts its own request only into an empty wave whose owner is its
 own position or a position ahead of it, because such a wave has already
-passed its owner. Position 0 therefore owns three waves of 16, positions 1 to
-6 two each and position 7 one, and every position also takes the waves that
-the positions ahead of it leave empty. A slice whose last own request entered
-a chain 16 or more cycles before may also take any empty wave of it, so that
-a lone request is not delayed by the frame and the read of a lone line
-follows ``CLOSE_AGE`` exactly. A slice ahead can therefore take at most one
-wave of another position in 16 cycles, and no slice is kept out of a chain by
-the slices ahead of it. Both chains follow the same rules with their own
-counts.
+passed its owner. Every position therefore owns two waves of 16, and every
+position also takes the waves that the positions ahead of it leave empty.
+Because the owners fall along the frame, a position meets its own wave just
+before the waves left over by the positions ahead of it, and a leftover that
+it has just taken does not keep it from its own wave. A slice whose last own
+request entered a chain 16 or more cycles before may also take any empty wave
+of it, so that a lone request is not delayed by the frame and the read of a
+lone line follows ``CLOSE_AGE`` exactly. A slice ahead can therefore take at
+most one wave of another position in 16 cycles, and no slice is kept out of a
+chain by the slices ahead of it. Both chains follow the same rules with their
+own counts.
 
 ``axi_port`` raises ``ar_hold`` and ``wr_hold`` from registers, when its
 queue for that channel has room for no more than the one request that may
@@ -182,8 +182,10 @@ Slice
 Ingress and key check
 ~~~~~~~~~~~~~~~~~~~~~
 
-``slice_ingress`` writes the valid lanes of a group into a 16-entry queue in
-lane order and releases one element a cycle to the key stage. An element that
+``slice_ingress`` writes the valid lanes of a group into a 32-entry queue in
+lane order and releases one element a cycle to the key stage. The queue holds
+four lines of eight elements, so that a run of lines hashed to one slice does
+not stop the issue to every slice while that slice merges them. An element that
 meets an empty queue passes through its bypass in the same cycle. The slice
 also records, for each tag, how many of its elements entered the slice, in
 the pending table.
@@ -282,9 +284,11 @@ element in the merge stage, the merge stage takes the half-line from the
 write stage instead of from the bank. An element for the same slot and bank
 as the element in the merge stage therefore makes no bank read. It moves on
 in the next cycle and takes that element's result from the write stage, so a
-stream of elements on one half-line is merged at one element a cycle. Every
-other element reads its bank only in a cycle in which that bank is not
-written, so that no other forwarding is needed.
+stream of elements on one half-line is merged at one element a cycle. The
+write stage then drops its own write, because the merge stage writes the
+same half-line with both updates in the next cycle. Every other element
+reads its bank only in a cycle in which that bank is not written, so that no
+other forwarding is needed.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -292,8 +296,12 @@ Bank arbitration
 Each bank is single-port. In each cycle the order of priority is: the
 staging write; an access of the RMW engine, which uses both banks at once;
 the staging read. The RMW engine is granted a cycle only when no staging
-write falls into it, and while it is waiting no element leaves the read
-stage, not even one that makes no bank read, so it waits at most two cycles.
+write falls into it. A result that goes straight to the write register, and
+the read-out of a parked slot, use the banks in the grant cycle alone. A
+result that will be parked writes them in its passes, so its grant also needs
+the merge and write stages empty.
+While the engine is waiting no element leaves the read stage, not even one
+that makes no bank read, so it waits at most two cycles.
 
 While the engine is busy, an element may leave the read stage if its bank is
 neither accessed by the engine in that cycle nor read by a later pass. With
@@ -310,11 +318,14 @@ RMW engine
 
 ``rmw_engine`` issues the read of a closed slot that no longer waits for a
 predecessor, lowest slot first, while fewer than 16 slots are reading, with ID
-``{slice_id, slot}``. A slice inserts its own reads into the chain at least
-``READ_GAP`` cycles apart (3), which is the engine's time for a line with
-four lanes. This keeps read data for one slice close to the rate at which its
-engine takes it, because a burst of beats for one slice would fill the read
-buffer of ``axi_port`` and stop read data for all. A slot's wait is cleared when its predecessor's write
+``{slice_id, slot}``. A slice inserts its own reads into the chain at no more
+than one in ``READ_GAP`` cycles on average, which is the engine's time for a
+line, one cycle more than its passes (3 with four lanes). This keeps read
+data for one slice close to the rate at which its engine takes it, because a
+burst of beats for one slice would fill the read buffer of ``axi_port`` and
+stop read data for all. The slice keeps an allowance of two reads, which
+refills by one read every ``READ_GAP`` cycles, so two reads may enter back to
+back. Their beats fit the slice's own read buffer. A slot's wait is cleared when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and

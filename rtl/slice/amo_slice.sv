@@ -262,6 +262,7 @@ module amo_slice #(
   logic [1:0]   engine_bank;
   logic [1:0]   engine_keep;
   logic         engine_we;
+  logic         engine_stores;
   logic [5:0]   engine_slot;
   logic [511:0] engine_wdata;
   logic         engine_grant;
@@ -298,6 +299,7 @@ module amo_slice #(
     .engine_bank       (engine_bank),
     .engine_keep       (engine_keep),
     .engine_we         (engine_we),
+    .engine_stores     (engine_stores),
     .engine_slot       (engine_slot),
     .engine_wdata      (engine_wdata),
     .engine_grant      (engine_grant),
@@ -366,6 +368,7 @@ module amo_slice #(
     .engine_bank  (engine_bank),
     .engine_keep  (engine_keep),
     .engine_we    (engine_we),
+    .engine_stores (engine_stores),
     .engine_slot  (engine_slot),
     .engine_wdata (engine_wdata),
     .engine_grant (engine_grant),

@@ -1,6 +1,5 @@
 module rmw_engine #(
-  parameter int ALU_LANES = 8,
-  parameter int READ_GAP = 3
+  parameter int ALU_LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,6 +57,7 @@ module rmw_engine #(
   output logic [1:0]   engine_bank,
   output logic [1:0]   engine_keep,
   output logic         engine_we,
+  output logic         engine_stores,
   output logic [5:0]   engine_slot,
   output logic [511:0] engine_wdata,
   input  logic         engine_grant,
@@ -67,6 +67,7 @@ module rmw_engine #(
 
   localparam int LANES = (ALU_LANES >= 8) ? 8 : 4;
   localparam int PASSES = 8 / LANES;
+  localparam int READ_GAP = PASSES + 1;
 
   typedef enum logic {
     IDLE,
@@ -162,11 +163,12 @@ module rmw_engine #(
   assign direct_grant = engine_grant && !park_want && !write_full;
 
   // The slot read port serves the parked line being captured, then a line
-  // about to be read from the banks, then the read request chain.
+  // granted the banks in this cycle, then the read request chain. The chain
+  // so loses the port in grant cycles only, not while the engine waits.
   always_comb begin
     if (park_capture) begin
       view_slot = park_slot_held;
-    end else if (rmw_want) begin
+    end else if (rmw_want && engine_grant) begin
       view_slot = head_slot;
     end else begin
       view_slot = ar_slot;
@@ -176,6 +178,7 @@ module rmw_engine #(
   assign engine_req = (phase == IDLE) && (park_want || rmw_want);
   assign engine_busy = (phase == PASS);
   assign engine_we = (phase == PASS) && !current_direct;
+  assign engine_stores = rmw_want && write_full;
 
   always_comb begin
     if (phase == PASS) begin
@@ -346,11 +349,12 @@ module rmw_engine #(
   // t - p, and each wave of a 16-wave frame belongs to one position. A slice
   // inserts its own request only into a wave of its own or of a position
   // ahead of it, which that position has left empty, so every position keeps
-  // a share. The head owns three waves and the tail one, because the tail
-  // also takes every wave left over ahead of it.
+  // a share. Every position owns two waves, and the owners fall from 7 to 0
+  // along the frame, so a position meets its own wave before the waves left
+  // over ahead of it and is not kept from its own by a leftover just taken.
   localparam logic [15:0][2:0] WAVE_OWNER = {
-    3'd0, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0,
-    3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0
+    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7,
+    3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7
   };
 
   logic [2:0] position;
@@ -418,32 +422,32 @@ module rmw_engine #(
   assign wr_turn = (wr_quiet == '0) || (WAVE_OWNER[wr_wave] <= position);
 
   // read request chain stage
-  // Own reads are spaced READ_GAP cycles apart, near the rate at which the
-  // engine takes read data, so that beats for one slice cannot fill the port's
-  // shared read buffer and stop read data for the others.
+  // Own reads average no more than one in READ_GAP cycles, the rate at which
+  // the engine takes read data, so that beats for one slice cannot fill the
+  // port's shared read buffer and stop read data for the others. The
+  // allowance holds two reads, which the slice's own buffer absorbs, so a
+  // slice can take a leftover wave and still its own wave just after.
+  localparam int ALLOWANCE = 2 * READ_GAP;
+
   logic [4:0] reading_count;
-  logic [2:0] read_pause;
+  logic [2:0] read_allowance;
   logic       ar_own;
 
-  assign ar_own = ar_ready && (reading_count < 5'd16) && (read_pause == '0) && !park_capture
-               && !rmw_want && ar_turn;
+  assign ar_own = ar_ready && (reading_count < 5'd16) && (read_allowance >= 3'(READ_GAP)) && !park_capture
+               && !(rmw_want && engine_grant) && ar_turn;
   assign ar_issue = !ar_hold && !ar_in_valid && ar_own;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_out_valid <= 1'b0;
       reading_count <= '0;
-      read_pause <= '0;
+      read_allowance <= 3'(ALLOWANCE);
     end else begin
       if (!ar_hold) begin
         ar_out_valid <= ar_in_valid || ar_own;
       end
       reading_count <= reading_count + 5'(ar_issue) - 5'(rmw_done);
-      if (ar_issue) begin
-        read_pause <= 3'(READ_GAP - 1);
-      end else if (read_pause != '0) begin
-        read_pause <= read_pause - 3'd1;
-      end
+      read_allowance <= read_allowance + 3'(read_allowance != 3'(ALLOWANCE)) - (ar_issue ? 3'(READ_GAP) : 3'd0);
     end
   end
 

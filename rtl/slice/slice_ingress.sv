@@ -97,24 +97,24 @@ module slice_ingress (
   // queue placement
   // The valid lanes are packed in lane order from the write pointer. Entry e
   // sits in column e % 4, so each column takes at most one lane per group
-  // and needs only one 4:1 data mux for its four entries.
-  logic [3:0]                write_pointer;
-  logic [3:0]                read_pointer;
-  logic [4:0]                fill;
-  logic [3:0][3:0]           position;
+  // and needs only one 4:1 data mux for its eight entries.
+  logic [4:0]                write_pointer;
+  logic [4:0]                read_pointer;
+  logic [5:0]                fill;
+  logic [3:0][4:0]           position;
   logic [3:0][3:0]           column_lane;
   logic [3:0]                column_write;
-  logic [3:0][1:0]           column_row;
+  logic [3:0][2:0]           column_row;
   logic [3:0][LANE_BITS-1:0] column_data;
-  logic [15:0]               entry_write;
-  logic [15:0]               entry_valid;
-  logic [15:0]               entry_clk;
-  logic [ENTRY_BITS-1:0]     entry [16];
+  logic [31:0]               entry_write;
+  logic [31:0]               entry_valid;
+  logic [31:0]               entry_clk;
+  logic [ENTRY_BITS-1:0]     entry [32];
 
   assign position[0] = write_pointer;
 
   for (genvar lane = 1; lane < 4; lane++) begin : g_position
-    assign position[lane] = position[lane-1] + 4'(in_valid[lane-1]);
+    assign position[lane] = position[lane-1] + 5'(in_valid[lane-1]);
   end
 
   always_comb begin
@@ -124,7 +124,7 @@ module slice_ingress (
       for (int lane = 0; lane < 4; lane++) begin
         column_lane[column][lane] = in_valid[lane] && (position[lane][1:0] == 2'(column));
         if (column_lane[column][lane]) begin
-          column_row[column] = column_row[column] | position[lane][3:2];
+          column_row[column] = column_row[column] | position[lane][4:2];
           column_data[column] = column_data[column] | in_lane[lane];
         end
       end
@@ -132,8 +132,8 @@ module slice_ingress (
     end
   end
 
-  for (genvar index = 0; index < 16; index++) begin : g_entry
-    assign entry_write[index] = column_write[index % 4] && (column_row[index % 4] == 2'(index / 4));
+  for (genvar index = 0; index < 32; index++) begin : g_entry
+    assign entry_write[index] = column_write[index % 4] && (column_row[index % 4] == 3'(index / 4));
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -160,10 +160,10 @@ module slice_ingress (
       entry_valid <= '0;
       el_credit <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 4'(group_count);
-      read_pointer <= read_pointer + 4'(head_pop);
-      fill <= fill + 5'(group_count) - 5'(head_pop);
-      entry_valid <= (entry_valid & ~(head_pop ? 16'(1) << read_pointer : 16'd0)) | entry_write;
+      write_pointer <= write_pointer + 5'(group_count);
+      read_pointer <= read_pointer + 5'(head_pop);
+      fill <= fill + 6'(group_count) - 6'(head_pop);
+      entry_valid <= (entry_valid & ~(head_pop ? 32'(1) << read_pointer : 32'd0)) | entry_write;
       el_credit <= head_pop;
     end
   end
@@ -171,16 +171,16 @@ module slice_ingress (
   // queue head
   // An element that meets an empty queue is written into the head entry in
   // the same cycle, which is the bypass of the pipeline table.
-  assign head_valid = (fill != 5'd0);
+  assign head_valid = (fill != 6'd0);
   assign {head_tag, head_op, head_key, head_line, head_word, head_bad, head_operand} = entry[read_pointer];
 
   // retire query
-  logic [15:0] entry_holds;
+  logic [31:0] entry_holds;
 
-  for (genvar index = 0; index < 16; index++) begin : g_query
+  for (genvar index = 0; index < 32; index++) begin : g_query
     assign entry_holds[index] = entry_valid[index] && (entry[index][ENTRY_BITS-1 -: 6] == query_tag);
   end
 
-  assign holds_tag = ((in_valid != 4'b0) && (in_tag == query_tag)) || (entry_holds != 16'b0);
+  assign holds_tag = ((in_valid != 4'b0) && (in_tag == query_tag)) || (entry_holds != 32'b0);
 
 endmodule

@@ -23,6 +23,7 @@ module staging_merge (
   input  logic [1:0]   engine_bank,
   input  logic [1:0]   engine_keep,
   input  logic         engine_we,
+  input  logic         engine_stores,
   input  logic [5:0]   engine_slot,
   input  logic [511:0] engine_wdata,
   output logic         engine_grant,
@@ -78,9 +79,12 @@ module staging_merge (
 
   // bank arbitration
   // Priority is staging write, then the engine, then the staging read. The
-  // engine is granted only with the merge and write stages empty, so no
-  // staging write falls into the cycles it holds the banks. No read starts
-  // while it waits, so it waits at most two cycles.
+  // engine is granted in a cycle without a staging write. A result that will
+  // be parked also needs the merge stage empty, so that no staging write falls
+  // into the passes that write the banks. No read starts while the engine
+  // waits, so it waits at most two cycles.
+  logic forward;
+  logic supersede;
   logic bank0_store;
   logic bank1_store;
   logic bank0_engine;
@@ -88,7 +92,8 @@ module staging_merge (
   logic read_forward;
   logic read_fetch;
 
-  assign engine_grant = engine_req && !write_stage_valid && !merge_stage_valid;
+  assign engine_grant = engine_req && !bank0_store && !bank1_store
+                     && (!engine_stores || (!write_stage_valid && !merge_stage_valid));
   assign bank0_engine = (engine_grant || engine_busy) && engine_bank[0];
   assign bank1_engine = (engine_grant || engine_busy) && engine_bank[1];
 
@@ -97,10 +102,14 @@ module staging_merge (
   // read and needs no free bank.
   assign read_forward = merge_stage_valid && (merge_stage_slot == read_stage_slot) && (merge_bank == read_bank);
 
-  assign bank0_store = write_stage_valid && !write_bank;
-  assign bank1_store = write_stage_valid && write_bank;
+  // A half-line that the next element takes from the write stage is written
+  // back by that element a cycle later, so its own write is dropped and the
+  // bank is free for the engine or a staging read.
+  assign supersede = merge_stage_valid && forward;
+  assign bank0_store = write_stage_valid && !write_bank && !supersede;
+  assign bank1_store = write_stage_valid && write_bank && !supersede;
   assign read_go = read_stage_valid && !engine_req && !(engine_busy && engine_keep[read_bank])
-                && (read_forward || !(write_stage_valid && (write_bank == read_bank)));
+                && (read_forward || !(read_bank ? bank1_store : bank0_store));
   assign read_fetch = read_go && !read_forward;
   assign ready = !read_stage_valid || read_go;
 
@@ -146,7 +155,6 @@ module staging_merge (
   end
 
   // merge
-  logic             forward;
   logic [3:0][63:0] source_half;
   logic [63:0]      staged_word;
   logic [63:0]      combined_word;

@@ -32,7 +32,7 @@ module element_dist (
 
   logic [7:0][3:0] lane_mask;
   logic [7:0][2:0] need;
-  logic [7:0][4:0] credit;
+  logic [7:0][5:0] credit;
   logic [7:0]      enough;
 
   // lanes per slice
@@ -43,7 +43,7 @@ module element_dist (
       end
       need[slice] = 3'(lane_mask[slice][0]) + 3'(lane_mask[slice][1])
                   + 3'(lane_mask[slice][2]) + 3'(lane_mask[slice][3]);
-      enough[slice] = credit[slice] >= 5'(need[slice]);
+      enough[slice] = credit[slice] >= 6'(need[slice]);
     end
   end
 
@@ -52,10 +52,10 @@ module element_dist (
   // ingress credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= {8{5'd16}};
+      credit <= {8{6'd32}};
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
-        credit[slice] <= credit[slice] - (grp_issue ? 5'(need[slice]) : 5'd0) + 5'(el_credit[slice]);
+        credit[slice] <= credit[slice] - (grp_issue ? 6'(need[slice]) : 6'd0) + 6'(el_credit[slice]);
       end
     end
   end

@@ -1,5 +1,8 @@
 `define BANK_WRITE(n) ((dut.u_slice_``n``.u_staging.bank0_ce & dut.u_slice_``n``.u_staging.bank0_we) | \
                        (dut.u_slice_``n``.u_staging.bank1_ce & dut.u_slice_``n``.u_staging.bank1_we))
+`define CARRIED(n) (dut.u_slice_``n``.u_staging.merge_stage_valid & \
+                    (dut.u_slice_``n``.u_staging.merge_stage_slot == dut.u_slice_``n``.u_staging.write_stage_slot) & \
+                    (dut.u_slice_``n``.u_staging.merge_bank == dut.u_slice_``n``.u_staging.write_bank))
 
 module latency_tb;
   timeunit 1ns;
@@ -83,6 +86,7 @@ module latency_tb;
   logic [7:0] written;
 
   logic [7:0] bank_written;
+  logic [7:0] carried;
 
   assign issued = dut.el_group;
   assign written = {dut.u_slice_7.u_staging.write_stage_valid, dut.u_slice_6.u_staging.write_stage_valid,
@@ -92,6 +96,9 @@ module latency_tb;
   assign bank_written = {
     `BANK_WRITE(7), `BANK_WRITE(6), `BANK_WRITE(5), `BANK_WRITE(4),
     `BANK_WRITE(3), `BANK_WRITE(2), `BANK_WRITE(1), `BANK_WRITE(0)};
+  assign carried = {
+    `CARRIED(7), `CARRIED(6), `CARRIED(5), `CARRIED(4),
+    `CARRIED(3), `CARRIED(2), `CARRIED(1), `CARRIED(0)};
 
   // cycle numbers as the specification counts them: the parser issues in
   // cycle 0 and the broadcast register is seen at the edge that ends it
@@ -109,8 +116,10 @@ module latency_tb;
       for (int slice = 0; slice < 8; slice++)
         if (written[slice]) begin
           write_edges[slice].push_back(edges);
-          // the write stage must be the cycle in which its bank is written
-          if (!bank_written[slice]) begin
+          // the write stage must be the cycle in which its bank is written,
+          // unless the next element has taken the half-line from it and so
+          // writes both updates in the following cycle
+          if (!bank_written[slice] && !carried[slice]) begin
             $display("FAIL slice %0d: write stage valid without a bank write", slice);
             failures++;
           end
