@@ -12,6 +12,7 @@
     "rtl/slice/open_order.sv",
     "rtl/slice/slice_ingress.sv",
     "rtl/slice/key_check.sv",
+    "rtl/slice/age_pick.sv",
     "rtl/slice/hazard_lookup.sv",
     "rtl/slice/staging_merge.sv",
     "rtl/slice/pending_table.sv",

@@ -223,10 +223,10 @@ and a tail bit, and is in one of these states:
      - read outstanding
      - read data is taken and the result is computed
    * - parked
-     - result in the banks, waits for the write chain
-     - its write enters the chain
+     - result in the banks, waits for the write register
+     - it is read out into the write register
    * - writing
-     - write outstanding, or result loaded straight into the write register
+     - result in the write register, or write outstanding
      - write response: freed
 
 At most 16 slots are open and at most 16 are reading. The others hold lines
@@ -317,8 +317,8 @@ RMW engine
 ~~~~~~~~~~
 
 ``rmw_engine`` issues the read of a closed slot that no longer waits for a
-predecessor, lowest slot first, while fewer than 16 slots are reading, with ID
-``{slice_id, slot}``. A slice inserts its own reads into the chain at no more
+predecessor, oldest message first (see Slot order), while fewer than 16 slots
+are reading, with ID ``{slice_id, slot}``. A slice inserts its own reads into the chain at no more
 than one in ``READ_GAP`` cycles on average, which is the engine's time for a
 line, one cycle more than its passes (3 with four lanes). This keeps read
 data for one slice close to the rate at which its engine takes it, because a
@@ -335,10 +335,28 @@ read data. ``ALU_LANES`` lanes each handle one word, so a line takes
 ``8/ALU_LANES`` cycles. When the slice's write register is free in the cycle
 in which the staged line is read, the result is loaded straight into it and
 the slot becomes writing. Otherwise the result is written into the slot
-(parked), and a parked slot is read out into the write register once that
-is free, before any further result is taken. The write register enters the
-write chain with strobes from the mask. The write response frees the slot,
+(parked). A parked slot, oldest message first, is read out into the write
+register once that is free, before any further result is taken, and the
+slot becomes writing.
+The write register enters the write chain with strobes from the mask. The write response frees the slot,
 and any slot whose predecessor it was may then issue its read.
+
+Slot order
+~~~~~~~~~~
+
+Reads and the read-out of parked slots both take the slot whose oldest
+element belongs to the oldest message. Completions are sent in tag order
+and a message completes only when its last line is written, so a slice that
+serves younger lines first holds the 64 open messages up while the other
+slices run out of work.
+
+The age of a slot is its oldest tag minus ``query_tag`` modulo 64, where
+``query_tag`` is the tag of the last retire token to reach the slice (0 after
+reset). Every element held in the slice belongs to that message or a later
+one, so a smaller age is an older message. Equal ages go to the lower slot.
+Both picks are made from the slot states and held in registers for one
+cycle, so a slot can be taken one cycle after it has closed or parked, and
+the slot taken in a cycle is left out of the pick made in that cycle.
 
 Retire and the pending table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

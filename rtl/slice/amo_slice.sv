@@ -195,8 +195,7 @@ module amo_slice #(
   logic         rmw_direct;
   logic         park_ready;
   logic [5:0]   park_slot;
-  logic         write_issue;
-  logic [5:0]   write_slot;
+  logic         park_take;
   logic         free_valid;
   logic [5:0]   free_slot;
   logic [5:0]   view_slot;
@@ -244,8 +243,7 @@ module amo_slice #(
     .rmw_direct        (rmw_direct),
     .park_ready        (park_ready),
     .park_slot         (park_slot),
-    .write_issue       (write_issue),
-    .write_slot        (write_slot),
+    .park_take         (park_take),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .view_slot         (view_slot),
@@ -355,8 +353,7 @@ module amo_slice #(
     .rmw_direct   (rmw_direct),
     .park_ready   (park_ready),
     .park_slot    (park_slot),
-    .write_issue  (write_issue),
-    .write_slot   (write_slot),
+    .park_take    (park_take),
     .free_valid   (free_valid),
     .free_slot    (free_slot),
     .view_slot    (view_slot),

@@ -32,8 +32,7 @@ module hazard_lookup (
   input  logic        rmw_direct,
   output logic        park_ready,
   output logic [5:0]  park_slot,
-  input  logic        write_issue,
-  input  logic [5:0]  write_slot,
+  input  logic        park_take,
   input  logic        free_valid,
   input  logic [5:0]  free_slot,
 
@@ -196,7 +195,7 @@ module hazard_lookup (
   logic [63:0] ar_onehot;
   logic [63:0] ar_select;
   logic [63:0] park_select;
-  logic [63:0] write_select;
+  logic [63:0] take_select;
   logic [63:0] free_select;
   logic [7:0]  word_onehot;
   logic        predecessor_new_valid;
@@ -206,7 +205,7 @@ module hazard_lookup (
   assign close_select = close_now ? open_head_onehot : 64'd0;
   assign ar_select = ar_issue ? ar_onehot : 64'd0;
   assign park_select = rmw_done ? 64'd1 << rmw_slot : 64'd0;
-  assign write_select = write_issue ? 64'd1 << write_slot : 64'd0;
+  assign take_select = park_take ? 64'd1 << park_slot : 64'd0;
   assign free_select = free_valid ? 64'd1 << free_slot : 64'd0;
   assign word_onehot = 8'd1 << check_word;
 
@@ -226,7 +225,7 @@ module hazard_lookup (
         slot_state[slot] <= READING;
       end else if (park_select[slot]) begin
         slot_state[slot] <= rmw_direct ? WRITING : PARKED;
-      end else if (write_select[slot]) begin
+      end else if (take_select[slot]) begin
         slot_state[slot] <= WRITING;
       end else if (free_select[slot]) begin
         slot_state[slot] <= FREE;
@@ -295,15 +294,51 @@ module hazard_lookup (
   end
 
   // read and write candidates
-  logic [63:0] park_onehot;
+  // Both picks take the slot of the oldest message first, so the slice
+  // finishes messages in the order in which they complete. Ages count from
+  // the tag of the last retire token, which no held element is older than.
+  // The picks are registered, and the slot taken in a cycle is left out of
+  // the next pick, because its state changes only at the end of that cycle.
+  logic [63:0][5:0] slot_age;
+  logic             read_found;
+  logic [5:0]       read_pick;
+  logic             park_found;
+  logic [5:0]       park_pick;
 
-  assign ar_onehot = lowest_one(is_closed & ~predecessor_valid);
-  assign ar_ready = (ar_onehot != 64'd0);
-  assign ar_slot = encode(ar_onehot);
+  for (genvar slot = 0; slot < 64; slot++) begin : g_age
+    assign slot_age[slot] = slot_oldest[slot] - query_tag;
+  end
 
-  assign park_onehot = lowest_one(is_parked);
-  assign park_ready = (park_onehot != 64'd0);
-  assign park_slot = encode(park_onehot);
+  age_pick u_read_pick (
+    .candidate (is_closed & ~predecessor_valid & ~ar_select),
+    .age       (slot_age),
+    .found     (read_found),
+    .slot      (read_pick)
+  );
+
+  age_pick u_park_pick (
+    .candidate (is_parked & ~take_select),
+    .age       (slot_age),
+    .found     (park_found),
+    .slot      (park_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_ready <= 1'b0;
+      park_ready <= 1'b0;
+    end else begin
+      ar_ready <= read_found;
+      park_ready <= park_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_slot <= read_pick;
+    park_slot <= park_pick;
+  end
+
+  assign ar_onehot = 64'd1 << ar_slot;
 
   // slot read port
   assign view_line = slot_line[view_slot];

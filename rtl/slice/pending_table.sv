@@ -130,9 +130,18 @@ module pending_table (
     end
   end
 
+  // The query tag is also the reference of the slot ages, so it is reset to
+  // the first tag that the completion unit issues.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_tag <= '0;
+    end else if (ret_in_valid && ret_in_ready) begin
+      query_tag <= ret_in_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ret_in_valid && ret_in_ready) begin
-      query_tag <= ret_in_tag;
       token_count <= ret_in_count;
       token_errors <= ret_in_errors;
     end

@@ -42,8 +42,7 @@ module rmw_engine #(
   output logic         rmw_direct,
   input  logic         park_ready,
   input  logic [5:0]   park_slot,
-  output logic         write_issue,
-  output logic [5:0]   write_slot,
+  output logic         park_take,
   output logic         free_valid,
   output logic [5:0]   free_slot,
 
@@ -154,11 +153,14 @@ module rmw_engine #(
   logic        park_capture;
   logic [5:0]  park_slot_held;
   logic        write_full;
+  logic        write_issue;
+  logic [5:0]  write_slot;
   logic        park_want;
   logic        rmw_want;
 
   assign last_pass = (PASSES == 1) || pass_index;
   assign park_want = park_ready && !write_full && !park_capture;
+  assign park_take = engine_grant && park_want;
   assign rmw_want = (phase == IDLE) && buffer_valid && !park_want && !park_capture;
   assign direct_grant = engine_grant && !park_want && !write_full;
 
