@@ -336,8 +336,8 @@ read data. ``ALU_LANES`` lanes each handle one word, so a line takes
 in which the staged line is read, the result is loaded straight into it and
 the slot becomes writing. Otherwise the result is written into the slot
 (parked). A parked slot, oldest message first, is read out into the write
-register once that is free, before any further result is taken, and the
-slot becomes writing.
+register when that is free or in the cycle in which it enters the write
+chain, before any further result is taken, and the slot becomes writing.
 The write register enters the write chain with strobes from the mask. The write response frees the slot,
 and any slot whose predecessor it was may then issue its read.
 

@@ -159,7 +159,7 @@ module rmw_engine #(
   logic        rmw_want;
 
   assign last_pass = (PASSES == 1) || pass_index;
-  assign park_want = park_ready && !write_full && !park_capture;
+  assign park_want = park_ready && (!write_full || write_issue) && !park_capture;
   assign park_take = engine_grant && park_want;
   assign rmw_want = (phase == IDLE) && buffer_valid && !park_want && !park_capture;
   assign direct_grant = engine_grant && !park_want && !write_full;
