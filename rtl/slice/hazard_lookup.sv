@@ -310,17 +310,21 @@ module hazard_lookup (
   end
 
   age_pick u_read_pick (
-    .candidate (is_closed & ~predecessor_valid & ~ar_select),
-    .age       (slot_age),
-    .found     (read_found),
-    .slot      (read_pick)
+    .candidate  (is_closed & ~predecessor_valid),
+    .age        (slot_age),
+    .held_slot  (ar_slot),
+    .held_taken (ar_issue),
+    .found      (read_found),
+    .slot       (read_pick)
   );
 
   age_pick u_park_pick (
-    .candidate (is_parked & ~take_select),
-    .age       (slot_age),
-    .found     (park_found),
-    .slot      (park_pick)
+    .candidate  (is_parked),
+    .age        (slot_age),
+    .held_slot  (park_slot),
+    .held_taken (park_take),
+    .found      (park_found),
+    .slot       (park_pick)
   );
 
   always_ff @(posedge clk) begin
