@@ -118,6 +118,9 @@ from the values at the start of the cycle.
        was free at the staged read, or to be written into its slot
    * - write register
      - result or parked slot read out for the write chain, with its data
+   * - read pick, park pick
+     - oldest closed slot that waits for no predecessor, and oldest parked
+       slot, chosen from the state at the start of the previous cycle
 
 The parameters of the cycle rule are the inputs that the rest of the chip
 chooses in that cycle: whether an element arrives and which one, whether the
@@ -143,6 +146,16 @@ entered the chain, which is earlier than the port can deliver it and only
 adds behaviour. A write carries the line held in the write register when it
 entered the chain, and the line cache stores it at the write response.
 
+The picks follow the allocation order, which the ghost relation records,
+because elements reach a slice in message order and a slot's oldest element
+is the one that allocated it. The RTL compares tags against the tag of the
+last retire token instead. Both give the same order within one slice, and
+the retire ring is not modelled. A staging write is dropped when the merge
+stage holds an element for the same slot, and the staged read of a result
+that will be parked waits for the merge and write stages to empty. A parked
+slot becomes writing when it is read out, also in the cycle in which the
+write register enters the chain.
+
 The pipeline model leaves out the ingress queue, the key check and key
 writes, so an element reaches the key register at most once a cycle with
 no further stall. Bank 1, and a staging write in one bank next to a staging
@@ -155,12 +168,12 @@ is covered by the message model instead.
 
 The RMW engine is modelled as holding both banks for its whole access. The
 RTL lets a staging read start during an ALU pass on a bank that the engine
-neither uses in that cycle nor reads in a later pass, and it spaces a
-slice's own read requests at least three cycles apart and inserts them and
-its writes only in the waves of the chains' frame that its position may
-take. Neither is in the pipeline model. The spacing and the frame only
-delay issue, which the model's free choice of admission to the chains
-already covers. The staging reads during a
+neither uses in that cycle nor reads in a later pass, and it limits a
+slice's own read requests to an allowance of two that refills by one every
+three cycles, and inserts them and its writes only in the waves of the
+chains' frame that its position may take. Neither is in the pipeline model.
+The allowance and the frame only delay issue, which the model's free choice
+of admission to the chains already covers. The staging reads during a
 pass are covered by the testbench and the slice tests of the findings, not
 by this model.
 
@@ -201,9 +214,14 @@ given here.
    * - Accesses of the RMW engine
      - In order of priority: the result write, the read of a new line's
        staged words, the read-out of a parked slot into the write register.
-       The pipeline model reads out the lowest parked slot, the message
-       model any parked slot. The write register is loaded only when empty
-       at the start of the cycle.
+       The pipeline model reads out the oldest parked slot, the message
+       model any parked slot. The write register is loaded when it is empty
+       at the start of the cycle or enters the write chain in it.
+   * - Slot order
+     - The pipeline model issues reads and read-outs oldest entry first,
+       from picks registered a cycle earlier. The message model issues the
+       lowest closed slot, since it explores every order of the other
+       events anyway.
    * - Read credits
      - A beat may enter the read buffer in the cycle in which the RMW engine
        takes one out.
@@ -257,7 +275,12 @@ of live slots, which was allocated first.
      - ownership
      - pipeline
      - read buffer entries and the RMW result belong to reading slots, the
-       write register to a parked slot
+       write register to a writing slot
+   * - picks hold entries in their state
+     - ownership
+     - pipeline
+     - the read pick names a closed slot that waits for no predecessor, the
+       park pick a parked slot
    * - open and reading limits
      - limits
      - both
@@ -304,8 +327,10 @@ review situations, two lines live at once, a read held by the reading limit
 stage, an element that makes no bank read because it follows one on the same
 slot, a staging read held off by the RMW engine, the RMW engine held off by
 a staging write, a result sent straight to the write register and one
-parked behind a full write register, an element waiting for a slot and a
-full read buffer.
+parked behind a full write register, an element waiting for a slot, a
+full read buffer, a dropped staging write, a parked slot read out while the
+write register enters the chain, and an older closed slot picked ahead of a
+lower one.
 
 Findings
 --------
@@ -644,12 +669,16 @@ same checker.
      - 57 s
      - 0.6 GB
    * - pipeline
-     - 4,898,208
-     - 16,095,794
-     - 247 s
-     - 0.4 GB
+     - 5,249,796
+     - 16,841,550
+     - 428 s on two threads
+     - not measured
 
 Both checkers report no error, and every cover property is reached. The
 pipeline model was checked again after the staging bypass and the direct
 load of the write register were added, and the message model, which
-neither changes, gave the same count of states.
+neither changes, gave the same count of states. The pipeline figures are
+from the model with the dropped staging write, the ordered picks and the
+read-out in the cycle of the write, run on two threads because the machine
+was shared. At four threads it was not timed again, so the five-minute
+bound rests on the earlier run of 247 s and on the two-thread time.

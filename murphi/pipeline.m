@@ -103,6 +103,8 @@ type
     rmw: rmw_r;
     rmw_wait: 0..3;
     write_register: write_register_r;
+    read_pick: slot_or_none_t;
+    park_pick: slot_or_none_t;
     memory: array [line_t] of line_data_t;
     golden: array [line_t] of line_data_t;
     issued: issued_t;
@@ -212,34 +214,60 @@ begin
          now.write.valid & now.write.slot = s;
 end;
 
-function read_candidate(): slot_or_none_t;
-begin
-  if count_in(READING) < READ_MAX then
-    for s: slot_t do
-      if now.slot[s].state = CLOSED & !now.slot[s].waits then return s; end;
-    end;
-  end;
-  return SLOTS;
-end;
-
-function lowest_parked(): slot_or_none_t;
+-- the picks take the oldest entry, which is the one of the oldest message,
+-- from the state of the cycle before, leaving out the entry taken in it
+function oldest_closed(n: slice_r; taken: slot_or_none_t): slot_or_none_t;
 begin
   for s: slot_t do
-    if now.slot[s].state = PARKED &
-       !(now.write_register.valid & now.write_register.slot = s) then
+    if n.slot[s].state = CLOSED & !n.slot[s].waits & s != taken &
+       !(exists t: slot_t do n.slot[t].state = CLOSED & !n.slot[t].waits & t != taken &
+                              n.older[t][s] end) then
       return s;
     end;
   end;
   return SLOTS;
 end;
 
+function oldest_parked(n: slice_r; taken: slot_or_none_t): slot_or_none_t;
+begin
+  for s: slot_t do
+    if n.slot[s].state = PARKED & s != taken &
+       !(exists t: slot_t do n.slot[t].state = PARKED & t != taken & n.older[t][s] end) then
+      return s;
+    end;
+  end;
+  return SLOTS;
+end;
+
+function read_candidate(): slot_or_none_t;
+begin
+  if count_in(READING) < READ_MAX then
+    return now.read_pick;
+  end;
+  return SLOTS;
+end;
+
 -- rmw engine accesses in order of priority
-function rmw_access(): rmw_access_t;
+-- a parked line is read out also in the cycle in which the write register
+-- enters the write chain
+function rmw_access(write_admitted: boolean): rmw_access_t;
 begin
   if now.rmw.busy then return RESULT_WRITE; end;
   if now.buffered > 0 then return STAGED_READ; end;
-  if !now.write_register.valid & lowest_parked() != SLOTS then return WRITE_OUT; end;
+  if (!now.write_register.valid | write_admitted) & now.park_pick != SLOTS then return WRITE_OUT; end;
   return NONE;
+end;
+
+-- a staging write whose half-line the next element takes in the merge stage
+-- is dropped, because that element writes it back a cycle later
+function supersedes(): boolean;
+begin
+  return now.write.valid & now.merge.valid & now.merge.slot = now.write.slot;
+end;
+
+function stores(): boolean;
+begin
+  return now.write.valid & !supersedes();
 end;
 
 -- an element on the slot of the element just ahead of it reads no bank, and
@@ -249,10 +277,10 @@ begin
   return now.lookup.valid & now.merge.valid & now.merge.slot = now.lookup.slot;
 end;
 
-function lookup_advances(): boolean;
+function lookup_advances(write_admitted: boolean): boolean;
 begin
   return !now.lookup.valid |
-         (!now.write.valid | forwards()) & rmw_access() = NONE;
+         (!stores() | forwards()) & rmw_access(write_admitted) = NONE;
 end;
 
 function merges(): boolean;
@@ -268,9 +296,9 @@ begin
   return now.key.valid & !merges() & lowest_free() != SLOTS & count_in(OPEN) < OPEN_MAX;
 end;
 
-function key_advances(): boolean;
+function key_advances(write_admitted: boolean): boolean;
 begin
-  return now.key.valid & lookup_advances() & (merges() | allocates());
+  return now.key.valid & lookup_advances(write_admitted) & (merges() | allocates());
 end;
 
 function waiting(): boolean;
@@ -278,14 +306,14 @@ begin
   return now.key.valid & !merges() & !allocates();
 end;
 
-function closable(): slot_or_none_t;
+function closable(write_admitted: boolean): slot_or_none_t;
 var o: slot_or_none_t;
 begin
   o := oldest_open();
   if o = SLOTS then return SLOTS; end;
   if in_staging(o) then return SLOTS; end;
   -- an element merging in this cycle counts as being in the staging loop
-  if key_advances() & merges() & tail_of(now.key.line) = o then return SLOTS; end;
+  if key_advances(write_admitted) & merges() & tail_of(now.key.line) = o then return SLOTS; end;
   return o;
 end;
 
@@ -347,6 +375,8 @@ begin
   now.write_register.valid := false;
   undefine now.write_register.slot;
   undefine now.write_register.data;
+  now.read_pick := SLOTS;
+  now.park_pick := SLOTS;
   for l: line_t do
     for x: word_t do
       if now.scenario = 0 then
@@ -375,13 +405,18 @@ var
   c: slot_or_none_t;
   h: slot_t;
   p: slot_or_none_t;
+  parked_out: slot_or_none_t;
 begin
   n := now;
+  parked_out := SLOTS;
 
   -- bank arbitration
-  access := rmw_access();
-  granted := access != NONE & !now.write.valid;
-  enters_read := now.lookup.valid & (!now.write.valid | forwards()) & access = NONE;
+  -- a result that will be parked writes the banks in its passes, so its
+  -- staged read also waits for the merge and write stages to empty
+  access := rmw_access(write_admitted);
+  granted := access != NONE & !stores() &
+             !(access = STAGED_READ & now.write_register.valid & (now.merge.valid | now.write.valid));
+  enters_read := now.lookup.valid & (!stores() | forwards()) & access = NONE;
   if access != NONE & !granted then
     n.rmw_wait := now.rmw_wait + 1;
   else
@@ -389,7 +424,7 @@ begin
   end;
 
   -- staging write
-  if now.write.valid then
+  if stores() then
     n.bank[now.write.slot] := now.write.half;
   end;
 
@@ -422,6 +457,14 @@ begin
     clear_stage(n.lookup);
   else
     clear_stage(n.merge);
+  end;
+
+  -- write chain
+  if now.write_register.valid & write_admitted then
+    n.slot[now.write_register.slot].sent := now.write_register.data;
+    n.write_register.valid := false;
+    undefine n.write_register.slot;
+    undefine n.write_register.data;
   end;
 
   -- rmw engine
@@ -464,19 +507,13 @@ begin
         undefine n.buffer[BUFFER_DEPTH - 1];
         n.buffered := now.buffered - 1;
       case WRITE_OUT:
+        -- the slot is writing from here on, so no later pick takes it again
+        parked_out := now.park_pick;
         n.write_register.valid := true;
-        n.write_register.slot := lowest_parked();
-        n.write_register.data := now.bank[lowest_parked()];
+        n.write_register.slot := now.park_pick;
+        n.write_register.data := now.bank[now.park_pick];
+        n.slot[now.park_pick].state := WRITING;
     end;
-  end;
-
-  -- write chain
-  if now.write_register.valid & write_admitted then
-    n.slot[now.write_register.slot].state := WRITING;
-    n.slot[now.write_register.slot].sent := now.write_register.data;
-    n.write_register.valid := false;
-    undefine n.write_register.slot;
-    undefine n.write_register.data;
   end;
 
   -- read data from the line cache
@@ -509,7 +546,7 @@ begin
   end;
 
   -- close policy
-  c := closable();
+  c := closable(write_admitted);
   if c != SLOTS & (aged | waiting()) then
     n.slot[c].state := CLOSED;
   end;
@@ -524,10 +561,16 @@ begin
     n.slot[p].state := READING;
     n.slot[p].countdown := READ_RETURN;
     n.slot[p].returned := false;
+  else
+    p := SLOTS;
   end;
 
+  -- registered picks for the next cycle
+  n.read_pick := oldest_closed(now, p);
+  n.park_pick := oldest_parked(now, parked_out);
+
   -- hazard lookup and allocation
-  if key_advances() then
+  if key_advances(write_admitted) then
     t := tail_of(now.key.line);
     n.lookup.valid := true;
     n.lookup.word := now.key.word;
@@ -568,7 +611,7 @@ begin
   if code != CODES then
     n.key := element(code);
     n.issued := now.issued + 1;
-  elsif key_advances() then
+  elsif key_advances(write_admitted) then
     n.key.valid := false;
     undefine n.key.line;
     undefine n.key.word;
@@ -579,11 +622,11 @@ begin
   now := n;
 end;
 
-function arrival_allowed(code: code_t): boolean;
+function arrival_allowed(code: code_t; write_admitted: boolean): boolean;
 begin
   if code = CODES then return true; end;
   if now.issued >= stream_length() then return false; end;
-  if now.key.valid & !key_advances() then return false; end;
+  if now.key.valid & !key_advances(write_admitted) then return false; end;
   return now.scenario = 0 | code = 0;
 end;
 
@@ -604,10 +647,10 @@ ruleset code: code_t; aged: boolean; returned: slot_or_none_t;
     (returned != SLOTS ->
       (now.slot[returned].state = READING & !now.slot[returned].returned &
        now.slot[returned].countdown = 0 &
-       now.buffered - (rmw_access() = STAGED_READ & !now.write.valid ? 1 : 0) < BUFFER_DEPTH)) &
+       now.buffered - (rmw_access(write_admitted) = STAGED_READ & !stores() ? 1 : 0) < BUFFER_DEPTH)) &
     (!read_admitted -> read_candidate() != SLOTS) &
-    (aged -> (closable() != SLOTS & !waiting())) &
-    arrival_allowed(code) &
+    (aged -> (closable(write_admitted) != SLOTS & !waiting())) &
+    arrival_allowed(code, write_admitted) &
     !drained()
   ==>
   begin
@@ -651,8 +694,11 @@ invariant "buffer, rmw and write register hold their own slots"
        (now.slot[now.buffer[i].slot].state = READING & now.slot[now.buffer[i].slot].returned)
    end) &
   (now.rmw.busy -> now.slot[now.rmw.slot].state = READING) &
-  (now.write_register.valid -> (now.slot[now.write_register.slot].state = PARKED |
-                                now.slot[now.write_register.slot].state = WRITING));
+  (now.write_register.valid -> now.slot[now.write_register.slot].state = WRITING);
+
+invariant "picks hold entries in their state"
+  (now.read_pick != SLOTS -> (now.slot[now.read_pick].state = CLOSED & !now.slot[now.read_pick].waits)) &
+  (now.park_pick != SLOTS -> now.slot[now.park_pick].state = PARKED);
 
 invariant "rmw engine waits at most two cycles"
   now.rmw_wait <= 2;
@@ -708,13 +754,24 @@ cover "merge forwarded from the write stage"
   now.merge.valid & now.write.valid & now.merge.slot = now.write.slot;
 
 cover "element forwarded without a bank read"
-  forwards() & now.write.valid & rmw_access() = NONE;
+  forwards() & now.write.valid & rmw_access(false) = NONE;
 
 cover "staging read held off by the rmw engine"
-  now.lookup.valid & !now.write.valid & rmw_access() != NONE;
+  now.lookup.valid & !now.write.valid & rmw_access(false) != NONE;
 
 cover "rmw engine held off by a staging write"
-  now.write.valid & rmw_access() != NONE;
+  stores() & rmw_access(false) != NONE;
+
+cover "superseded staging write dropped"
+  supersedes();
+
+cover "parked line read out as the write register leaves"
+  now.write_register.valid & now.park_pick != SLOTS;
+
+cover "older closed entry picked ahead of a lower slot"
+  now.read_pick != SLOTS & exists s: slot_t do
+    s < now.read_pick & now.slot[s].state = CLOSED & !now.slot[s].waits
+  end;
 
 cover "rmw result sent straight to the write register"
   now.rmw.busy & now.rmw.direct;
