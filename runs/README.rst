@@ -118,3 +118,12 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 191,851 with slices
+   * - 12_throughput_goals
+     - both
+     - synthesis, sign-off bench and coverage; top mutants 25 of 30; no layout
+     - +0.002 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - slice 10,831 (45,432 cells); top 4,445 (22,452 cells)
