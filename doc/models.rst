@@ -666,12 +666,12 @@ same checker.
    * - message
      - 6,328,971
      - 15,209,946
-     - 57 s
+     - 51 s
      - 0.6 GB
    * - pipeline
      - 5,249,796
      - 16,841,550
-     - 428 s on two threads
+     - 206 s
      - not measured
 
 Both checkers report no error, and every cover property is reached. The
@@ -679,6 +679,5 @@ pipeline model was checked again after the staging bypass and the direct
 load of the write register were added, and the message model, which
 neither changes, gave the same count of states. The pipeline figures are
 from the model with the dropped staging write, the ordered picks and the
-read-out in the cycle of the write, run on two threads because the machine
-was shared. At four threads it was not timed again, so the five-minute
-bound rests on the earlier run of 247 s and on the two-thread time.
+read-out in the cycle of the write. Its peak memory was not measured
+again.
