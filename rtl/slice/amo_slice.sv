@@ -195,8 +195,7 @@ module amo_slice #(
   logic         rmw_direct;
   logic         park_ready;
   logic [5:0]   park_slot;
-  logic         write_issue;
-  logic [5:0]   write_slot;
+  logic         park_take;
   logic         free_valid;
   logic [5:0]   free_slot;
   logic [5:0]   view_slot;
@@ -244,8 +243,7 @@ module amo_slice #(
     .rmw_direct        (rmw_direct),
     .park_ready        (park_ready),
     .park_slot         (park_slot),
-    .write_issue       (write_issue),
-    .write_slot        (write_slot),
+    .park_take         (park_take),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .view_slot         (view_slot),
@@ -262,6 +260,7 @@ module amo_slice #(
   logic [1:0]   engine_bank;
   logic [1:0]   engine_keep;
   logic         engine_we;
+  logic         engine_stores;
   logic [5:0]   engine_slot;
   logic [511:0] engine_wdata;
   logic         engine_grant;
@@ -298,6 +297,7 @@ module amo_slice #(
     .engine_bank       (engine_bank),
     .engine_keep       (engine_keep),
     .engine_we         (engine_we),
+    .engine_stores     (engine_stores),
     .engine_slot       (engine_slot),
     .engine_wdata      (engine_wdata),
     .engine_grant      (engine_grant),
@@ -353,8 +353,7 @@ module amo_slice #(
     .rmw_direct   (rmw_direct),
     .park_ready   (park_ready),
     .park_slot    (park_slot),
-    .write_issue  (write_issue),
-    .write_slot   (write_slot),
+    .park_take    (park_take),
     .free_valid   (free_valid),
     .free_slot    (free_slot),
     .view_slot    (view_slot),
@@ -366,6 +365,7 @@ module amo_slice #(
     .engine_bank  (engine_bank),
     .engine_keep  (engine_keep),
     .engine_we    (engine_we),
+    .engine_stores (engine_stores),
     .engine_slot  (engine_slot),
     .engine_wdata (engine_wdata),
     .engine_grant (engine_grant),
