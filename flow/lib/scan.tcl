@@ -367,8 +367,9 @@ proc chain_next {net depth} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    # synthesis may drive a wide fanout from a flop through a CKINVDC cell
     set master_name [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master_name]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
@@ -376,7 +377,7 @@ proc chain_next {net depth} {
         set found [chain_next [$output getNet] [expr {$depth + 1}]]
         if {$found ne ""} {
           lassign $found kind next inversions
-          if {[string match INV* $master_name]} {
+          if {[regexp {^(INV|CKINV)} $master_name]} {
             incr inversions
           }
           return [list $kind $next $inversions]
