@@ -65,12 +65,15 @@ proc budget {reference input_delay output_delay inputs outputs} {
     }
 }
 
-set spine {rst_n el_* key_* close_age slice_id ar_* rd_* wr_* bresp_* ret_* bist_*}
+set spine {rst_n el_* key_* close_age ar_* rd_* wr_* bresp_* ret_* bist_*}
 if {$mode eq "shift"} {
     budget $core 5000 6000 [all_inputs -no_clocks] [all_outputs]
 } else {
     # spine and neighbour slices
     budget $core 650 800 [get_ports -filter "direction == input" $spine] [get_ports -filter "direction == output" $spine]
+
+    # slice_id comes from tie cells beside the slice's pins
+    budget $core 100 0 [get_ports slice_id*] {}
 
     # scan_in keeps its shift budget but reaches only the SI pins of scan
     # flops, which load nothing while scan_en is held low; before the chains

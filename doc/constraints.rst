@@ -195,19 +195,27 @@ downstream side 5 ns. The functional ports take the same budgets in
      - ``func``, ``mbist`` output
      - ``shift`` input
      - ``shift`` output
-   * - ``rst_n``, ``el_*``, ``key_*``, ``close_age``, ``slice_id``,
-       ``ar_*``, ``rd_*``, ``wr_*``, ``bresp_*``, ``ret_*``, ``bist_*``
+   * - ``rst_n``, ``el_*``, ``key_*``, ``close_age``, ``ar_*``, ``rd_*``,
+       ``wr_*``, ``bresp_*``, ``ret_*``, ``bist_*``
      - 650
      - 800
      - 5000
      - 6000
+   * - ``slice_id``
+     - 100
+     - none
+     - 5000
+     - none
    * - ``scan_*``, ``test_mode``
      - none
      - none
      - 5000
      - 6000
 
-``slice_id`` is tied at the top and has a budget only so that no input of
-the hardened slice is left untimed. The 200 ps hop and the 650 ps spine
+``slice_id`` is tied at the top by tie cells beside the slice's pins, so it
+never switches in use. Its budget of 100 ps covers such a cell and its wire,
+and keeps the input timed. The slice's wave and read allowance logic decodes
+it, and with the spine's 650 ps it missed by up to 14 ps after the
+throughput changes (run 14). The 200 ps hop and the 650 ps spine
 allowance are budgets for the top, which its flat timing across the
 hierarchy must confirm.

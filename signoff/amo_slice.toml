@@ -51,10 +51,15 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
-name = ["rst_n", "el_*", "key_*", "close_age", "slice_id", "ar_*", "rd_*", "wr_*", "bresp_*", "ret_*", "bist_*"]
+name = ["rst_n", "el_*", "key_*", "close_age", "ar_*", "rd_*", "wr_*", "bresp_*", "ret_*", "bist_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "slice_id"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"
