@@ -325,7 +325,10 @@ data for one slice close to the rate at which its engine takes it, because a
 burst of beats for one slice would fill the read buffer of ``axi_port`` and
 stop read data for all. The slice keeps an allowance of two reads, which
 refills by one read every ``READ_GAP`` cycles, so two reads may enter back to
-back. Their beats fit the slice's own read buffer. A slot's wait is cleared when its predecessor's write
+back. Their beats fit the slice's own read buffer. No read of the slice's own
+enters in a cycle in which the engine is granted the banks for read data, or
+in the cycle after a parked slot is read out, and a wave of its own that
+passes then is lost to it. A slot's wait is cleared when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and
