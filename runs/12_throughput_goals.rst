@@ -121,7 +121,7 @@ Checks
 
 All twelve bench runs pass at both levels, and coverage passes at both
 levels. The slice's mutants pass, with 27 of 30 and 18 of 20 caught. The
-top's fail: 25 of 30 caught against the bar of 26, and 19 of 20.
+top's failed at first: 25 of 30 caught against the bar of 26, and 19 of 20.
 
 .. code-block:: text
 
@@ -138,8 +138,44 @@ age, which changes only the order of read-outs. Survivor 5 narrows the waves
 that one slice may take. Survivor 6 keeps one slice's BIST running until
 the core reset that follows every BIST run. Survivor 8 leaves a merge stage
 that drains during the reset. Survivor 22 loads the hop register outside
-the shift, whose bit ``mbist_top`` drops. The bench has no check of read-out
-order or wave shares, so the top's mutant bar is not met with this RTL.
+the shift, whose bit ``mbist_top`` drops. The bench had no check of
+read-out order or wave shares.
+
+Two checks were then added to the hazards run. In a round for each slice,
+the line of an older message parks after ten lines of a younger one, in
+slot 1 beside a free slot whose tag is older than the retire token, and the
+slice's writes after the first must come oldest message first and then
+lowest slot. While every slice has reads waiting and read data is held, each
+slice must enter at least 6 reads in 48 cycles, which are its own waves. On
+a copy of the RTL with survivor 3's change in every park picker, every
+slice wrote the older line last. With survivor 5's change in ``u_slice_3``
+that slice entered 3 reads at seeds 1 to 4. The unchanged RTL passes the
+hazards run at seeds 1 to 8, with exactly 6 reads for every slice. The
+twelve runs take 32.4 s together, against 40 s. The sign-off then catches
+both survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1739 s
+           note: survivor 6 (all): rtl/slice/slice_mbist.sv:81: u_slice_1.u_mbist.running inverted ...
+           note: survivor 8 (all): rtl/slice/staging_merge.sv:135: ... rst_n stuck at 1 in 'merge_stage_valid <= 1'b0;' ...
+           note: survivor 22 (all): rtl/top/amo_top.sv:432: bist_hop stuck at 1 in 'else if (bist_shift) bist_hop <= bist_sout[4];' ...
+           note: survivor 106 (control): rtl/slice/hazard_lookup.sv:225: bit 0 of a constant inverted in 'slot_state[slot] <= READING;' ...
+
+.. list-table:: Mutants caught, all and control
+   :header-rows: 1
+
+   * - Bench
+     - Top
+     - Slice
+   * - before the two checks
+     - 25 of 30, 19 of 20 (fails)
+     - 27 of 30, 18 of 20
+   * - with them
+     - 27 of 30, 19 of 20
+     - 27 of 30, 18 of 20
+
+The figures stay at 993 and 996. The slice's survivors are the same five.
 
 The bench now also checks that a lone line of each slice is written the
 same number of cycles after its read in both CLOSE_AGE rounds, which caught
@@ -192,7 +228,8 @@ Not done
   off the BIST compare of a key macro, which the bench cannot show with
   fault-free macro models. Two change only the timing of the write chain's
   quiet rule and of the retire ring.
-- The top's mutant bar needs a bench check of read-out order or of wave
-  shares. A check of the longest gap between one slice's reads under load
-  was tried and dropped, because the RTL itself reaches 56 cycles at some
-  seeds against 71 for the wave-rule mutant.
+- A check of the longest gap between one slice's reads under load was
+  tried and dropped, because the RTL itself reaches 56 cycles at some seeds
+  against 71 for the wave-rule mutant. The wave check holds read data
+  instead, so that no engine grant costs a slice a wave.
+- The top's survivors 6, 8, 22 and 106 have no new check.

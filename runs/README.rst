@@ -120,7 +120,7 @@ standard-cell area in um2 without macros.
      - 191,851 with slices
    * - 12_throughput_goals
      - both
-     - synthesis, sign-off bench and coverage; top mutants 25 of 30; no layout
+     - synthesis, sign-off bench and coverage; top mutants 27 of 30; no layout
      - +0.002 (estimate)
      - 
      - 

@@ -73,8 +73,6 @@ Open (each with its figure in `signoff/pending` or the run records):
   registers up to 609 ps after the edge with 95.2 ps of skew over the
   block, and the slice's own tree has 59.1 ps of skew, against 500 ps and
   50 ps
-- a mutant of the request chains' wave rule survives the top's bench; no
-  bench model of the wave frame checks the order of reads under contention
 - the cell counts are about 1.5 times the plan's estimates (slice 37,930,
   top 22,704 of its own)
 
