@@ -28,10 +28,10 @@ with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
      - Value
      - Derivation
    * - Standard cells from synthesis
-     - 6,065 um2
-     - 37,930 cells, 10,819 of them flops
+     - 7,349 um2
+     - 45,599 cells, 12,962 of them flops
    * - After the scan swap
-     - 6,949 um2
+     - 8,389 um2
      - every flop as SDFH, the scan enable buffered
    * - Growth to the route
      - +14%
@@ -43,11 +43,11 @@ with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
      - 3,483 um2
      - two fakeram7_64x256, one fakeregfile_64x64, two fakeram_32x46
    * - Core
-     - 146.880 x 146.880 um
-     - (6,949 x 1.14 x 1.006 + 3,483) um2 / 0.53, width on a 0.432 um
+     - 157.248 x 157.140 um
+     - (8,389 x 1.14 x 1.006 + 3,483) um2 / 0.53, width on a 0.432 um
        grid, height in row pairs
    * - Die
-     - 151.200 x 151.200 um
+     - 161.568 x 161.460 um
      - core plus a 2.16 um margin on every side
 
 The routed slice of this outline fills 53.04% of its core (7,888 um2 of
@@ -198,8 +198,11 @@ Supply
 
 The spine has M1 and M2 rails and M5 and M6 straps like the slice. M7
 straps (0.544 um, 10.8 um pitch) cross the whole die and land on the slices'
-M6 straps. M8 and M9 form a mesh (1.6 um, 21.6 um pitch), whose M9 straps
-are the top's supply pins. The cut pitches follow the deck: 0.078 um between
+M6 straps. M8 and M9 form a mesh of 1.8 um straps, 5.6 um apart for each
+net, whose M9 straps are the top's supply pins. Both layers carry nothing
+else, so the straps are as close as the 1 um spacing of long wide wires
+allows, and stay under the 1.805 um width above which a via needs two cuts.
+Each bump's 16 um pad lands on two or three M9 straps of its rail. The cut pitches follow the deck: 0.078 um between
 M6 and M7 and 0.114 um between M8 and M9. M8 and M9 have no resistance in
 the platform's RC file, so the top sets 8.4e-3 and 8.9e-3 for the drop
 analysis.
