@@ -5,7 +5,7 @@ This run adopts the change set of run 10 into the RTL and adds two changes
 to the slice that bring both throughput goals over 980. The figures are from
 the sign-off bench (``signoff run signoff/amo_top.toml --only bench``, seed
 1) and from the same bench at seeds 1 to 8. The RTL is no longer the one
-laid out in runs 08 to 11, so neither level has a layout of it yet.
+laid out in runs 08 to 12. Runs 14 and 15 lay out the RTL of this run.
 
 Cause
 -----
@@ -220,8 +220,7 @@ Not done
 --------
 
 - Gate-level simulation, equivalence and the layout of either level were
-  not run on this RTL. The slice's outline, grid, power and drop analysis
-  were made for the frozen RTL's area, which has grown by 13.4%.
+  not run in this run; runs 14 and 15 take them up.
 - The five surviving mutants of the slice are in unchanged code. Two are
   equivalent (the reset value of the open order's time base, and the
   ``phase`` term of ``rmw_want``, which ``engine_req`` repeats). One turns

@@ -118,7 +118,16 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 191,851 with slices
-   * - 12_throughput_goals
+   * - 12_top_grid
+     - ``amo_top``
+     - GDS with the dense M8 and M9 mesh and the ECO touch-up; sign-off in part
+     - +0.046
+     - 0
+     - +0.007
+     - 1 gcell edge in the spine
+     - 0
+     - 191,846 with slices
+   * - 13_throughput_goals
      - both
      - synthesis, sign-off bench and coverage; top mutants 27 of 30; no layout
      - +0.002 (estimate)
