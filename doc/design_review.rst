@@ -39,7 +39,9 @@ not yet run says so.
      - An operand buffer of eight entries beside the two address buffers,
        so issue overlaps the next message's header and addresses. An
        element is accepted when it is issued (Specification, Parser).
-     - Bench run ``test=workload``, ``FIGURE beats_per_kcycle``, goal 980.
+     - Bench run ``test=workload``, ``FIGURE beats_per_kcycle``, goal 980:
+       993 in the sign-off bench with the throughput changes (run 13), 863
+       before them.
    * - R3
      - Cycle 3 of the plan's pipeline held two register loads, so the
        write-back fell in cycle 10, and in cycle 11 for the second half of
@@ -91,8 +93,9 @@ not yet run says so.
        which row S3 covers.
      - Sign-off ``power`` and ``ir`` at the slice (run 08, drop 0.38%
        against its 0.8% share) and at the top (run 09, 2.84% and 3.63%
-       against 1.6%, open); the derivation in the Specification, Peak
-       power.
+       against 1.6%; run 12 with the dense M8 and M9 mesh, 1.26% and 1.38%
+       with the slices at run 08's power); the derivation in the
+       Specification, Peak power.
    * - R8
      - The locked cell counts are twice the plan, so an oversized slice
        would pass and not force ``ALU_LANES`` down.
@@ -107,7 +110,9 @@ not yet run says so.
      - medium
      - Both goals at 980 over a steady window of whole messages; the
        workload uses messages of the largest size.
-     - Bench runs ``test=workload`` and ``test=portrate``.
+     - Bench runs ``test=workload`` and ``test=portrate``: 993 and 996 in
+       the sign-off bench with the throughput changes, means of 989.2 and
+       989.2 over seeds 1 to 8 (run 13).
    * - R10
      - A 60 um spine gives 2,187 tracks on M4 and M6, and about 1,900
        east-west nets take 86% of them.
@@ -116,7 +121,8 @@ not yet run says so.
        first estimate (Floorplan).
      - Top global route, run 09: one gcell edge in the spine one track
        short (30 wires for 29 tracks), which the detailed route resolved
-       with no violation left; run 07 had none in the spine. The spine's
+       with no violation left; run 07 had none in the spine; runs 12 and
+       15 left one and three such edges, with the same outcome. The spine's
        derivation from its track count is in the Floorplan chapter, section
        Spine height.
    * - R11

@@ -9,24 +9,34 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices](runs/09_top_route.png)
+![Routed top with its eight slices](runs/15_top_route.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and their
-whole sign-off figures are recorded in `runs/signoff.csv`. The slice's
-whole sign-off passes (run 08). The top's (run 09) ends in SIGNOFF FAIL on
-its electrical limits and static drop, with the throughput goals open; all
-its other checks pass. Layout and sign-off figures below come from the
-flow at commit `478fe83` (runs 08 and 09), whose RTL is that of `a229fce`;
-the ECO stage at later commits adds port buffers and a `test_mode` tree
-(run 11, partial sign-off only).
+The design is **not signed off**. The RTL changed at commit `e32b8fc` to
+meet the throughput goals, which the sign-off bench now gives as 993 stream
+beats and 996 line writes per 1,000 cycles against 980 (run 13). Both
+levels of the changed RTL are routed to GDS: the slice at its new outline
+(run 14) and the top around it (run 15), with flow at commit `584ada4`.
+The slice's whole sign-off on this layout @@SLICE_VERDICT@@. The top's whole
+sign-off has not run on it; its electrical limits, timing and routing were
+checked (run 15)@@TOP_PARTIAL@@.
 
-**RTL freeze.** The RTL is frozen at commit `a229fce`. The slice's outline
-follows from it: a core of 146.880 um square, which the routed slice fills
-to 53.09%, derived in the Floorplan chapter (section Outline). From here on
-an RTL change needs a reason from a sign-off report, a review or a failing
-test, named in its commit.
+The top's last recorded whole sign-off (run 09, frozen RTL) failed on its
+electrical limits and its static drop. The flow at later commits mends
+both: run 12 (frozen RTL, flow at `37e5a8f`) passes the electrical check
+with every port buffered and no pin over the slew limit, passes timing,
+LVS and equivalence, and gives 1.26% and 1.38% of drop against the top's
+1.6% with a dense M8 and M9 mesh. `runs/signoff.csv` holds the recorded
+figures of the slice's run 14 and the top's run 09.
+
+**RTL freeze.** The RTL was frozen at commit `a229fce`, and changed after
+it at `e32b8fc` for the failing goals check, with the reason in the commit.
+The freeze holds again from there: an RTL change needs a reason from a
+sign-off report, a review or a failing test, named in its commit. The
+slice's outline follows from the changed RTL: a core of 157.248 x 157.140
+um, which the routed slice fills to 53.03%, derived in the Floorplan
+chapter (section Outline).
 
 Closed:
 
@@ -35,69 +45,63 @@ Closed:
   as an own test (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4 from the first
   synthesis count (`runs/01_first_synthesis.rst`)
+- the throughput goals in the sign-off bench: 993 and 996 against 980,
+  with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants at both, and the reference model in
-  `model/`
-- the slice routed to GDS and views at its frozen outline, with its own
-  straps over the narrow SRAMs: its whole sign-off ends in SIGNOFF PASS and
-  its figures are in `runs/signoff.csv` (run 08)
-- the top routed to GDS with the eight slices of run 08 and no router
-  violation (run 09): timing at every corner and mode, DRC over all 648
-  windows, LVS, routing, equivalence, the comparison with the RTL, grid,
-  macros, power, crossings, levels and the constraint audits pass in its
-  recorded whole sign-off
-- own checks on the final netlists: scan shift through all 64 chains,
-  BIST through the TAP with every macro passing and planted faults found,
-  no unknown control output after reset, SLVT share, chain balance,
-  utilization and channel widths pass; flat timing across both levels passes
-  in every mode (setup +43.1 ps, hold +8.5 ps)
+  levels, with coverage and mutants at both@@MUTANT_NOTE@@, and the reference
+  model in `model/`
+- the slice of the changed RTL routed to GDS and views at its new outline
+  with no router violation (run 14)@@SLICE_CLOSED@@
+- the top of the changed RTL routed to GDS with no router violation (run
+  15)
+- the top's electrical limits and static drop, mended in the flow: port
+  buffers, the `test_mode` tree and an ECO touch-up for the last slew and
+  hold misses, and a dense M8 and M9 mesh (run 12, partial sign-off)
+- own checks on the final netlists of runs 14 and 15: scan shift through
+  all 64 chains, BIST through the TAP with every macro passing and planted
+  faults found, no unknown control output after reset, SLVT share, chain
+  balance, utilization and channel widths pass; flat timing across both
+  levels passes in every mode (setup +1.4 ps, hold +5.8 ps)
 - CI: `make ci` (bench, coverage and mutants at both levels, the slice
   through global placement, equivalence of the placed slice with the RTL,
   early sign-off at both levels, placement checks)
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- the throughput goals: 863 stream beats and 825 line writes per 1,000
-  cycles against 980; a study on a copy of the RTL reached 991 and 916
-  (run 10, not adopted)
-- the top's electrical limits in run 09: 116 pins over the slew limit,
-  nearly all on the `test_mode` net, and 478 ports without a buffer of
-  their own; the ECO stage of run 11 buffers every port and rebuilds the
-  `test_mode` tree, after which the sign-off's slew reports at SS show one
-  pin 3 ps over the limit, and its electrical verdict was not reached
-- the top's static drop at the slices: 2.84% (VDD) and 3.63% (VSS) against
-  1.6% (run 09)
-- the top's whole sign-off on the layout of run 11, which the flow now
-  builds, has not been run
-- the own clock tree check at both levels: `clk` reaches the slices'
-  registers up to 609 ps after the edge with 95.2 ps of skew over the
-  block, and the slice's own tree has 59.1 ps of skew, against 500 ps and
-  50 ps
-- the cell counts are about 1.5 times the plan's estimates (slice 37,930,
-  top 22,704 of its own)
+- the top's whole sign-off on the layout of the changed RTL (run 15),
+  which needs the slice's recorded run first; its drop, DRC, LVS, power
+  and the remaining checks have not run on this layout
+- the top's setup margin: +13.6 ps in the flow and +1.4 ps in the flat
+  timing, on a port path from `axi_arready` (run 15)
+- the own clock tree check at both levels: `clk` reaches the top's
+  registers up to 649 ps after the edge with 102.3 ps of skew, and the
+  slice's own tree has 64.3 ps of skew, against 500 ps and 50 ps (runs 14
+  and 15)
+- the cell counts are about 1.8 times the plan's estimates (slice 45,599,
+  top 22,452 of its own)
 
 ## Targets and results
 
 Figures name the run that made them. Bench figures are from the sign-off
-bench at commit `a229fce`, layout figures from runs 08 (slice) and 09 (top)
-at commit `478fe83`.
+bench at commit `e32b8fc`, layout figures from runs 14 (slice) and 15 (top)
+at commit `584ada4`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +29.7 ps, top +60.0 ps (sign-off); flat +43.1 ps | runs 08, 09, `make checks` |
-| hold, FF | slack at least 0 | slice +6.8 ps, top +8.8 ps (sign-off); flat +8.5 ps | runs 08, 09, `make checks` |
-| stream beats per 1,000 cycles | at least 980 | 863 | bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 825 | bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice @@SLICE_SETUP@@ (sign-off); top +13.6 ps (flow), @@TOP_SETUP@@; flat +1.4 ps | runs 14, 15, `make checks` |
+| hold, FF | slack at least 0 | slice @@SLICE_HOLD@@ (sign-off); top +6.0 ps (flow), @@TOP_HOLD@@; flat +5.8 ps | runs 14, 15, `make checks` |
+| stream beats per 1,000 cycles | at least 980 | 993 | bench `test=workload`, run 13 |
+| line writes per 1,000 cycles | at least 980 | 996 | bench `test=portrate`, run 13 |
 | accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
-| slice utilization | 53% | 53.09% routed | run 08 |
-| SLVT share | at most 28% | slice 2.8%, top 16.8%, block 4.8% (final) | `make checks` |
-| chain lengths | within 2% | slice 0.07%, top 0.13% (final) | `make checks` |
+| slice utilization | 53% | 53.03% routed | run 14 |
+| SLVT share | at most 28% | slice 12.8%, top 21.7%, block 13.9% (final) | `make checks` |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | `make checks` |
 | channels between slices | at most 12 um | 9.936 um | `make checks` |
-| router violations | none | slice 0, top 0 | runs 08, 09 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 2.84% (VDD) and 3.63% (VSS) against 1.6% | runs 08, 09 |
-| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 59.1 ps, 288 ps; top 95.2 ps, 609 ps | `make checks` |
-| cells | slice 25,000, top 14,000 (estimates) | slice 37,930, top 22,704 | synthesis at `a229fce` |
-| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top passes | runs 08, 09 |
+| router violations | none | slice 0, top 0 | runs 14, 15 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 14); top @@TOP_IR@@ | runs 12, 14@@TOP_IR_RUN@@ |
+| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 64.3 ps, 295 ps; top 102.3 ps, 649 ps | `make checks` |
+| cells | slice 25,000, top 14,000 (estimates) | slice 45,599, top 22,452 | synthesis at `584ada4` |
+| coverage, lines and branches | at least 90% | @@COVERAGE@@ | run 14, CI |
 | scan shift, BIST through the TAP | pass on the final netlist | pass | `make checks` |
 
 ## Contents
