@@ -266,8 +266,10 @@ must: the slice's parasitics named some 3,000 nets that its netlist lacked.
 Results on the final netlists
 -----------------------------
 
-The final netlists, DEFs and databases of runs 08 and 09 gave these
-figures. Only the clock tree check fails, at both levels.
+The final netlists, DEFs and databases of runs 14 and 15 (the RTL of
+commit ``e32b8fc``) gave these figures, with flat timing on the parasitics
+of the slice's recorded sign-off and of the top's partial one. Only the
+clock tree check fails, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +278,10 @@ figures. Only the clock tree check fails, at both levels.
      - Figure
      - Verdict
    * - scan shift, slice
-     - 8 chains of 1,352 to 1,353 flops, 10,957 bits compared
+     - 8 chains of 1,620 to 1,621 flops, 13,102 bits compared
      - pass
    * - scan shift, top
-     - 64 chains of 1,521 to 1,523 flops, 98,552 bits compared
+     - 64 chains of 1,789 to 1,791 flops, 115,704 bits compared
      - pass
    * - BIST
      - 40 macros clean in two runs, 40 of 40 planted faults reported at
@@ -289,37 +291,39 @@ figures. Only the clock tree check fails, at both levels.
      - 9 of 9 controls known in 200 cycles
      - pass
    * - SLVT share
-     - slice 2.8% of 48,892 cells, top 16.8% of 64,137, block 4.8% of
-       455,273
+     - slice 12.8% of 59,606 cells, top 21.7% of 63,802, block 13.9% of
+       540,650
      - pass
    * - chain balance
-     - slice 0.07%, top 0.13%
+     - slice 0.06%, top 0.11%
      - pass
    * - utilization
-     - 53.09%
+     - 53.03%
      - pass
    * - channels
      - 9.936 um
      - pass
    * - clock tree, slice
-     - ``clk`` insertion 229 to 288 ps, skew 59.1 ps
+     - ``clk`` insertion 231 to 295 ps, skew 64.3 ps
      - fail
    * - clock tree, top
-     - ``clk`` insertion 514 to 609 ps, skew 95.2 ps; ``reg_clk``
-       insertion 549 to 557 ps
+     - ``clk`` insertion 546 to 649 ps, skew 102.3 ps; ``reg_clk``
+       insertion 582 to 590 ps
      - fail
    * - flat timing
-     - setup +43.1 ps at SS, hold +8.5 ps at FF
+     - setup +1.4 ps at SS, hold +5.8 ps at FF; crossings +114.7 ps and
+       +22.6 ps
      - pass
 
-In the slice the latest sink is the clock pin of ``u_key_high``, 59 ps
-after the earliest register, where run 06 had 43 ps over the whole tree.
-At SS the top's tree reaches the slice clock pins 239 to 295 ps after the
-edge, from the earliest to the latest arrival, and each slice adds 229 to
-288 ps of its own. The top's own registers are clocked 461 ps after the
-edge on average. Both the sum and the spread of the two levels' trees are
-over the limits, which were set for one tree. ``reg_clk`` is brought level
-with ``clk`` for ``shift`` and inherits its insertion delay.
+The top's clock tree check was run alone after the slice's had failed,
+since the make target stops at the first failure. The worst flat setup
+path runs from the ``axi_arready`` port into ``u_axi.u_read_queue``.
+
+On the final netlists of runs 08 and 09 (the frozen RTL) the same checks
+passed but for the clock trees (slice skew 59.1 ps, top ``clk`` insertion
+514 to 609 ps with 95.2 ps of skew), with flat setup +43.1 ps and hold
++8.5 ps. On run 12's netlists, scan shift, BIST, reset, SLVT share, chain
+balance, utilization and channels passed again.
 
 Results on the placed netlists
 ------------------------------

@@ -80,3 +80,35 @@ byte for byte.
 .. image:: 12_top_route.png
 
 The picture shows M6 to M9, so the new mesh covers most of it.
+
+Sign-off, in part
+-----------------
+
+The drop was analysed on this run's layout before the touch-up round (the
+same grid and placement; the touch-up changed 101 hold cells and four
+nets), with the slices at run 08's recorded 27.87 mW each:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 7.96e-03 V   Percentage drop: 1.26 %   (run 09: 2.84 %)
+   VSS  Worstcase IR drop: 8.68e-03 V   Percentage drop: 1.38 %   (run 09: 3.63 %)
+
+``electrical``, ``slack``, ``lvs``, ``equiv``, ``routing``, ``drc``,
+``grid`` and ``clocks`` were then started on the final layout, on eight
+jobs beside other runs:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  lvs          7 of 7 items passed, 3137 s
+   FAIL  electrical   19 of 21 items passed, 4129 s
+           fail pending/slew/*: nothing fails under the pending row amo_top:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row amo_top:electrical:port_buffers: remove the row
+   PASS  slack        72 of 72 items passed, 4134 s
+
+The electrical check failed only on the two pending rows of run 09's
+misses, which no longer fail: no pin is over the slew limit and every port
+has a buffer. The machine ran out of memory while the DRC windows ran, and
+the run was killed before ``drc``, ``ir``, ``routing``, ``grid`` and
+``clocks`` gave a verdict. The dense mesh has therefore not been through
+the DRC deck.
