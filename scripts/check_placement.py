@@ -32,7 +32,7 @@ LEVELS = {
 ROUTING_LAYERS = ["M%d" % index for index in range(1, 10)]
 SOUTH_PORTS = re.compile(r"^(reg_|scan_|test_mode$|tck$|tms$|tdi$|tdo$|tdo_en$|trst_n$)")
 WEST_PORTS = re.compile(r"^(msg_|cpl_|clk$|rst_n$)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def unescape(name):
@@ -342,7 +342,7 @@ def chain_next(netlist, net, depth=0):
             found = chain_next(netlist, output, depth + 1)
             if found:
                 kind, target, target_pin, inversions = found
-                return (kind, target, target_pin, inversions + (1 if name.startswith("INV") else 0))
+                return (kind, target, target_pin, inversions + (1 if re.match(r"^(INV|CKINV)", name) else 0))
     return None
 
 
