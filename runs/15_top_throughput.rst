@@ -54,3 +54,39 @@ Setup at the top is 33 ps thinner than in run 12 (+46.4 ps). The spine is
 paths of the two runs were not compared.
 
 .. image:: 15_top_route.png
+
+Sign-off, in part
+-----------------
+
+``electrical``, ``slack`` and ``routing`` ran on this layout, on four jobs
+beside other runs, with the pending list of run 09's misses still in place:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 20 items passed, 3623 s
+           fail pending/port_buffers: nothing fails under the pending row amo_top:electrical:port_buffers: remove the row
+           fail slew/func/SS: 1 pins over; worst load_slew29141/A 0.3213 ns (at most 0.32)
+           fail slew/mbist/SS: 1 pins over; worst load_slew29141/A 0.3213 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew29141/A 0.3213 ns (at most 0.32)
+   PASS  slack        72 of 72 items passed, 3626 s
+   PASS  routing      6 of 6 items passed, 4203 s
+   figures: wire_length_um=2.4945e+06 period_ns=1.25 setup_slack_ns=0.012375 hold_slack_ns=0.005972
+
+Every port has its buffer. Timing passes in every mode at every corner,
+with +12.4 ps of setup at SS (into ``u_axi.u_read_queue.stored[1]``) and
++6.0 ps of hold at FF (into the SI pin of ``u_dist.el_line[105]``). One pin
+is 1.3 ps over the slew limit, where the flow's final report had none.
+
+A touch-up that counted every pin within 5% of the limit was tried on a
+copy of this layout: it found only the ``reg_rdata[19]`` port, which has no
+single driver, and nothing to size up, so the flow's extraction reads
+``load_slew29141/A`` under 304 ps. The trial was not kept. The pin stays in
+``signoff/pending``.
+
+Not checked
+-----------
+
+- The whole sign-off has not run on this layout. DRC, LVS, equivalence,
+  the comparison with the RTL, power, the constraint audits and the levels
+  check have not run on it, and the dense mesh has not been through the DRC
+  deck at all (run 12's DRC was stopped by the machine's memory).

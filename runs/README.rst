@@ -136,3 +136,21 @@ standard-cell area in um2 without macros.
      - 
      - 
      - slice 10,831 (45,432 cells); top 4,445 (22,452 cells)
+   * - 14_slice_throughput
+     - ``amo_slice``
+     - GDS and views of the changed RTL; whole sign-off passes, recorded
+     - +0.008
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 13,103 with macros
+   * - 15_top_throughput
+     - ``amo_top``
+     - GDS of the changed RTL; sign-off in part (timing passes, one slew pin over)
+     - +0.012
+     - 0
+     - +0.006
+     - 3 gcell edges in the spine
+     - 0
+     - 218,696 with slices
