@@ -18,9 +18,11 @@ meet the throughput goals, which the sign-off bench now gives as 993 stream
 beats and 996 line writes per 1,000 cycles against 980 (run 13). Both
 levels of the changed RTL are routed to GDS: the slice at its new outline
 (run 14) and the top around it (run 15), with flow at commit `584ada4`.
-The slice's whole sign-off on this layout @@SLICE_VERDICT@@. The top's whole
+The slice's whole sign-off on this layout ends in SIGNOFF PASS, and its
+figures are recorded in `runs/signoff.csv`. The top's whole
 sign-off has not run on it; its electrical limits, timing and routing were
-checked (run 15)@@TOP_PARTIAL@@.
+checked (run 15). Timing passes at every corner and mode, every port has a
+buffer of its own, and one pin is 1.3 ps over the slew limit at SS.
 
 The top's last recorded whole sign-off (run 09, frozen RTL) failed on its
 electrical limits and its static drop. The flow at later commits mends
@@ -28,7 +30,7 @@ both: run 12 (frozen RTL, flow at `37e5a8f`) passes the electrical check
 with every port buffered and no pin over the slew limit, passes timing,
 LVS and equivalence, and gives 1.26% and 1.38% of drop against the top's
 1.6% with a dense M8 and M9 mesh. `runs/signoff.csv` holds the recorded
-figures of the slice's run 14 and the top's run 09.
+figures of the slice's run 14 and of the top's run 09.
 
 **RTL freeze.** The RTL was frozen at commit `a229fce`, and changed after
 it at `e32b8fc` for the failing goals check, with the reason in the commit.
@@ -48,10 +50,11 @@ Closed:
 - the throughput goals in the sign-off bench: 993 and 996 against 980,
   with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants at both@@MUTANT_NOTE@@, and the reference
+  levels, with coverage and mutants at both (top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20), and the reference
   model in `model/`
 - the slice of the changed RTL routed to GDS and views at its new outline
-  with no router violation (run 14)@@SLICE_CLOSED@@
+  with no router violation: its whole sign-off ends in SIGNOFF PASS (run
+  14, setup +7.7 ps, hold +5.8 ps, drop 0.38% and 0.38%, 29.1 mW)
 - the top of the changed RTL routed to GDS with no router violation (run
   15)
 - the top's electrical limits and static drop, mended in the flow: port
@@ -71,8 +74,12 @@ Open (each with its figure in `signoff/pending` or the run records):
 - the top's whole sign-off on the layout of the changed RTL (run 15),
   which needs the slice's recorded run first; its drop, DRC, LVS, power
   and the remaining checks have not run on this layout
-- the top's setup margin: +13.6 ps in the flow and +1.4 ps in the flat
-  timing, on a port path from `axi_arready` (run 15)
+- the top's setup margin: +12.4 ps in its sign-off timing and +1.4 ps in
+  the flat timing, on the path from `axi_arready` into the read queue (run
+  15)
+- one pin of the top 1.3 ps over the slew limit at SS (run 15), as
+  `signoff/pending` gives: the flow's own extraction reads it more than 5%
+  under the limit, so the ECO touch-up does not see it
 - the own clock tree check at both levels: `clk` reaches the top's
   registers up to 649 ps after the edge with 102.3 ps of skew, and the
   slice's own tree has 64.3 ps of skew, against 500 ps and 50 ps (runs 14
@@ -88,8 +95,8 @@ at commit `584ada4`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice @@SLICE_SETUP@@ (sign-off); top +13.6 ps (flow), @@TOP_SETUP@@; flat +1.4 ps | runs 14, 15, `make checks` |
-| hold, FF | slack at least 0 | slice @@SLICE_HOLD@@ (sign-off); top +6.0 ps (flow), @@TOP_HOLD@@; flat +5.8 ps | runs 14, 15, `make checks` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +7.7 ps (sign-off); top +12.4 ps (sign-off timing, run 15 in part); flat +1.4 ps | runs 14, 15, `make checks` |
+| hold, FF | slack at least 0 | slice +5.8 ps (sign-off); top +6.0 ps (sign-off timing, run 15 in part); flat +5.8 ps | runs 14, 15, `make checks` |
 | stream beats per 1,000 cycles | at least 980 | 993 | bench `test=workload`, run 13 |
 | line writes per 1,000 cycles | at least 980 | 996 | bench `test=portrate`, run 13 |
 | accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
@@ -101,7 +108,7 @@ at commit `584ada4`.
 | IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 14); top @@TOP_IR@@ | runs 12, 14@@TOP_IR_RUN@@ |
 | clock skew, insertion | 50 ps, 500 ps (own limits) | slice 64.3 ps, 295 ps; top 102.3 ps, 649 ps | `make checks` |
 | cells | slice 25,000, top 14,000 (estimates) | slice 45,599, top 22,452 | synthesis at `584ada4` |
-| coverage, lines and branches | at least 90% | @@COVERAGE@@ | run 14, CI |
+| coverage, lines and branches | at least 90% | slice 99.8% and 99.6% (run 14); top passes in CI | run 14, CI |
 | scan shift, BIST through the TAP | pass on the final netlist | pass | `make checks` |
 
 ## Contents
