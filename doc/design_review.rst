@@ -94,8 +94,9 @@ not yet run says so.
      - Sign-off ``power`` and ``ir`` at the slice (run 08, drop 0.38%
        against its 0.8% share) and at the top (run 09, 2.84% and 3.63%
        against 1.6%; run 12 with the dense M8 and M9 mesh, 1.26% and 1.38%
-       with the slices at run 08's power); the derivation in the
-       Specification, Peak power.
+       with the slices at run 08's power; run 15, the changed RTL, 1.10%
+       and 1.28% with the slices at run 14's 29.1 mW); the derivation in
+       the Specification, Peak power.
    * - R8
      - The locked cell counts are twice the plan, so an oversized slice
        would pass and not force ``ALU_LANES`` down.

@@ -83,10 +83,19 @@ single driver, and nothing to size up, so the flow's extraction reads
 ``load_slew29141/A`` under 304 ps. The trial was not kept. The pin stays in
 ``signoff/pending``.
 
+The drop was then analysed alone, with each slice at run 14's recorded
+29.1 mW (251 mW in all):
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 6.90e-03 V   Percentage drop: 1.10 %
+   VSS  Worstcase IR drop: 8.04e-03 V   Percentage drop: 1.28 %
+   PASS  ir           2 of 2 items passed, 2062 s
+
 Not checked
 -----------
 
 - The whole sign-off has not run on this layout. DRC, LVS, equivalence,
-  the comparison with the RTL, power, the constraint audits and the levels
-  check have not run on it, and the dense mesh has not been through the DRC
+  the comparison with the RTL, the power check, the constraint audits and
+  the levels check have not run on it, and the dense mesh has not been through the DRC
   deck at all (run 12's DRC was stopped by the machine's memory).

@@ -147,7 +147,7 @@ standard-cell area in um2 without macros.
      - 13,103 with macros
    * - 15_top_throughput
      - ``amo_top``
-     - GDS of the changed RTL; sign-off in part (timing passes, one slew pin over)
+     - GDS of the changed RTL; sign-off in part (timing, routing and drop pass, one slew pin over)
      - +0.012
      - 0
      - +0.006

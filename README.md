@@ -19,9 +19,9 @@ beats and 996 line writes per 1,000 cycles against 980 (run 13). Both
 levels of the changed RTL are routed to GDS: the slice at its new outline
 (run 14) and the top around it (run 15), with flow at commit `584ada4`.
 The slice's whole sign-off on this layout ends in SIGNOFF PASS, and its
-figures are recorded in `runs/signoff.csv`. The top's whole
-sign-off has not run on it; its electrical limits, timing and routing were
-checked (run 15). Timing passes at every corner and mode, every port has a
+figures are recorded in `runs/signoff.csv`. The top's whole sign-off has
+not run on it; its electrical limits, timing, routing and drop were checked
+(run 15). Timing passes at every corner and mode, every port has a
 buffer of its own, and one pin is 1.3 ps over the slew limit at SS.
 
 The top's last recorded whole sign-off (run 09, frozen RTL) failed on its
@@ -50,8 +50,8 @@ Closed:
 - the throughput goals in the sign-off bench: 993 and 996 against 980,
   with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants at both (top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20), and the reference
-  model in `model/`
+  levels, with coverage and mutants at both (top 27 of 30 and 19 of 20,
+  slice 27 of 30 and 18 of 20), and the reference model in `model/`
 - the slice of the changed RTL routed to GDS and views at its new outline
   with no router violation: its whole sign-off ends in SIGNOFF PASS (run
   14, setup +7.7 ps, hold +5.8 ps, drop 0.38% and 0.38%, 29.1 mW)
@@ -105,7 +105,7 @@ at commit `584ada4`.
 | chain lengths | within 2% | slice 0.06%, top 0.11% (final) | `make checks` |
 | channels between slices | at most 12 um | 9.936 um | `make checks` |
 | router violations | none | slice 0, top 0 | runs 14, 15 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 14); top @@TOP_IR@@ | runs 12, 14@@TOP_IR_RUN@@ |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 14); top 1.10% and 1.28% against 1.6% (run 15, in part) | runs 14, 15 |
 | clock skew, insertion | 50 ps, 500 ps (own limits) | slice 64.3 ps, 295 ps; top 102.3 ps, 649 ps | `make checks` |
 | cells | slice 25,000, top 14,000 (estimates) | slice 45,599, top 22,452 | synthesis at `584ada4` |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6% (run 14); top passes in CI | run 14, CI |
