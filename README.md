@@ -22,7 +22,8 @@ The slice's whole sign-off on this layout ends in SIGNOFF PASS, and its
 figures are recorded in `runs/signoff.csv`. The top's whole sign-off has
 not run on it; its electrical limits, timing, routing and drop were checked
 (run 15). Timing passes at every corner and mode, every port has a
-buffer of its own, and one pin is 1.3 ps over the slew limit at SS.
+buffer of its own, the drop is 1.10% and 1.28% against 1.6%, and one pin
+is 1.3 ps over the slew limit at SS.
 
 The top's last recorded whole sign-off (run 09, frozen RTL) failed on its
 electrical limits and its static drop. The flow at later commits mends
@@ -72,8 +73,9 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - the top's whole sign-off on the layout of the changed RTL (run 15),
-  which needs the slice's recorded run first; its drop, DRC, LVS, power
-  and the remaining checks have not run on this layout
+  which needs the slice's recorded run in the same build first; its DRC
+  (the dense mesh has not been through the deck), LVS, power check and the
+  remaining checks have not run on this layout
 - the top's setup margin: +12.4 ps in its sign-off timing and +1.4 ps in
   the flat timing, on the path from `axi_arready` into the read queue (run
   15)
