@@ -116,8 +116,8 @@ foreach port $axi_pins {
   set tech_layer [[$db getTech] findLayer $layer]
   set tracks [lrange [[$block findTrackGrid $tech_layer] getGridX] 0 1]
   set offset [expr {double([lindex $tracks 0]) / $dbu}]
-  set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
-  set x [expr {$offset + round(($axi_left + $index * $axi_step - $offset) / $pitch) * $pitch}]
+  set track_pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+  set x [expr {$offset + round(($axi_left + $index * $axi_step - $offset) / $track_pitch) * $track_pitch}]
   set width [expr {double([$tech_layer getWidth]) / $dbu}]
   place_pin -pin_name $port -layer $layer -location [list $x [expr {$spine_top - $pin_length / 2.0 - 0.1}]] \
     -pin_size [list $width $pin_length]
