@@ -79,6 +79,15 @@ check-flat-timing:
 	  --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) --slice-spef-ss $(SLICE_SPEF_SS) \
 	  --slice-spef-ff $(SLICE_SPEF_FF)
 
+# cell counts by unit, written into the specification's size tables
+SIZE_REPORTS = $(wildcard $(SIGNOFF_OUT)/amo_slice/report.json $(SIGNOFF_OUT)/amo_top/report.json)
+
+.PHONY: size
+
+size:
+	python3 scripts/unit_size.py $(SLICE)/synth.v $(TOP)/synth.v --lef $(SLICE_LEFS) \
+	  $(addprefix --report ,$(SIZE_REPORTS)) --update doc/specification.rst
+
 # Every check must fail on its bad input in tests/cases, and say FAIL.
 define must_fail
 @mkdir -p $(CHECK_OUT)/cases
@@ -102,6 +111,9 @@ check-cases:
 	$(call must_fail,channels,python3 scripts/channels.py tests/cases/channels_wide.def $(SLICE_LEF))
 	$(call must_fail,clock_tree,python3 scripts/clock_tree.py amo_slice $(SLICE)/place.odb --pnr "$(PNR)" \
 	  --out $(CHECK_OUT)/cases/clock_tree)
+	@mkdir -p $(CHECK_OUT)/cases
+	head -n 1000 $(SLICE)/synth.v > $(CHECK_OUT)/cases/unit_size_truncated.v
+	$(call must_fail,unit_size,python3 scripts/unit_size.py $(CHECK_OUT)/cases/unit_size_truncated.v --lef $(SLICE_LEFS))
 	$(call must_fail,flat_timing,python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" \
 	  --out $(CHECK_OUT)/cases/flat_timing --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
 	  --slice-spef-ss $(CHECK_OUT)/cases/flat_timing/no_slice.spef --slice-spef-ff $(SLICE_SPEF_FF))
