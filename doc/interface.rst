@@ -469,67 +469,8 @@ Reset of one domain alone
        instruction register, even with ``tck`` stopped. Traffic goes on, and
        so does a BIST run in progress.
 
-TAP
----
+Test
+----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0101. It has no boundary register, so EXTEST and SAMPLE/PRELOAD are
-not provided; codes without an entry select BYPASS. ``tdo`` changes on the
-falling edge of ``tck`` and ``tdo_en`` is high in Shift-DR and Shift-IR.
-
-.. list-table:: Instructions
-   :header-rows: 1
-
-   * - Code
-     - Name
-     - Data register
-   * - 0001
-     - ``IDCODE``
-     - 32 bits, 0x1A40_E001 (version 1, part 0xA40E, bit 0 set)
-   * - 1000
-     - ``MBIST_START``
-     - 1 bit. Update-DR with a 1 starts March C- on all 40 SRAMs.
-   * - 1001
-     - ``MBIST_STATUS``
-     - 281 bits, bit 0 shifted out first
-   * - 1111
-     - ``BYPASS``
-     - 1 bit, captures 0
-
-``MBIST_STATUS`` bit 0 is done. For macro ``k`` (0 to 39), bit ``1+7k`` is
-fail and bits ``7k+7 : 7k+2`` hold the first failing address. Macro ``k`` is
-in slice ``k/5``, as ``k%5``: 0 line bank 0, 1 line bank 1, 2 pending table,
-3 key cache low half, 4 key cache high half. Until a run has finished, done
-reads 0 and the other bits are not defined.
-
-A run takes about 700 ``clk`` cycles and then the result is moved out of the
-slices in about 300 more. March C- with solid backgrounds runs on every
-address of every macro: up with w0, up with r0 w1, up with r1 w0, down with
-r0 w1, down with r1 w0, then r0. The first failing address is the address of
-the first read whose data differs from the expected value.
-
-Scan pins
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - Description
-   * - ``test_mode``
-     - in
-     - 1 in every test mode. It bypasses the reset synchronizers and
-       enables the scan outputs. Held at 0 in functional use.
-   * - ``scan_en``
-     - in
-     - 1 shifts the chains. Also the test enable of every clock gate.
-   * - ``scan_in[63:0]``
-     - in
-     - chain inputs
-   * - ``scan_out[63:0]``
-     - out
-     - chain outputs, forced to 0 while ``test_mode`` is 0
-
-There are 64 chains. In shift the tester drives ``clk`` and ``reg_clk`` in
-phase at 100 MHz. The TAP's registers are not on the chains.
+The test pins, the scan chains, the TAP and the memory BIST are defined in
+the Test chapter.
