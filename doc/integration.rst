@@ -1,74 +1,301 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``amo_top`` beside the NIC's
-line cache. The ports and registers are defined in the Interface chapter.
+``amo_top`` is an L-shaped hard block. The NIC's line cache sits in its
+north-east notch and takes the AXI4 port on the notch's south edge. The
+ports and registers are defined in the Interface chapter and the test pins,
+scan chains and TAP in the Test chapter. Figures here come from the top of
+run 15 and the slice of run 14 (RTL of commit ``e32b8fc``, flow at commit
+``584ada4``) unless another run is named. They will change with the next
+route of either level.
 
-Placement and pins
-------------------
+Outline
+-------
 
-``amo_top`` is an L-shaped block around the line cache, which sits in its
-north-east notch. The notch is a placement and routing blockage on every
-layer of the block. The pins are placed by interface:
+The die is 851.904 x 417.420 um with its origin at the south-west corner.
+The block occupies the L and leaves the notch to the chip.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-   * - ``msg_``, ``cpl_``, ``clk``, ``rst_n``
-     - west end of the spine, long arm
-   * - ``axi_``
-     - the notch's south inner edge, on the spine's north side over
-       ``u_slice_3`` and ``u_slice_4``
-   * - ``reg_``, TAP, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - south edge
+   * - Feature
+     - Coordinates (um)
+   * - L outline, counter-clockwise
+     - (0, 0), (851.904, 0), (851.904, 253.800), (516.672, 253.800),
+       (516.672, 417.420), (0, 417.420)
+   * - Notch
+     - x 516.672 to 851.904, y 253.800 to 417.420 (335.232 x 163.620)
+   * - Long arm, ``u_slice_0`` to ``u_slice_4``
+     - y 2.160 to 163.620, slices at x 2.160, 173.664, 345.168, 516.672
+       and 688.176, R0
+   * - Spine
+     - y 163.620 to 253.800, the whole width
+   * - Short arm, ``u_slice_5`` to ``u_slice_7``
+     - y 253.800 to 415.260, slices at x 2.160, 173.664 and 345.168, MX
 
-Signals use M1 to M7. M8 and M9 carry the power mesh, which is fed from VDD
-and VSS bumps on a 50 um pitch over the whole L. The outline and pin
-coordinates are those of the block's LEF, which follows the Floorplan
-chapter.
+Each slice is 161.568 x 161.460 um, and neighbouring slices are 9.936 um
+apart. The L covers 300,751 um2.
+
+Keep-outs and halo
+------------------
+
+The block puts nothing in the notch: it holds a placement blockage and an
+obstruction on every routing layer from M1 to M9 and on the pad layer. Over
+the L the block uses every layer from M1 to M9, with signals on M1 to M7 and
+its supply mesh on M8 and M9, so no chip wire can cross it.
+
+Inside the outline a band of 2.16 um along every edge holds no standard
+cell, and beside each slice it is also kept free of wires on M1 to M7. The
+block's flow assumed no halo outside the outline, and none has been set or
+checked for the chip.
+
+Pins
+----
+
+The coordinates and layers of every pin are tabled in ``doc/pins/``. The
+Floorplan chapter (section Pins) gives the edge of each interface:
+
+- the transport stream, completions, ``clk`` and ``rst_n`` on the west edge
+  across the spine's height (y 169.2 to 225.6 um in run 15), on M4 and M6;
+- the AXI4 port along the notch's south edge, on M5 and M7, in the order
+  AR, R, AW, W, B from x 518.7 to 847.8 um;
+- the register port, the TAP and the scan pins on the south edge.
+
+The AXI4 pins are 0.4 um long and stand 0.1 um inside the outline, at
+y 253.3 to 253.7 um, so the line cache's wires enter the block's outline
+by 0.1 um to reach them.
+
+In run 15 all 213 south-edge pins lie in the channel between ``u_slice_0``
+and ``u_slice_1``, from x 164.2 to 173.3 um, and not in the channels that
+the Floorplan chapter assigns to them. This difference is open.
+
+Supply
+------
+
+M8 and M9 form a mesh of 1.8 um straps, 5.6 um apart for each net, over the
+whole L. The M9 straps are the block's supply pins. The drop analysis feeds
+the block from flip-chip bumps on a 50 um pitch for each rail, VDD from
+(25, 25) um and VSS offset by half a pitch in both directions. Each bump is
+a 16 um pad that lands on two or three M9 straps of its rail, and no bump
+lies in the notch. ``scripts/bumps.py`` writes these bumps from the final
+DEF into ``signoff/amo_top.bumps.toml``.
+
+The limit of 3% static drop for each rail holds at 1.25 times peak power.
+The two levels' drops add, so the block's share of that 3% is their sum,
+scaled linearly to 1.25 times the power of the analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - VDD
+     - VSS
+     - Own limit
+     - Source
+   * - top, bumps to slice pins
+     - 1.10%
+     - 1.28%
+     - 1.6%
+     - run 15, each slice at run 14's 29.1 mW, 251 mW in all
+   * - slice, its pins to its cells
+     - 0.38%
+     - 0.38%
+     - 0.8%
+     - run 14 sign-off
+   * - block at peak power
+     - 1.48%
+     - 1.66%
+     - 2.4%
+     -
+   * - block at 1.25 times peak
+     - 1.85%
+     - 2.08%
+     - 3%
+     -
+
+The analysis holds each bump at the ideal supply, so the bumps themselves,
+the package and anything above M9 are outside these figures.
+
+Clock pins
+----------
+
+The chip's clock tree must balance each clock pin against the block's own
+insertion delay. These figures come from the own clock tree check on the
+final database of run 15 at SS, with propagated clocks, wires estimated by
+the layout tool and each slice's registers counted at the arrival at its
+clock pin plus the slice's own 231 to 295 ps (run 14). They will be
+replaced by figures from extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Insertion delay, least (ps)
+     - Mean (ps)
+     - Greatest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - 546.5
+     - 568.9
+     - 648.8
+     - 102.3
+   * - ``reg_clk``
+     - 581.5
+     - 589.3
+     - 590.5
+     - 8.9
+   * - ``tck``
+     - 204.8
+     - 216.8
+     - 217.8
+     - 13.0
+
+The top's own registers on ``clk`` are reached after 546.5 to 591.9 ps, and
+the slices' clock pins after 335.0 to 353.6 ps, to which each slice adds its
+own insertion delay. The register of ``tdo_en``, on the inverted ``tck``, is
+reached 219.0 ps after the falling edge. ``clk`` fails the project's own
+limits of 50 ps of skew and 500 ps of insertion delay, and ``reg_clk`` the
+limit of insertion delay (Own checks chapter). ``reg_clk`` is delayed in the block to the mean arrival of
+``clk``, so that the two are in phase at the registers in scan shift; the
+chip must therefore bring ``clk`` and ``reg_clk`` to their pins in phase
+when it shifts.
 
 Resets
 ------
 
-``rst_n`` must also reset the transport source and the line cache's AXI4
-slave. An AXI4 response from before a core reset must never reach the block
-after it, because line slots and IDs are reused at once. The source restarts
-with a header, since open messages are abandoned without completions.
+The block has three resets, each active low and asserted asynchronously.
+``rst_n`` and ``reg_rst_n`` are released through two-stage synchronizers in
+``clk`` and ``reg_clk``, so their clocks must run for a release to take
+effect. ``trst_n`` acts on the TAP directly. The Interface chapter gives
+what each does alone (section Reset of one domain alone).
 
-``reg_rst_n`` and ``trst_n`` may be asserted alone. The tester holds TMS at 1
-while ``trst_n`` rises.
+No order between the three is required, since each may be asserted alone.
+The own reset check holds all three for 100 ns from an unknown start and
+releases them together (Own checks chapter). TMS must be held at 1 while
+``trst_n`` rises. ``rst_n`` must also reset the transport source, which
+then restarts with a header, and the line cache (section Line cache).
 
-AXI4 tie-offs
--------------
+In functional timing both ``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns
+from their pins, with clock latency ignored and no hold check. In scan
+shift they are timed as tester pins (Test chapter).
 
-The block issues single-beat 64-byte bursts. At integration ``ARLEN`` and
-``AWLEN`` are tied to 0, ``ARSIZE`` and ``AWSIZE`` to 6, ``ARBURST`` and
-``AWBURST`` to INCR, ``WLAST`` to 1, and address bits 5:0 to 0. ``RLAST`` is
-not used.
+Line cache
+----------
 
-Test
-----
+The line cache is an AXI4 slave on its own side of the notch. It must:
 
-``test_mode`` is 0 in functional use. In scan, ``test_mode`` is 1, the tester
-drives ``clk`` and ``reg_clk`` in phase at 100 MHz, and ``scan_en`` selects
-shift. There are 64 chains from ``scan_in[i]`` to ``scan_out[i]``. Each is a
-segment of top registers followed by one of a slice's eight chains, with a
-lockup latch where the chain changes clock or crosses a slice boundary. The
-chain lengths and the inversion of each chain are recorded by the flow in
-the build folder of each level. The TAP's registers are not on the chains.
+- be reset with ``rst_n``, so that no response from before a core reset
+  reaches the block after it, because line slots and IDs are reused at
+  once;
+- accept single-beat bursts of one 64-byte line. ``ARLEN`` and ``AWLEN`` are
+  tied to 0, ``ARSIZE`` and ``AWSIZE`` to 6, ``ARBURST`` and ``AWBURST`` to
+  INCR, ``WLAST`` to 1, and address bits 5:0 to 0. ``RLAST`` is not used;
+- accept the write address and write data of a line offered in the same
+  cycle, with each handshake completing on its own;
+- meet the AXI4 port's budget of 560 ps outside the block (section Port
+  budgets).
 
-Memory BIST runs from the TAP on an idle block at 800 MHz. Load
-``MBIST_START`` with 1, wait about 1,000 core cycles, and read
-``MBIST_STATUS``. BIST overwrites every line slot and key entry, so the core
-is reset with ``rst_n`` and the keys are written again before traffic.
+The block never reads a line while a read or write of that line is
+outstanding from it, so the cache's ordering between channels is not
+relied on. Read and write IDs are unique among the outstanding transfers
+of their channel, and the sign-off bench's AXI4 responder
+(``tb/axi_responder.sv``) returns read data and write responses out of order
+in its busy runs. A non-zero ``RRESP`` or ``BRESP`` is only counted, and read
+data is used as returned.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, from and to the mean arrival of
+the port's clock at the block's registers (section Clock pins). Every
+minimum delay is 0, so the block meets hold with an input that changes at
+that mean arrival. Every input is timed as driven by a
+``BUFx4_ASAP7_75t_L``, and every output as driving 5 fF. These are the
+budgets of the functional and BIST modes, from ``constraints/amo_top.sdc``
+and the Constraints chapter (section Port budgets); the scan shift mode's
+are in the Test chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Period (ns)
+     - Outside, max (ps)
+     - Outside, min (ps)
+   * - ``msg_*``, ``cpl_*``
+     - ``clk``
+     - 1.25
+     - 500
+     - 0
+   * - ``axi_*``
+     - ``clk``
+     - 1.25
+     - 560
+     - 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 10
+     - 5,000
+     - 0
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 20
+     - 9,000
+     - 0
+
+``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``. The
+three clocks are asynchronous in these modes, and every crossing inside the
+block goes through a synchronizer or a held, qualified word. ``test_mode``
+and ``scan_en`` must be held at 0, and ``scan_in`` reaches only scan inputs,
+so it is not timed.
+
+SRAM models
+-----------
+
+Each slice holds five SRAMs of three kinds: two ``fakeram7_64x256``, one
+``fakeregfile_64x64`` and two ``fakeram_32x46``. They are the platform's
+abstract macros. Their LEF gives size, pins and obstructions, their
+Liberty view is typical only and serves every corner with a 10% derate,
+and they have no layout, so they are empty cells in the block's GDS and
+must be replaced by real memories in the chip's GDS. Their simulation
+models are the project's own (``tb/models``).
+
+These figures rest on the SRAM models and are estimates:
+
+- every timing figure of a path that starts or ends at an SRAM, among them
+  the slice's setup and hold slack (run 14) and the flat timing across both
+  levels;
+- the slice's 29.1 mW, the 251 mW of the top's drop analysis and the
+  drops above, which
+  count 3.0 mW for each 64x256, 1.5 mW for the 64x64 and 0.8 mW for each
+  32x46;
+- the BIST results in the Test chapter and the Own checks chapter;
+- the slice's utilization, which counts the macros' LEF area.
 
 Hand-off views
 --------------
 
-The build folder of each level holds the routed database, DEF, GDS, Verilog
-netlist and SPEF, and the slice's LEF and Liberty views for SS, TT and FF.
-The SDC of each level and mode is in ``constraints/``. Timing and power
-figures that involve the SRAMs rest on their abstract, typical-only models
-and are estimates.
+The build folder of each level holds the routed database, DEF, GDS and
+Verilog netlist, and the slice's LEF and Liberty views for SS, TT and FF.
+The top's SPEF comes from the flow's own extraction, and the slice's from
+its sign-off. The SDC of each level and mode is in ``constraints/``. The
+flow writes no LEF or Liberty view of ``amo_top`` itself.
+
+Not checked
+-----------
+
+- The top's whole sign-off has not run on the layout of run 15. DRC, LVS,
+  equivalence, the power check and the constraint audits have not run on
+  it, and the dense M8 and M9 mesh has not been through the DRC deck at all.
+  One pin is 1.3 ps over the slew limit at SS.
+- The clock figures come from estimated wires, and both levels fail the own
+  clock tree check.
+- No abstract or timing view of ``amo_top`` exists for the chip, and the
+  block has not been timed against a real line cache or a chip clock tree.
+- No halo or spacing to the chip's neighbouring blocks has been set.
+- The SRAMs have no layout, so the chip's DRC and LVS around them are
+  untried.
+- The drop figures leave out the bumps, the package and the chip's supply
+  above M9.
