@@ -2,6 +2,7 @@ PNR ?= openroad -exit -no_init
 LAYOUT_VIEWER ?= openroad -exit -no_init -gui
 FLOW_THREADS ?= 8
 PICTURE_WIDTH ?= 1400
+SLICE_CLOCK_HOOK ?= tools/hooks/slice_clock.tcl
 
 SLICE_DIR := build/amo_slice
 TOP_DIR := build/amo_top
@@ -50,10 +51,10 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.sum | $(SLICE_DIR)/power.odb
 # the slice's tree, routes and final database; the views for the top come
 # from the routed slice
 $(SLICE_DIR)/clock.sum: $(SLICE_DIR)/place.sum FORCE
-	$(call flow_stamp,$< constraints/amo_slice.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/clock.tcl)
+	$(call flow_stamp,$< constraints/amo_slice.sdc /opt/signoff/sdc.tcl $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/clock.tcl $(SLICE_CLOCK_HOOK))
 
 $(SLICE_DIR)/clock.odb: $(SLICE_DIR)/clock.sum | $(SLICE_DIR)/place.odb
-	$(call flow_stage,flow/amo_slice/clock.tcl,$(SLICE_DIR)/clock.log)
+	FLOW_CLOCK_HOOK=$(SLICE_CLOCK_HOOK) $(call flow_stage,flow/amo_slice/clock.tcl,$(SLICE_DIR)/clock.log)
 
 $(SLICE_DIR)/global_route.sum: $(SLICE_DIR)/clock.sum FORCE
 	$(call flow_stamp,$< constraints/amo_slice.sdc $(FLOW_LIB) flow/amo_slice/setup.tcl flow/amo_slice/route.tcl)

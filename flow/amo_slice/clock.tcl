@@ -6,10 +6,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# The platform prices clock wires at M4's resistance and more, while the
-# tree is routed on M5 and M6.
-set_wire_rc -clock -layer M5
-
 # every switching port gets a buffer of its own
 buffer_ports
 
@@ -41,17 +37,27 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
+# settings of the tree builder that OpenROAD does not have
+set clock_tree_options {}
+set hook [env_or FLOW_CLOCK_HOOK ""]
+if {$hook ne ""} {
+  source $hook
+}
+
 # tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_slew 45 -max_skew 40
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L {*}$clock_tree_options
 
-# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
-# that feeds the nearest leaf buffer, so the SRAM is clocked with that leaf's
-# registers. Hung on the leaf nets themselves, four pins loaded one leaf to a
-# 408 ps edge and came 126 ps after the registers. Only leaves that reach the
-# clock port through buffers alone count: one behind a clock gate would stop
-# the SRAM's clock with the gate.
+# Each SRAM clock pin is driven by a strong buffer beside it, fed through a
+# branch buffer of its own from the net one level above its nearest leaf
+# buffer. The pin then sits as many stages from the root as the registers,
+# and no tree net carries the long wire to it. Hung on the leaf nets
+# themselves, four pins loaded one leaf to a 408 ps edge and came 126 ps
+# after the registers. Fed from the net of the nearest leaf through one
+# BUFx4 at the pin, they came 36 to 53 ps after the mean and hung up to
+# 32 um of wire on a net of the tree. Only leaves that reach the clock port
+# through buffers alone count: one behind a clock gate would stop the SRAM's
+# clock with the gate.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     lassign [net_driver $net] kind driver
@@ -78,9 +84,19 @@ proc leaf_buffers {block} {
   return $leaves
 }
 
+proc new_clock_buffer {block master name input location} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set leaves [leaf_buffers $block]
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
+set branches [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm old_net
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -97,19 +113,59 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     error "clock: no ungated leaf buffer for [[$iterm getInst] getName]"
   }
-  set feed [[through_input $best] getNet]
-  set name sram_clock_$index
-  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: %s/%s on %s, fed like %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
-  incr index
+  lassign [net_driver [[through_input $best] getNet]] kind parent_pin
+  dict lappend branches [[$parent_pin getInst] getName] [list $iterm $pin_x $pin_y $best]
+}
+
+# one branch buffer for each parent, beside it
+set sram_buffers {}
+set branch_index 0
+set index 0
+dict for {parent_name pins} $branches {
+  set parent [$block findInst $parent_name]
+  set branch [new_clock_buffer $block [[$parent getMaster] getName] sram_branch_$branch_index \
+    [[through_input $parent] getNet] [$parent getLocation]]
+  foreach pin $pins {
+    lassign $pin iterm pin_x pin_y leaf
+    set buffer [new_clock_buffer $block BUFx8_ASAP7_75t_L sram_clock_$index [[$branch findITerm Y] getNet] \
+      [list [expr {int($pin_x)}] [expr {int($pin_y)}]]]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    lappend sram_buffers [list $buffer $iterm]
+    puts [format "clock: %s/%s on %s behind sram_branch_%d, beside %s of %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$buffer getName] $branch_index $parent_name [$leaf getName]]
+    incr index
+  }
+  incr branch_index
+}
+
+# Each SRAM buffer takes the size that brings its pin nearest the mean
+# arrival at the registers, which the SRAM pins barely move.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+  if {![string match fake* [get_property [get_property $pin instance] ref_name]]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach entry $sram_buffers {
+  lassign $entry buffer iterm
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set best ""
+  foreach size $sram_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  puts [format "clock: %s is %s, %+.1f ps against the mean register arrival of %.1f ps" [$buffer getName] $best \
+    [expr {[get_property $pin arrival_max_rise] - $target}] $target]
 }
 detailed_placement
 global_connect
