@@ -18,10 +18,11 @@ place-top: $(TOP_DIR)/place.odb
 
 # A stage reruns when the sum of its inputs changes, not their dates: its .sum
 # file is rewritten only when the contents differ, and the next stage's sum
-# includes it. The router's version counts as an input of every stage.
+# includes it. The router's version and the thread counts count as inputs of
+# every stage, since a run repeats exactly only at the same thread count.
 define flow_stamp
 @mkdir -p $(dir $@)
-@{ echo "$(PNR_VERSION)"; sha256sum $(1); } > $@.new
+@{ echo "$(PNR_VERSION) threads $(THREADS) $(FLOW_THREADS) $(TOP_THREADS) $(TOP_ECO_THREADS)"; sha256sum $(1); } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -106,17 +106,92 @@ if {$step eq "repair"} {
   # slew limit (344 ps in run 11, where a BUFx3 drove 138 um of wire in the
   # spine) and hold up to 15 ps off. The buffers that drive such pins on the
   # extracted wires are sized up by two steps.
-  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  #
+  # Sign-off's extraction keeps each straight piece of wire as one resistor
+  # with its capacitance at its far end, where the flow's spreads it along
+  # the wire. On run 15 the two agree within 1% on each net's resistance and
+  # sign-off reads 6% less capacitance, so a pin whose net has no long piece
+  # reads less slew at sign-off. Where the longest piece's resistance times
+  # its capacitance is larger, sign-off read more: at most the gap below,
+  # in ps, over the 1,396 cell pins that sign-off timed over 200 ps (record
+  # of run 16). Each pin is judged with its gap added.
+  set gap_classes {40 100 20 80 10 52 5 35 2 26 0 0}
+  set piece_rc [dict create]
+  set channel [open $platform_dir/setRC.tcl]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance ([0-9.Ee+-]+) -capacitance ([0-9.Ee+-]+)} $line \
+      -> layer kohms farads]} {
+      dict set piece_rc $layer [list [expr {$kohms * 1000.0}] $farads]
+    }
+  }
+  close $channel
+  # resistance (ohm) times capacitance (fF) of the longest straight piece, /1000
+  proc longest_piece {net_name} {
+    upvar piece_rc piece_rc
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      return 0.0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      return 0.0
+    }
+    set dbu [$block getDefUnits]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    set worst_ohms 0.0
+    set worst 0.0
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {![dict exists $piece_rc [$layer getName]]} continue
+      lassign [dict get $piece_rc [$layer getName]] ohms_per_um ff_per_um
+      set box [$shape getBox]
+      set length [expr {double(max([$box dx], [$box dy])) / $dbu}]
+      set width [expr {min([$box dx], [$box dy])}]
+      set ohms [expr {$ohms_per_um * $length * double([$layer getWidth]) / max($width, 1)}]
+      if {$ohms > $worst_ohms} {
+        set worst_ohms $ohms
+        set worst [expr {$ohms * $ff_per_um * $length / 1000.0}]
+      }
+    }
+    return $worst
+  }
+  set slew_limit 320.0
+  set_max_transition [expr {$slew_limit - [lindex $gap_classes 1]}] [current_design]
   with_output_to_variable slews {report_check_types -max_slew -violators -digits 2}
-  set upsized [dict create]
+  # the library's own limits again
+  set_max_transition 1e6 [current_design]
+  set over {}
+  set in_gap 0
   foreach line [split $slews "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
       continue
     }
+    if {[get_pins -quiet $pin] eq ""} continue
+    set rc [longest_piece [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    foreach {least gap} $gap_classes {
+      if {$rc > $least} break
+    }
+    if {$slew + $gap > $slew_limit} {
+      lappend over $pin
+      if {$slew <= $slew_limit} {
+        incr in_gap
+        puts [format "eco: %s at %.1f ps, its longest piece %.1f kohm fF, may read %.1f ps at sign-off" \
+          $pin $slew $rc [expr {$slew + $gap}]]
+      }
+    }
+  }
+  puts "eco: [llength $over] pins over the slew limit, $in_gap of them with the gap to sign-off"
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set upsized [dict create]
+  foreach pin $over {
     set net [get_nets -of_objects [get_pins $pin]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-      puts "eco: $pin is over the slew limit on a net without one driver, left to repair"
+      puts "eco: $pin is over the slew limit on a net driven from a port or without one driver, left to repair"
       continue
     }
     set cell [get_cells -of_objects $driver]
