@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 -include flow/physical.mk
+include flow/handoff.mk
 
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
@@ -101,6 +102,7 @@ signoff:
 	$(MAKE) $(TOP)/final.def $(TOP)/final.gds bumps
 	signoff run signoff/amo_top.toml -j $(THREADS)
 	$(MAKE) checks
+	$(MAKE) handoff
 
 FORCE:
 include checks.mk

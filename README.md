@@ -117,14 +117,14 @@ at commit `584ada4`.
 
 | Folder | What it holds |
 |---|---|
-| `doc/` | specification, interface, floorplan, constraints, protocol models, own checks, design review |
+| `doc/` | specification, interface, floorplan, constraints, protocol models, own checks, design review, integration notes and the pin tables |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `slice/`, `top/` |
 | `tb/` | self-checking testbench of the top and the SRAM and cell models for simulation |
 | `model/` | reference model of the block at its ports, with its tests |
 | `murphi/` | ordering models of the slice, run by `make model` |
 | `constraints/` | SDC of each level for the modes `func`, `mbist` and `shift` |
 | `flow/` | Tcl flow of each level: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, views |
-| `scripts/` | the project's own checks, the supply bumps and the layout pictures |
+| `scripts/` | the project's own checks, the supply bumps, the pin tables and the layout pictures |
 | `signoff/` | sign-off configuration of each level, the locked limits, the bumps and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | own tests (latency, BIST, protocol cases, gate-level benches) and their case files |
@@ -141,9 +141,10 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make ci` | the test command: sign-off bench, coverage and mutants at both levels, the slice through global placement, equivalence of the placed slice with the RTL, early sign-off at both levels and the placement checks |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, grid, scan and placement of each level |
-| `make route-slice` | the slice's clock tree, routing, GDS and hand-off views |
+| `make route-slice` | the slice's clock tree, routing, GDS and the views that the top reads |
 | `make route-top` | the top's clock tree, routing, ECO, GDS and picture |
+| `make handoff` | the views, netlists, parasitics and constraints of both levels for chip integration in `build/handoff/`, with the pin tables checked against `doc/pins/` (`doc/integration.rst`) |
 | `make bumps` | the supply bumps for the drop analysis, from the top's final DEF |
 | `make checks` | the project's own checks on the final products (`doc/checks.rst`) |
 | `make model` | the protocol models, outside CI |
-| `make signoff` | a full rebuild of both levels and the whole sign-off, outside CI |
+| `make signoff` | a full rebuild of both levels, the whole sign-off and the hand-off views, outside CI |
