@@ -78,20 +78,32 @@ $(SLICE)/equivalence.pass: $(SLICE)/equivalence.sha256 $(SLICE)/synth.v
 model:
 	$(MAKE) -C murphi
 
-# what CI runs: every step, then one closing line
-CI_STEPS = bench-top bench-slice place-slice equivalence early-slice early-top check-placement
+# What CI runs: three lanes side by side, each a list of steps in order
+# (the flow's steps share their stages through make). Each step's output goes
+# to its own log, printed in lane order once all lanes end, with the step's
+# time; a failed step doesn't stop the others in its lane.
+CI_LANES = bench-top:bench-slice:place-slice,equivalence,early-slice,early-top,check-placement
+CI_BENCH_JOBS ?= 5
+CI_LOG = build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "== $$step passed"; \
-		else \
-			failed=$$((failed + 1)); echo "== $$step FAILED"; \
-		fi; \
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); start=$$(date +%s); \
+	for lane in $(subst :, ,$(CI_LANES)); do \
+		( for step in $$(echo $$lane | tr , ' '); do \
+			t0=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_LOG)/$$step.log 2>&1; \
+			then result=passed; else result=FAILED; fi; \
+			echo "$$result $$(( $$(date +%s) - t0 ))" > $(CI_LOG)/$$step.result; \
+		done ) & \
+	done; wait; \
+	passed=0; failed=0; \
+	for step in $$(echo $(CI_LANES) | tr ':,' '  '); do \
+		echo "== $$step"; cat $(CI_LOG)/$$step.log; \
+		read result seconds < $(CI_LOG)/$$step.result || result=FAILED; \
+		echo "== $$step $$result in $$seconds s"; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # full rebuild and sign-off at both levels, outside CI

@@ -66,3 +66,12 @@ check-pins: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_p
 	  fi; \
 	done
 	@echo "check-pins: both pin tables match the layouts"
+
+# The Test chapter's chain table, traced through the final netlists, must
+# match them; --update rewrites it where a change is meant.
+.PHONY: check-chain-table
+handoff: check-chain-table
+check-chain-table: build/amo_top/final.v build/amo_slice/final.v
+	python3 scripts/chain_table.py build/amo_top/final.v build/amo_slice/final.v \
+	  --top-chains build/amo_top/scan_chains.json --slice-chains build/amo_slice/scan_chains.json \
+	  --slice-lef build/amo_slice/amo_slice.lef --check doc/test.rst
