@@ -7,3 +7,8 @@ sim_run = poppy sim --top $(1) $(addprefix -I,$(2)) $(3)
 #   $(GATE_SIM) TOP FILELIST START [PLUSARGS]
 # START is x for a four-state start, or a seed for random register values.
 GATE_SIM = env SIM_THREADS=$(THREADS) tools/gate_sim.sh
+
+# Own test benches, with registers starting at 0 as in the sign-off bench's
+# two-state run:
+#   $(SIM_TEST) --top TOP -f FILELIST PLUSARGS
+SIM_TEST = poppy sim --threads $(THREADS) --build-threads $(THREADS) --x-initial 0 --timescale 1ns/1ps
