@@ -14,7 +14,7 @@ include tools/tools.mk
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
 
-.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model ci signoff FORCE
+.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model review-cases ci signoff FORCE
 all: synth-slice synth-top
 
 # content stamps: a stage reruns when its inputs' content changes, not their
@@ -77,8 +77,13 @@ $(SLICE)/equivalence.pass: $(SLICE)/equivalence.sha256 $(SLICE)/synth.v
 model:
 	$(MAKE) -C murphi
 
+# review cases: a listed miss is reported and does not fail the step, and
+# every other case and mutant must come out as listed
+review-cases:
+	tests/review/run.sh "$(SIM_TEST)"
+
 # what CI runs: every step, then one closing line
-CI_STEPS = bench-top bench-slice place-slice equivalence early-slice early-top check-placement
+CI_STEPS = bench-top bench-slice review-cases place-slice equivalence early-slice early-top check-placement
 
 ci:
 	@passed=0; failed=0; \
