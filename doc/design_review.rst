@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and again later from the requirements and the plan alone. Each finding below
-was shown with a concrete failing case. The table gives the fix, or the
+and again later from the requirements and the plan alone. A third review
+(rows T1 to T5) worked from the requirements and the specification, and its
+cases were run on the RTL as it stands by ``make review-cases``. Each
+finding below was shown with a concrete failing case. The table gives the fix, or the
 reason for none, and the test or run that covers it. A row whose cover is
 not yet run says so.
 
@@ -177,3 +179,63 @@ not yet run says so.
        at 1 while ``trst_n`` rises (Interface, Clocks and resets).
      - Bench run ``test=tap_reset``: an instruction scan that starts on the
        first TCK edge after release.
+   * - T1
+     - Position 0 of a request chain may insert only in its own two waves
+       of 16 once it is busy, so a slice there is held to one line in eight
+       cycles, and under uniform traffic it has no margin, since a wave
+       that passes in a grant cycle is lost to it.
+     - high
+     - Holds, and the RTL is unchanged. With every line in one slice,
+       positions 0 and 1 retire 125 lines per 1,000 cycles and position 7
+       retires 215. Position 1 is held by the write chain, because the
+       write register cannot refill between two adjacent own waves. Under
+       uniform traffic the block drops to 803 line writes per 1,000 cycles
+       at a read latency of 25 and to 881 at 8, with ``u_slice_5`` holding
+       a waiting read in 98% of cycles while the others fall to about 50%.
+       The Peak power section also overstates one slice's rate, which is
+       bounded by ``READ_GAP`` at 333.
+     - Review cases ``busy_slice`` and ``uniform`` (listed misses).
+   * - T2
+     - Lone lines every 16 cycles in positions 0 and 1, timed to take
+       waves 0 and 8, take both waves of position 7 while the positions
+       between hold a backlog.
+     - high
+     - Holds in part. In a chain of eight slices with exact timing, the
+       lone reads take waves 0 and 8 every time and ``u_slice_4`` gets 104
+       reads in 1,600 cycles against about 255 for the others, with waits
+       of up to 156 cycles. It is not shut out, because the backlogged
+       slices leave some waves empty. At the top the parser's timing moves
+       the lone reads off those waves, and the longest wait is 15 cycles.
+     - Review cases ``chain_slices`` (listed miss) and ``starve``.
+   * - T3
+     - Requirement 8 bounds the latency from element accept to staging
+       merge at nine cycles, and the Specification defines accept as issue,
+       so any burst of four or more elements into one slice misses it.
+     - high
+     - Holds as a documentation fault. From its own issue, element 3 of a
+       burst of four merges in cycle 10, element 15 of a 16-element message
+       in cycle 19, and the last of two such messages on one word in cycle
+       30. From the release by the ingress queue every element merges
+       4 cycles later. The requirement needs a stated reading.
+     - Review case ``latency`` (listed miss).
+   * - T4
+     - The Specification reads a parked slot out before any further result,
+       while the Ordering models give a new line's staged read priority.
+       Under the latter a parked slot starves while read data keeps coming,
+       and a read-out during a direct result's passes would be overwritten.
+     - high
+     - Does not hold in the RTL, which reads a parked slot out first and
+       grants the engine nothing during a result's passes. The pipeline
+       model still gives the staged read priority, so it checks another
+       order than the RTL's.
+     - Review cases ``park_starve`` and ``park_overwrite``, each failed by
+       a mutant of the engine.
+   * - T5
+     - Once token 0 has passed and tag 0 is reused by message 64 while
+       token 1 is still upstream, the slot ages make message 64 the oldest.
+     - medium
+     - Holds. In ``u_slice_5`` the eight lines of message 64 are read ahead
+       of the 20 lines of messages 1 to 20. Data stays correct. Ages taken
+       from the tag after the last token that has left the slice give the
+       right order.
+     - Review case ``tag_wrap`` (listed miss).

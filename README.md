@@ -66,9 +66,9 @@ Closed:
   faults found, no unknown control output after reset, SLVT share, chain
   balance, utilization and channel widths pass; flat timing across both
   levels passes in every mode (setup +1.4 ps, hold +5.8 ps)
-- CI: `make ci` (bench, coverage and mutants at both levels, the slice
-  through global placement, equivalence of the placed slice with the RTL,
-  early sign-off at both levels, placement checks)
+- CI: `make ci` (bench, coverage and mutants at both levels, the review
+  cases, the slice through global placement, equivalence of the placed
+  slice with the RTL, early sign-off at both levels, placement checks)
 
 Open (each with its figure in `signoff/pending` or the run records):
 
@@ -88,6 +88,13 @@ Open (each with its figure in `signoff/pending` or the run records):
   and 15)
 - the cell counts are about 1.8 times the plan's estimates (slice 45,599,
   top 22,452 of its own)
+- five review cases that fail on the RTL as it stands and are listed as
+  misses in `tests/review/cases.txt` (design review, rows T1 to T3 and
+  T5): position 0 of the request chains holds a busy slice to 125 lines
+  per 1,000 cycles and uniform traffic to 803 at some read latencies,
+  lone lines ahead cut `u_slice_4` to 104 reads in 1,600 cycles, a burst
+  of four misses the nine-cycle merge bound, and a reused tag is read
+  ahead of older messages
 
 ## Targets and results
 
@@ -138,7 +145,7 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off bench, coverage and mutants at both levels, the slice through global placement, equivalence of the placed slice with the RTL, early sign-off at both levels and the placement checks |
+| `make ci` | the test command: sign-off bench, coverage and mutants at both levels, the review cases, the slice through global placement, equivalence of the placed slice with the RTL, early sign-off at both levels and the placement checks |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make place-slice place-top` | floorplan, grid, scan and placement of each level |
 | `make route-slice` | the slice's clock tree, routing, GDS and hand-off views |
@@ -146,4 +153,5 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make bumps` | the supply bumps for the drop analysis, from the top's final DEF |
 | `make checks` | the project's own checks on the final products (`doc/checks.rst`) |
 | `make model` | the protocol models, outside CI |
+| `make review-cases` | the design review's cases and their mutants; a listed miss is reported and does not fail the step |
 | `make signoff` | a full rebuild of both levels and the whole sign-off, outside CI |
