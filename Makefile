@@ -15,7 +15,7 @@ include flow/handoff.mk
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
 
-.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model ci signoff FORCE
+.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model review-cases ci signoff FORCE
 all: synth-slice synth-top
 
 # content stamps: a stage reruns when its inputs' content changes, not their
@@ -78,11 +78,16 @@ $(SLICE)/equivalence.pass: $(SLICE)/equivalence.sha256 $(SLICE)/synth.v
 model:
 	$(MAKE) -C murphi
 
+# review cases: a listed miss is reported and does not fail the step, and
+# every other case and mutant must come out as listed
+review-cases:
+	tests/review/run.sh "$(SIM_TEST)"
+
 # What CI runs: three lanes side by side, each a list of steps in order
 # (the flow's steps share their stages through make). Each step's output goes
 # to its own log, printed in lane order once all lanes end, with the step's
 # time; a failed step doesn't stop the others in its lane.
-CI_LANES = bench-top:bench-slice:place-slice,equivalence,early-slice,early-top,check-placement
+CI_LANES = bench-top:bench-slice,review-cases:place-slice,equivalence,early-slice,early-top,check-placement
 CI_BENCH_JOBS ?= 5
 CI_LOG = build/ci
 
