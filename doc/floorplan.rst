@@ -181,8 +181,9 @@ Pins
        and M7, in the order AR, R, AW, W, B
    * - ``scan_in``, ``scan_out``
      - south
-     - the channel beside each slice's column (the fourth channel for
-       ``u_slice_4``), on M5 and M7
+     - for each chain, the channel beside its slice's column that is
+       nearer the slice's own scan pins, in the order of those pins, on M5
+       and M7 (24, 16, 12 and 12 chains in the four channels, west to east)
    * - ``reg_*``
      - south
      - the channel between ``u_slice_1`` and ``u_slice_2``

@@ -124,20 +124,43 @@ foreach port $axi_pins {
   incr index
 }
 
-# scan ports on the south edge, in the channel next to their slice's column
+# Scan ports on the south edge, each chain's pair in the channel beside its
+# slice's column that is nearer the slice's own scan pins (the slice spreads
+# them along its pin edge), in the order of those pins. With every pair in
+# the column's east channel, the top's scan_out gate of u_slice_1's first
+# chain sat 144 um from its port, and that one net left 251 gcell edges over
+# along the south edge.
 proc channel_span {index} {
   global margin pitch slice_width channel
   set left [expr {$margin + $index * $pitch + $slice_width}]
   return [list [expr {$left + 0.5}] [expr {$left + $channel - 0.5}]]
 }
-set channel_ports [dict create 0 {} 1 {} 2 {} 3 {}]
+set channel_pairs [dict create 0 {} 1 {} 2 {} 3 {}]
 for {set slice 0} {$slice < 8} {incr slice} {
   set column [expr {$slice < 5 ? $slice : $slice - 5}]
-  set index [expr {min($column, 3)}]
+  set origin [expr {$margin + $column * $pitch}]
   for {set chain 0} {$chain < 8} {incr chain} {
+    set box [[$slice_master findMTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {$origin + double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set west [expr {$column - 1}]
+    set east [expr {min($column, 3)}]
+    if {$west < 0} {
+      set index $east
+    } elseif {$column == 4} {
+      set index $west
+    } else {
+      lassign [channel_span $west] west_left
+      lassign [channel_span $east] east_left
+      set index [expr {abs($pin_x - $west_left) < abs($pin_x - $east_left) ? $west : $east}]
+    }
     set top_chain [expr {8 * $slice + $chain}]
-    dict lappend channel_ports $index "scan_in\[$top_chain\]" "scan_out\[$top_chain\]"
+    dict lappend channel_pairs $index [list $pin_x "scan_in\[$top_chain\]" "scan_out\[$top_chain\]"]
   }
+}
+set channel_ports [dict create]
+dict for {index pairs} $channel_pairs {
+  dict set channel_ports $index [concat {*}[lmap pair [lsort -real -index 0 $pairs] {lrange $pair 1 2}]]
+  puts "floorplan: [llength $pairs] scan chains in channel $index"
 }
 dict for {index ports} $channel_ports {
   lassign [channel_span $index] left right
