@@ -20,6 +20,35 @@ source $flow_dir/amo_top/scan.tcl
 read_sdc $sdc
 
 global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# A south-edge port reaches the spine up its channel. The placer put the
+# cells at the other end of such a net where their other pins pull them, and
+# global route then took two scan_out nets over a slice on M7 and along the
+# south edge, where no track runs east-west. The cells on a port net of one
+# or two cells move to the mouth of the port's channel, so that the run
+# along the spine is theirs and the channel holds only the straight wire.
+set lowest_row [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] > 0} continue
+  set cells [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set inst
+  }]
+  if {[llength $cells] == 0 || [llength $cells] > 2} continue
+  foreach inst $cells {
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $lowest_row
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "place: $moved cells moved to the mouths of their ports' channels"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 
