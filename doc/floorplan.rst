@@ -207,6 +207,89 @@ M6 and M7 and 0.114 um between M8 and M9. M8 and M9 have no resistance in
 the platform's RC file, so the top sets 8.4e-3 and 8.9e-3 for the drop
 analysis.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` port is on the west edge at the spine's height, and the tree
+builder grows the whole tree from it. The tree reaches the 10,874 sinks of
+``clk``, most of them behind 84 clock gates, and balances each of the eight
+slice pins against the slice's own insertion delay, which the slice's timing
+view gives. The top's registers must therefore arrive as late as the
+slice's registers do, that is, at the slice pin's arrival plus 231 to 295 ps.
+The clock stage's estimates price the tree's long nets on the clock layers
+(M4 to M7).
+
+A stage of a repeated clock wire, a buffer and the wire of length L that it
+drives, delays the clock by
+
+.. code-block:: text
+
+   d = t0 + Rd (c L + Cin) + r L (c L / 2 + Cin)
+
+with the values below. The pitch of least delay per length is
+L = sqrt(2 (t0 + Rd Cin) / (r c)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - r, c
+     - 11.86 ohm/um, 0.176 fF/um
+     - M6 in the platform's RC values
+   * - t0
+     - 20 ps
+     - BUFx12f_ASAP7_75t_SL at SS, 20 to 40 ps input slew, light load
+   * - Rd
+     - 0.38 kohm
+     - slope of the same cell's rise delay over load
+   * - Cin
+     - 2.34 fF
+     - the same cell's input
+   * - Repeater pitch
+     - 141 um
+     - the pitch of least delay per length
+   * - Delay per 100 um
+     - 41 ps
+     - 39 ps at the pitch of 141 um, with the late derate of 5%
+   * - Port to farthest slice pin
+     - 796 um
+     - from the port at y = 190.4 um to ``u_slice_4/clk`` at x = 769.0 um,
+       y = 163.6 um
+   * - Arrival at that pin, at best
+     - 336 ps
+     - 796 um at 41 ps per 100 um, and 10 ps for the root buffer at the
+       port
+   * - Insertion delay of ``clk``, at best
+     - 631 ps
+     - that arrival plus the slice's slowest own insertion, 295 ps
+
+The tree of run 15 comes close to this bound. Its trunk runs from the port
+along the spine in BUFx12f_ASAP7_75t_SL stages 97 um apart, at 38.6 ps per
+100 um where the formula gives 43 ps for that pitch, and it reaches the
+slice pins at 335 to 354 ps. The slices' registers then lie at 566 to 649
+ps and the top's at 546 to 592 ps.
+
+The bound exceeds the 500 ps of the clock tree check (Checks chapter,
+section Clock tree) with the port on the west edge, whatever shape the tree
+takes, because every tree must carry the clock 796 um to ``u_slice_4``. A
+trunk of wide wires lowers the delay per length. At 0.16 um on M6 the
+formula gives 27 ps per 100 um (r falls five times, and c is taken as 0.25
+fF/um), so the farthest pin could be reached in about 225 ps, and the
+insertion delay would still be 520 ps. The clock stage's estimates have not
+shown that gain yet: a trunk built by hand of BUFx12f_ASAP7_75t_SL stages
+141 um apart on 0.16 um wires came out at 34 to 37 ps per 100 um, and its
+single-load branches of 213 um at 40 ps per 100 um. The limit can be met
+only with such a trunk and either a slice whose own insertion delay is at
+most about 275 ps or a clock port nearer the middle of the spine. A port on the notch's south edge beside the AXI pins would leave the
+farthest slice pin (``u_slice_0``) 495 um away, which gives 508 ps at 41 ps
+per 100 um and 439 ps on wide wires.
+
+The skew limit cannot be met at the top while the slice's own skew, 64.3
+ps, exceeds it, because the top counts each slice's fastest and slowest
+register.
+
 Scan
 ----
 
