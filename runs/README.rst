@@ -154,3 +154,12 @@ standard-cell area in um2 without macros.
      - 3 gcell edges in the spine
      - 0
      - 218,696 with slices
+   * - 16_top_clock_trunk
+     - ``amo_top``
+     - clock tree and global route of a trial trunk from the floorplan; not kept
+     - +0.014
+     - 0
+     - +0.005
+     - 2 gcell edges
+     - 
+     - 218,521 with slices
