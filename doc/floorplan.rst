@@ -269,26 +269,33 @@ The tree of run 15 comes close to this bound. Its trunk runs from the port
 along the spine in BUFx12f_ASAP7_75t_SL stages 97 um apart, at 38.6 ps per
 100 um where the formula gives 43 ps for that pitch, and it reaches the
 slice pins at 335 to 354 ps. The slices' registers then lie at 566 to 649
-ps and the top's at 546 to 592 ps.
+ps and the top's at 546 to 592 ps. A trunk laid out from the floorplan, with
+repeaters 141 um apart and a chain of its own for each slice column, ran at
+34 to 39 ps per 100 um and reached ``u_slice_4`` at 351.4 ps, against 351.5
+ps (run 16).
 
 The bound exceeds the 500 ps of the clock tree check (Checks chapter,
 section Clock tree) with the port on the west edge, whatever shape the tree
-takes, because every tree must carry the clock 796 um to ``u_slice_4``. A
-trunk of wide wires lowers the delay per length. At 0.16 um on M6 the
-formula gives 27 ps per 100 um (r falls five times, and c is taken as 0.25
-fF/um), so the farthest pin could be reached in about 225 ps, and the
-insertion delay would still be 520 ps. The clock stage's estimates have not
-shown that gain yet: a trunk built by hand of BUFx12f_ASAP7_75t_SL stages
-141 um apart on 0.16 um wires came out at 34 to 37 ps per 100 um, and its
-single-load branches of 213 um at 40 ps per 100 um. The limit can be met
-only with such a trunk and either a slice whose own insertion delay is at
-most about 275 ps or a clock port nearer the middle of the spine. A port on the notch's south edge beside the AXI pins would leave the
-farthest slice pin (``u_slice_0``) 495 um away, which gives 508 ps at 41 ps
-per 100 um and 439 ps on wide wires.
+takes, because every tree must carry the clock 796 um to ``u_slice_4``. Wide
+wires lower the delay per length. At 0.16 um on M6 the formula gives 27 ps
+per 100 um (r falls five times, and c is taken as 0.25 fF/um), so the
+farthest pin could be reached in about 225 ps, and the insertion delay would
+still be 520 ps. Such a trunk was priced at 23 to 25 ps per 100 um at the
+clock stage and at about 10 ps at global route, so a balance made at the
+clock stage did not hold there (run 16). The limit can be met only with wide
+trunk wires and either a slice whose own insertion delay is at most about
+275 ps or a clock port nearer the middle of the spine. A port on the notch's
+south edge beside the AXI pins would leave the farthest slice pin
+(``u_slice_0``) 495 um away, which gives 508 ps at 41 ps per 100 um and 439
+ps on wide wires.
 
 The skew limit cannot be met at the top while the slice's own skew, 64.3
 ps, exceeds it, because the top counts each slice's fastest and slowest
-register.
+register. Beyond that, the check's skew depends on where the top's
+registers sit within the slice's own spread. In its middle the skew came to
+69.5 ps, but the paths from the top's registers into the slices lost 51 ps
+of setup at global route. At the slice's fastest arrival, where the tree of
+run 15 places them too, the skew is 102 ps and setup holds (run 16).
 
 Scan
 ----
