@@ -273,7 +273,7 @@ slice pins at 335 to 354 ps. The slices' registers then lie at 566 to 649
 ps and the top's at 546 to 592 ps. A trunk laid out from the floorplan, with
 repeaters 141 um apart and a chain of its own for each slice column, ran at
 34 to 39 ps per 100 um and reached ``u_slice_4`` at 351.4 ps, against 351.5
-ps (run 16).
+ps (run 17).
 
 The bound exceeds the 500 ps of the clock tree check (Checks chapter,
 section Clock tree) with the port on the west edge, whatever shape the tree
@@ -283,7 +283,7 @@ per 100 um (r falls five times, and c is taken as 0.25 fF/um), so the
 farthest pin could be reached in about 225 ps, and the insertion delay would
 still be 520 ps. Such a trunk was priced at 23 to 25 ps per 100 um at the
 clock stage and at about 10 ps at global route, so a balance made at the
-clock stage did not hold there (run 16). The limit can be met only with wide
+clock stage did not hold there (run 17). The limit can be met only with wide
 trunk wires and either a slice whose own insertion delay is at most about
 275 ps or a clock port nearer the middle of the spine. A port on the notch's
 south edge beside the AXI pins would leave the farthest slice pin
@@ -296,7 +296,7 @@ register. Beyond that, the check's skew depends on where the top's
 registers sit within the slice's own spread. In its middle the skew came to
 69.5 ps, but the paths from the top's registers into the slices lost 51 ps
 of setup at global route. At the slice's fastest arrival, where the tree of
-run 15 places them too, the skew is 102 ps and setup holds (run 16).
+run 15 places them too, the skew is 102 ps and setup holds (run 17).
 
 Scan
 ----

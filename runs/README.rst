@@ -154,7 +154,7 @@ standard-cell area in um2 without macros.
      - 3 gcell edges in the spine
      - 0
      - 218,696 with slices
-   * - 16_top_clock_trunk
+   * - 17_top_clock_trunk
      - ``amo_top``
      - clock tree and global route of a trial trunk from the floorplan; not kept
      - +0.014

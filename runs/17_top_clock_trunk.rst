@@ -7,7 +7,7 @@ This trial replaced the single call of the tree builder by a trunk laid out
 from the floorplan and took it through the clock stage and global route of
 run 15's placement (flow at commit ``6950d95``). Neither limit was met, and
 the trunk is not in the flow. It is kept beside this record as
-``16_top_clock_trunk.patch``, which applies to ``flow/amo_top/clock.tcl``
+``17_top_clock_trunk.patch``, which applies to ``flow/amo_top/clock.tcl``
 and ``flow/amo_top/setup.tcl`` of that commit.
 
 Trunk
