@@ -128,7 +128,7 @@ $(SLICE_DIR)/placed.png: $(SLICE_DIR)/place.odb
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
 
 $(SLICE_DIR)/routed.png: $(SLICE_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_DIR)/final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_DETAIL=1 PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_DIR)/final.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(SLICE_DIR)/routed_picture.log 2>&1
 
 $(TOP_DIR)/placed.png: $(TOP_DIR)/place.odb

@@ -75,7 +75,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum | $(TOP_DIR)/final.def
 top-picture: $(TOP_DIR)/routed.png
 
 $(TOP_DIR)/routed.png: $(TOP_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_DETAIL=1 PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) scripts/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
 
 # supply bumps for the sign-off's drop analysis, from the final M9 straps

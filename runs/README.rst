@@ -154,6 +154,15 @@ standard-cell area in um2 without macros.
      - 3 gcell edges in the spine
      - 0
      - 218,696 with slices
+   * - 16_slew_gap
+     - ``amo_top``
+     - run 15's extraction against sign-off's, net by net; the ECO's slew gap
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - 17_top_clock_trunk
      - ``amo_top``
      - clock tree and global route of a trial trunk from the floorplan; not kept
@@ -163,3 +172,12 @@ standard-cell area in um2 without macros.
      - 2 gcell edges
      - 
      - 218,521 with slices
+   * - 18_slice_clock
+     - ``amo_slice``
+     - GDS and whole sign-off, SIGNOFF PASS, with the balanced tree
+     - +0.034
+     - 0
+     - +0.000
+     - 1 gcell edge
+     - 0
+     - 13,115

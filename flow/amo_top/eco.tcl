@@ -250,6 +250,6 @@ global_route -end_incremental
 global_connect
 
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 12
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 24
 report_stage eco
 save_stage eco
