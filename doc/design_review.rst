@@ -168,8 +168,13 @@ not yet run says so.
      - Each slice's power for IR analysis comes from a run that merges one
        element a cycle into one slice with every ALU lane busy, and the top
        counts every slice copy at that power (Specification, Peak power).
-     - Bench run ``test=slicepeak`` named as the slice's power workload;
-       sign-off ``power`` and ``ir`` (not yet run).
+     - Bench run ``test=slicepeak`` is the slice's power workload
+       (``signoff/amo_slice.toml``); the slice's whole sign-off passes
+       ``power`` and ``ir`` on it: 29.1 mW and 0.38% of drop on each rail
+       (run 14), 28.8 mW and 0.38% (run 18). The top counts each slice copy at the
+       slice's recorded power; its drop with the slices at run 14's power is
+       1.10% and 1.28% against 1.6% (run 15, ``ir`` alone); the top's whole
+       sign-off has not run on it.
    * - S4
      - A synchronizer on the release of ``trst_n`` holds the TAP in reset
        for two TCK edges, so a tester that raises ``trst_n`` with TMS at 1
