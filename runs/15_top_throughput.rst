@@ -99,3 +99,21 @@ Not checked
   the comparison with the RTL, the power check, the constraint audits and
   the levels check have not run on it, and the dense mesh has not been through the DRC
   deck at all (run 12's DRC was stopped by the machine's memory).
+
+DRC of the dense mesh
+---------------------
+
+The sign-off's DRC ran alone on this layout afterwards (``--only drc``,
+four jobs, at low priority beside other runs for most of its time): 2 hours
+18 minutes, 10.2 GB at most in one process. It passes: the deck ran its 258
+rules on 723 of the die's 3,612 windows, with no marker in a judged rule.
+The M8 and M9 mesh of 1.8 um straps at 5.6 um is clean; its V7 arrays raise
+the markers of the rule V7.M8.AUX.2, which stock blocks break too and which
+is not judged, to 356,786 of the 698,204 such markers (run 09's sparser
+grid had 385,885 in all).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8267 s
+           note: the deck ran on 723 of the die's 3612 windows; --seed draws others
+           note: 698204 markers lie in 17 rules that stock blocks break too, and are not judged
