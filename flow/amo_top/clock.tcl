@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $moved lockup latches moved ahead of their clock gates"
 
+# The builder balances the top's registers against a slice pin plus about
+# 197 ps, but the slice's own registers lie 229 to 255 ps behind its pin
+# (241 ps on average). The registers are built 40 ps later than that balance,
+# so that the clock tree check's skew, which counts both levels, stays under
+# 50 ps. The hook turns the lag into the builder's own terms.
+set register_lag 40
+
 # settings of the tree builder that OpenROAD does not have
 set clock_tree_options {}
 set hook [env_or FLOW_CLOCK_HOOK ""]
@@ -44,6 +51,62 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
   {*}$clock_tree_options
+
+# Slice pins padded to the latest of them. With the registers lagged the
+# builder left the pins up to 23 ps apart, and every ps between them counts
+# in the check's skew. One BUFx2 pad adds 16 to 30 ps, so the pad next to
+# the pin is then sized to the drive that comes closest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc pad_pin {pin goal} {
+  set count 0
+  set step 20.0
+  while {$goal - [late_arrival $pin] > $step / 2.0 && $count < 10} {
+    set before [late_arrival $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] \
+      -buffer_name clk_slice_pad -net_name clk_slice_pad
+    estimate_parasitics -placement
+    set step [expr {[late_arrival $pin] - $before}]
+    incr count
+  }
+  return $count
+}
+
+proc trim_pad {pin goal} {
+  set driver [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] instance]
+  set name [get_name $driver]
+  if {![string match clk_slice_pad* $name]} {
+    return
+  }
+  set best {}
+  foreach master {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+    replace_cell $name $master
+    estimate_parasitics -placement
+    set miss [expr {abs($goal - [late_arrival $pin])}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $master]
+    }
+  }
+  replace_cell $name [lindex $best 1]
+  estimate_parasitics -placement
+}
+
+set before [lmap name $slices {late_arrival $name/clk}]
+set latest [tcl::mathfunc::max {*}$before]
+set pads 0
+foreach name $slices {
+  incr pads [pad_pin $name/clk $latest]
+  trim_pad $name/clk $latest
+  set_dont_touch [get_name [get_nets -of_objects [get_pins $name/clk]]]
+}
+set after [lmap name $slices {late_arrival $name/clk}]
+puts [format "slice pins: %.1f to %.1f ps, %d pads, then %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$before] $latest $pads [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 
 # Port budgets now follow the mean arrival at the registers. The first named
 # mode takes the place of the one read with the ideal clocks. Shift is timed
