@@ -28,12 +28,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $moved lockup latches moved ahead of their clock gates"
 
-# The builder balances the top's registers against a slice pin plus some
-# 200 ps, but the slice's own registers lie 229 to 255 ps behind its pin
-# (241 ps on average). The registers are built 50 ps later than that balance,
+# The builder balances the top's registers against a slice pin plus about
+# 197 ps, but the slice's own registers lie 229 to 255 ps behind its pin
+# (241 ps on average). The registers are built 40 ps later than that balance,
 # so that the clock tree check's skew, which counts both levels, stays under
 # 50 ps. The hook turns the lag into the builder's own terms.
-set register_lag 50
+set register_lag 40
 
 # settings of the tree builder that OpenROAD does not have
 set clock_tree_options {}

@@ -15,12 +15,7 @@ set macro_libs [dict create SS $slice_dir/amo_slice_ss.lib TT $slice_dir/amo_sli
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
 
 set signal_layers M2-M7
-
-# The global routes laid the clock trunk's horizontal nets on M4 and priced
-# them up to twice as slow as the clock stage had, so the slice pins that
-# came within 8 ps at the clock stage lay 60 ps apart. From M5 up the trunk
-# runs on M6, and the clock stage took half the hold buffers.
-set clock_layers M5-M7
+set clock_layers M4-M7
 set supply_pin_layer M9
 
 # M8 and M9 carry only the mesh, but the drop analysis needs their resistance
