@@ -163,3 +163,12 @@ standard-cell area in um2 without macros.
      - 2 gcell edges
      - 
      - 218,521 with slices
+   * - 20_top_clock_balance
+     - ``amo_top``
+     - clock tree and global route with the registers lagged and the slice pins padded; check skew 45.2 ps
+     - +0.000
+     - 0
+     - +0.005
+     - 3 gcell edges
+     - 
+     - 217,874 with slices
