@@ -216,7 +216,7 @@ builder grows the whole tree from it. The tree reaches the 10,874 sinks of
 ``clk``, most of them behind 84 clock gates, and balances each of the eight
 slice pins against the slice's own insertion delay, which the slice's timing
 view gives. The top's registers must therefore arrive as late as the
-slice's registers do, that is, at the slice pin's arrival plus 231 to 295 ps.
+slice's registers do, that is, at the slice pin's arrival plus 229 to 255 ps.
 The clock stage's estimates price the tree's long nets on the clock layers
 (M4 to M7).
 
@@ -263,8 +263,8 @@ L = sqrt(2 (t0 + Rd Cin) / (r c)).
      - 796 um at 41 ps per 100 um, and 10 ps for the root buffer at the
        port
    * - Insertion delay of ``clk``, at best
-     - 631 ps
-     - that arrival plus the slice's slowest own insertion, 295 ps
+     - 591 ps
+     - that arrival plus the slice's slowest own insertion, 255 ps
 
 The tree of run 15 comes close to this bound. Its trunk runs from the port
 along the spine in BUFx12f_ASAP7_75t_SL stages 97 um apart, at 38.6 ps per
@@ -281,22 +281,26 @@ takes, because every tree must carry the clock 796 um to ``u_slice_4``. Wide
 wires lower the delay per length. At 0.16 um on M6 the formula gives 27 ps
 per 100 um (r falls five times, and c is taken as 0.25 fF/um), so the
 farthest pin could be reached in about 225 ps, and the insertion delay would
-still be 520 ps. Such a trunk was priced at 23 to 25 ps per 100 um at the
+be about 480 ps. Such a trunk was priced at 23 to 25 ps per 100 um at the
 clock stage and at about 10 ps at global route, so a balance made at the
-clock stage did not hold there (run 17). The limit can be met only with wide
-trunk wires and either a slice whose own insertion delay is at most about
-275 ps or a clock port nearer the middle of the spine. A port on the notch's
+clock stage did not hold there (run 17). With the slice's own 255 ps, wide
+trunk wires alone would bring the bound under the limit, if their balance
+held from the clock stage to the routed tree. A port on the notch's
 south edge beside the AXI pins would leave the farthest slice pin
 (``u_slice_0``) 495 um away, which gives 508 ps at 41 ps per 100 um and 439
 ps on wide wires.
 
-The skew limit cannot be met at the top while the slice's own skew, 64.3
-ps, exceeds it, because the top counts each slice's fastest and slowest
-register. Beyond that, the check's skew depends on where the top's
-registers sit within the slice's own spread. In its middle the skew came to
-69.5 ps, but the paths from the top's registers into the slices lost 51 ps
-of setup at global route. At the slice's fastest arrival, where the tree of
-run 15 places them too, the skew is 102 ps and setup holds (run 17).
+The check counts each slice's fastest and slowest register, so the top's
+skew is at least the slice's own (26.5 ps) plus the spread of the slice
+pins, and the top's registers must lie within 50 ps of both ends. The tree
+builder balances the top's registers against a slice pin plus about 197
+ps, while the slice's registers lie 229 to 255 ps behind it. The clock
+stage therefore asks the builder for the top's registers 40 ps later than
+that balance and pads the slice pins to the latest of them. The check then
+gives 45.2 ps, with the top's registers at 555 to 590 ps and the slices'
+at 565 to 600 ps, and setup into the slices holds at global route (run 20).
+The global routes lay the trunk's horizontal nets on M4 and price them up to
+twice as slow as the clock stage does, and read the same tree at 86.9 ps.
 
 Scan
 ----
