@@ -181,3 +181,12 @@ standard-cell area in um2 without macros.
      - 1 gcell edge
      - 0
      - 13,115
+   * - 20_top_clock_balance
+     - ``amo_top``
+     - clock tree and global route with the registers lagged and the slice pins padded; check skew 45.2 ps
+     - +0.000
+     - 0
+     - +0.005
+     - 3 gcell edges
+     - 
+     - 217,874 with slices
