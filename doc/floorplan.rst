@@ -181,18 +181,22 @@ Pins
        and M7, in the order AR, R, AW, W, B
    * - ``scan_in``, ``scan_out``
      - south
-     - for each chain, the channel beside its slice's column that is
-       nearer the slice's own scan pins, in the order of those pins, on M5
-       and M7 (24, 16, 12 and 12 chains in the four channels, west to east)
+     - the two channels west of the notch: for each chain, the nearer of
+       them beside its slice's column, in the order of the slice's scan
+       pins, on M5 and M7 (24 chains in the first, 40 in the second)
    * - ``reg_*``
      - south
-     - the channel between ``u_slice_1`` and ``u_slice_2``
+     - the channel between ``u_slice_0`` and ``u_slice_1``
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
        ``test_mode``, ``scan_en``
      - south
-     - the channel between ``u_slice_2`` and ``u_slice_3``
+     - the channel between ``u_slice_0`` and ``u_slice_1``
 
-The south pins reach the spine through the channels.
+The south pins reach the spine through the two west channels. The spine
+under the notch carries the AXI4 pins, ``axi_port`` and the pin edges of
+``u_slice_3`` and ``u_slice_4``; with south pins in the channels beside
+those slices, the ECO's detailed route there ended with 1,129 violations
+(run 19).
 
 Supply
 ~~~~~~

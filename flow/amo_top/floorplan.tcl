@@ -124,29 +124,32 @@ foreach port $axi_pins {
   incr index
 }
 
-# Scan ports on the south edge, each chain's pair in the channel beside its
-# slice's column that is nearer the slice's own scan pins (the slice spreads
-# them along its pin edge), in the order of those pins. With every pair in
-# the column's east channel, the top's scan_out gate of u_slice_1's first
-# chain sat 144 um from its port, and that one net left 251 gcell edges over
-# along the south edge.
+# Scan ports on the south edge, in the two west channels only: the spine
+# under the notch carries the AXI4 pins, axi_port and the pin edges of
+# u_slice_3 and u_slice_4, and with ports in the channels beside those
+# slices the ECO's route there ended with 1,129 violations (run 19). Each
+# chain's pair goes to the nearer of the two channels beside its slice's
+# column that are west of the notch, in the order of the slice's scan pins
+# (the slice spreads them along its pin edge). With every pair in its
+# column's east channel, the scan_out gate of u_slice_1's first chain sat
+# 144 um from its port, and global route stopped with 251 gcell edges over.
 proc channel_span {index} {
   global margin pitch slice_width channel
   set left [expr {$margin + $index * $pitch + $slice_width}]
   return [list [expr {$left + 0.5}] [expr {$left + $channel - 0.5}]]
 }
-set channel_pairs [dict create 0 {} 1 {} 2 {} 3 {}]
+set channel_pairs [dict create 0 {} 1 {}]
 for {set slice 0} {$slice < 8} {incr slice} {
   set column [expr {$slice < 5 ? $slice : $slice - 5}]
   set origin [expr {$margin + $column * $pitch}]
   for {set chain 0} {$chain < 8} {incr chain} {
     set box [[$slice_master findMTerm "scan_out\[$chain\]"] getBBox]
     set pin_x [expr {$origin + double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set west [expr {$column - 1}]
-    set east [expr {min($column, 3)}]
+    set west [expr {min($column - 1, 1)}]
+    set east [expr {min($column, 1)}]
     if {$west < 0} {
       set index $east
-    } elseif {$column == 4} {
+    } elseif {$west == $east} {
       set index $west
     } else {
       lassign [channel_span $west] west_left
@@ -174,11 +177,10 @@ dict for {index ports} $channel_ports {
   }
 }
 
-# register port and TAP through the middle channels
-lassign [channel_span 1] left right
-set_io_pin_constraint -pin_names [port_names reg_*] -region bottom:[format %.3f $left]-[format %.3f $right]
-lassign [channel_span 2] left right
-set_io_pin_constraint -pin_names {tck trst_n tms tdi tdo tdo_en test_mode scan_en} \
+# register port and TAP through the first channel, beside the spine's west
+# end where their units sit
+lassign [channel_span 0] left right
+set_io_pin_constraint -pin_names [concat [port_names reg_*] {tck trst_n tms tdi tdo tdo_en test_mode scan_en}] \
   -region bottom:[format %.3f $left]-[format %.3f $right]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7}
 
