@@ -190,3 +190,12 @@ standard-cell area in um2 without macros.
      - 3 gcell edges
      - 
      - 217,874 with slices
+   * - 19_top_channels
+     - ``amo_top``
+     - ECO route stopped at 1,129 violations under the notch; not kept
+     - +0.005 (ECO)
+     - 0
+     - +0.006
+     - 3 gcell edges
+     - 1,129
+     - 
