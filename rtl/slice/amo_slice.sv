@@ -189,6 +189,7 @@ module amo_slice #(
   logic [5:0]   write_stage_slot;
   logic         ar_ready;
   logic [5:0]   ar_slot;
+  logic [41:0]  ar_line;
   logic         ar_issue;
   logic         rmw_done;
   logic [5:0]   rmw_slot;
@@ -237,6 +238,7 @@ module amo_slice #(
     .write_stage_slot  (write_stage_slot),
     .ar_ready          (ar_ready),
     .ar_slot           (ar_slot),
+    .ar_line           (ar_line),
     .ar_issue          (ar_issue),
     .rmw_done          (rmw_done),
     .rmw_slot          (rmw_slot),
@@ -347,6 +349,7 @@ module amo_slice #(
     .bresp_slot   (bresp_slot),
     .ar_ready     (ar_ready),
     .ar_slot      (ar_slot),
+    .ar_line      (ar_line),
     .ar_issue     (ar_issue),
     .rmw_done     (rmw_done),
     .rmw_slot     (rmw_slot),

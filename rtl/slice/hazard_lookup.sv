@@ -26,6 +26,7 @@ module hazard_lookup (
 
   output logic        ar_ready,
   output logic [5:0]  ar_slot,
+  output logic [41:0] ar_line,
   input  logic        ar_issue,
   input  logic        rmw_done,
   input  logic [5:0]  rmw_slot,
@@ -344,7 +345,8 @@ module hazard_lookup (
 
   assign ar_onehot = 64'd1 << ar_slot;
 
-  // slot read port
+  // slot read ports
+  assign ar_line = slot_line[ar_slot];
   assign view_line = slot_line[view_slot];
   assign view_op = slot_op[view_slot];
   assign view_mask = slot_mask[view_slot];

@@ -36,6 +36,7 @@ module rmw_engine #(
 
   input  logic         ar_ready,
   input  logic [5:0]   ar_slot,
+  input  logic [41:0]  ar_line,
   output logic         ar_issue,
   output logic         rmw_done,
   output logic [5:0]   rmw_slot,
@@ -164,18 +165,9 @@ module rmw_engine #(
   assign rmw_want = (phase == IDLE) && buffer_valid && !park_want && !park_capture;
   assign direct_grant = engine_grant && !park_want && !write_full;
 
-  // The slot read port serves the parked line being captured, then a line
-  // granted the banks in this cycle, then the read request chain. The chain
-  // so loses the port in grant cycles only, not while the engine waits.
-  always_comb begin
-    if (park_capture) begin
-      view_slot = park_slot_held;
-    end else if (rmw_want && engine_grant) begin
-      view_slot = head_slot;
-    end else begin
-      view_slot = ar_slot;
-    end
-  end
+  // The slot read port serves the parked line being captured, else the head
+  // of the read buffer. The read chain has a port of its own.
+  assign view_slot = park_capture ? park_slot_held : head_slot;
 
   assign engine_req = (phase == IDLE) && (park_want || rmw_want);
   assign engine_busy = (phase == PASS);
@@ -395,8 +387,11 @@ module rmw_engine #(
     end
   end
 
-  // A slice whose last own request is 16 cycles old takes any empty wave, so
-  // a lone request is not delayed by the frame and the close age stays exact.
+  // A slice whose last own request is 16 cycles old may also take an empty
+  // wave of a position behind it, so that a lone request waits at most one
+  // cycle. It never takes a reserved wave, one of each owner's two, where
+  // bits 0 and 3 of the wave differ, so lone requests from the positions
+  // ahead cannot take every wave of a position.
   logic [3:0] ar_quiet;
   logic [3:0] wr_quiet;
 
@@ -420,8 +415,8 @@ module rmw_engine #(
 
   assign ar_wave = ar_time - 4'(position);
   assign wr_wave = wr_time - 4'(position);
-  assign ar_turn = (ar_quiet == '0) || (WAVE_OWNER[ar_wave] <= position);
-  assign wr_turn = (wr_quiet == '0) || (WAVE_OWNER[wr_wave] <= position);
+  assign ar_turn = (WAVE_OWNER[ar_wave] <= position) || ((ar_quiet == '0) && (ar_wave[0] == ar_wave[3]));
+  assign wr_turn = (WAVE_OWNER[wr_wave] <= position) || ((wr_quiet == '0) && (wr_wave[0] == wr_wave[3]));
 
   // read request chain stage
   // Own reads average no more than one in READ_GAP cycles, the rate at which
@@ -435,8 +430,7 @@ module rmw_engine #(
   logic [2:0] read_allowance;
   logic       ar_own;
 
-  assign ar_own = ar_ready && (reading_count < 5'd16) && (read_allowance >= 3'(READ_GAP)) && !park_capture
-               && !(rmw_want && engine_grant) && ar_turn;
+  assign ar_own = ar_ready && (reading_count < 5'd16) && (read_allowance >= 3'(READ_GAP)) && ar_turn;
   assign ar_issue = !ar_hold && !ar_in_valid && ar_own;
 
   always_ff @(posedge clk) begin
@@ -458,7 +452,7 @@ module rmw_engine #(
       ar_out_line <= ar_in_line;
       ar_out_id <= ar_in_id;
     end else if (ar_issue) begin
-      ar_out_line <= view_line;
+      ar_out_line <= ar_line;
       ar_out_id <= {slice_id, ar_slot};
     end
   end
