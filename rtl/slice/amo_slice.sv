@@ -89,6 +89,7 @@ module amo_slice #(
   logic [12:0]  head_key;
   logic         head_pop;
   logic [5:0]   query_tag;
+  logic [5:0]   age_base;
   logic         ingress_holds;
 
   slice_ingress u_ingress (
@@ -253,6 +254,7 @@ module amo_slice #(
     .view_op           (view_op),
     .view_mask         (view_mask),
     .query_tag         (query_tag),
+    .age_base          (age_base),
     .holds_tag         (slot_holds)
   );
 
@@ -414,6 +416,7 @@ module amo_slice #(
     .ret_out_count  (ret_out_count),
     .ret_out_errors (ret_out_errors),
     .query_tag      (query_tag),
+    .age_base       (age_base),
     .query_held     (ingress_holds || key_holds || slot_holds)
   );
 

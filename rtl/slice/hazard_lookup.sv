@@ -43,6 +43,7 @@ module hazard_lookup (
   output logic [7:0]  view_mask,
 
   input  logic [5:0]  query_tag,
+  input  logic [5:0]  age_base,
   output logic        holds_tag
 );
 
@@ -297,7 +298,7 @@ module hazard_lookup (
   // read and write candidates
   // Both picks take the slot of the oldest message first, so the slice
   // finishes messages in the order in which they complete. Ages count from
-  // the tag of the last retire token, which no held element is older than.
+  // age_base, which no held element is older than.
   // The picks are registered, and the slot taken in a cycle is left out of
   // the next pick, because its state changes only at the end of that cycle.
   logic [63:0][5:0] slot_age;
@@ -307,7 +308,7 @@ module hazard_lookup (
   logic [5:0]       park_pick;
 
   for (genvar slot = 0; slot < 64; slot++) begin : g_age
-    assign slot_age[slot] = slot_oldest[slot] - query_tag;
+    assign slot_age[slot] = slot_oldest[slot] - age_base;
   end
 
   age_pick u_read_pick (

@@ -29,6 +29,7 @@ module pending_table (
   output logic [4:0]  ret_out_errors,
 
   output logic [5:0]  query_tag,
+  output logic [5:0]  age_base,
   input  logic        query_held
 );
 
@@ -130,13 +131,25 @@ module pending_table (
     end
   end
 
-  // The query tag is also the reference of the slot ages, so it is reset to
-  // the first tag that the completion unit issues.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       query_tag <= '0;
     end else if (ret_in_valid && ret_in_ready) begin
       query_tag <= ret_in_tag;
+    end
+  end
+
+  // slot age reference
+  // Once a token has left, no element of its tag is held here, and a later
+  // message that reuses the tag is the youngest, so ages count from the tag
+  // after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_base <= '0;
+    end else if (ret_in_valid && ret_in_ready) begin
+      age_base <= ret_in_tag;
+    end else if (retire) begin
+      age_base <= query_tag + 6'd1;
     end
   end
 
