@@ -153,13 +153,60 @@ passed its owner. Every position therefore owns two waves of 16, and every
 position also takes the waves that the positions ahead of it leave empty.
 Because the owners fall along the frame, a position meets its own wave just
 before the waves left over by the positions ahead of it, and a leftover that
-it has just taken does not keep it from its own wave. A slice whose last own
-request entered a chain 16 or more cycles before may also take any empty wave
-of it, so that a lone request is not delayed by the frame and the read of a
-lone line follows ``CLOSE_AGE`` exactly. A slice ahead can therefore take at
-most one wave of another position in 16 cycles, and no slice is kept out of a
-chain by the slices ahead of it. Both chains follow the same rules with their
-own counts.
+it has just taken does not keep it from its own wave.
+
+One of the two waves of every owner is reserved, namely the wave whose bits
+0 and 3 differ (waves 1, 3, 5, 7, 8, 10, 12 and 14). A slice whose last own
+request entered the chain 16 or more cycles before may also take an empty
+wave of a position behind it, as long as that wave is not reserved. Reserved
+waves never follow each other at a position that may not take them, so
+while ``hold`` is low a lone request waits at most one cycle for a wave,
+and the read of a lone line enters the chain in the cycle in which its slot
+is picked or in the next. The read of a lone line therefore follows
+``CLOSE_AGE`` to within one cycle, no longer exactly.
+
+No slice ahead of a position can take its reserved wave, and a slice with
+requests waiting takes nothing but its own waves and leftovers. A full
+write register therefore enters the write chain within 16 cycles in which
+``wr_hold`` is low. A slice with a read ready and fewer than 16 reads
+outstanding enters a read within 17 cycles in which ``ar_hold`` is low,
+because after a read its allowance is back to one read within two cycles.
+When every slice has requests waiting, each position takes both of its own
+waves in every 16 cycles. Both chains follow the same rules with their own
+counts.
+
+A slice reads the line of its read pick through a slot read port of its
+own, so the RMW engine never keeps a read from its wave.
+
+When it alone has work, a slice gets the rate that its own waves and the
+leftovers of the positions ahead of it allow. With every element on a line
+of its own, review case ``busy_slice`` measures these rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Slice
+     - Lines per 1,000 cycles
+   * - 0, 1
+     - ``u_slice_5``, ``u_slice_0``
+     - 125
+   * - 2, 3
+     - ``u_slice_6``, ``u_slice_1``
+     - 166
+   * - 4
+     - ``u_slice_7``
+     - 196
+   * - 5 to 7
+     - ``u_slice_2``, ``u_slice_3``, ``u_slice_4``
+     - 205 to 208
+
+Position 1 gets no more than position 0 on the write chain, because its
+leftover waves follow its own waves directly and the write register takes
+two cycles to load again. Under uniform traffic each slice needs two waves
+in 16, which every position owns, and the block keeps at least 980 line
+writes per 1,000 cycles at every read latency from 2 to 32 cycles (review
+case ``uniform``).
 
 ``axi_port`` raises ``ar_hold`` and ``wr_hold`` from registers, when its
 queue for that channel has room for no more than the one request that may
@@ -325,10 +372,7 @@ data for one slice close to the rate at which its engine takes it, because a
 burst of beats for one slice would fill the read buffer of ``axi_port`` and
 stop read data for all. The slice keeps an allowance of two reads, which
 refills by one read every ``READ_GAP`` cycles, so two reads may enter back to
-back. Their beats fit the slice's own read buffer. No read of the slice's own
-enters in a cycle in which the engine is granted the banks for read data, or
-in the cycle after a parked slot is read out, and a wave of its own that
-passes then is lost to it. A slot's wait is cleared when its predecessor's write
+back. Their beats fit the slice's own read buffer. A slot's wait is cleared when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and
@@ -353,10 +397,13 @@ and a message completes only when its last line is written, so a slice that
 serves younger lines first holds the 64 open messages up while the other
 slices run out of work.
 
-The age of a slot is its oldest tag minus ``query_tag`` modulo 64, where
-``query_tag`` is the tag of the last retire token to reach the slice (0 after
-reset). Every element held in the slice belongs to that message or a later
-one, so a smaller age is an older message. Equal ages go to the lower slot.
+The age of a slot is its oldest tag minus ``age_base`` modulo 64.
+``age_base`` is the tag of the retire token held by the slice, or the tag
+after that of the last token to leave it (0 after reset). No element of a
+tag is left in the slice once its token has passed, and a later message
+that reuses the tag is the youngest, so every held element belongs to the
+message of ``age_base`` or a later one, and a smaller age is an older
+message. Equal ages go to the lower slot.
 Both picks are made from the slot states and held in registers for one
 cycle, so a slot can be taken one cycle after it has closed or parked, and
 the slot taken in a cycle is left out of the pick made in that cycle.
@@ -423,12 +470,24 @@ Pipeline and latency
    * - 7
      - staging write-back
 
-A lone element that meets an empty queue and a free bank is merged into its
-staging line at the end of cycle 7 after its acceptance, within the nine
-cycles required. Elements of a group are released one a cycle in lane
-order, so element ``j`` of a burst into one slice, counted from the first
-element of the burst, is merged at the end of cycle ``7 + j`` at the
-earliest, plus one cycle for each bank conflict or key write it meets.
+An element is accepted in the cycle in which the parser issues it (cycle 0
+above). A lone element that meets an empty queue and a free bank is merged
+into its staging line at the end of cycle 7 after its acceptance.
+
+The ingress queue releases one element a cycle, in issue order and in lane
+order within a group. A burst is a run of elements into one slice that
+keeps its queue from emptying. Element ``j`` of a burst, counted from 0 at
+the burst's first element, is merged at the end of cycle ``7 + j`` after
+the acceptance of that first element, and one cycle later for each bank
+conflict or key write that the burst meets. Every element is merged 4
+cycles after its release by the queue when it meets neither. The queue
+holds 32 elements, so ``j`` is at most 31 within the credits of one slice.
+
+Requirement 8's bound of nine cycles from accept to merge therefore holds
+for a lone element and for the first three elements of a burst. A later
+element of a burst waits in the ingress queue for the elements ahead of it,
+and its bound is the ``7 + j`` above, which the own latency test and review
+case ``latency`` check.
 
 Register port
 -------------
@@ -519,12 +578,18 @@ busy across the block than the workload run (``test=workload``), which uses
 top's power.
 
 One slice can be busier than the average. Its ingress releases one element
-a cycle, and when the other slices are idle it can have the port's whole
-RMW rate. The slice's power therefore comes from the run
-``test=slicepeak``, which merges elements into ``u_slice_0`` at the highest
-rate it accepts, with every word of every line updated and random operands.
-The top counts every slice copy at that power, so the drop at the top above
-any slice is bounded too.
+a cycle, and when the other slices are idle its RMW rate is set by its
+chain position, from 125 lines per 1,000 cycles at positions 0 and 1 to
+208 at positions 5 to 7 (Request chains). The engine's own bound is one
+line in ``READ_GAP`` cycles, 333 per 1,000 with four lanes. The slice's
+power comes from the run ``test=slicepeak``, which merges elements into
+``u_slice_0`` (position 1) at the highest rate it accepts, one element a
+cycle with every word of every line updated and random operands, so its
+lines run at 125 per 1,000 cycles. A slice at positions 5 to 7 can retire
+lines faster when each carries fewer elements. Which of the two loads draws
+more power has not been measured. The top counts every slice copy at the
+slice's power, so the drop at the top above any slice is bounded as far as
+that run holds the peak.
 
 The static drop limit of 3% per rail holds at 1.25 times peak power, which
 is 2.4% at the simulated peak. It is shared out as 0.8% inside a slice and

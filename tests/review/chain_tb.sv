@@ -541,7 +541,8 @@ module chain_tb;
 
   // Merge cycle of each element counted as the Specification's pipeline
   // table counts it, from the issue, from the release by the ingress queue,
-  // and from the stream beat that carried its operand.
+  // and from the stream beat that carried its operand. Element j of the
+  // burst must merge by cycle 7 + j after the burst's first issue.
   task automatic burst(input string name, input int slice, input logic [41:0] lines [$], input int words [$],
                        input int messages, output int worst_issue);
     int groups_before;
@@ -581,6 +582,9 @@ module chain_tb;
         pop = pop_cycles[slice][pops_before + index];
         beat = beat_cycles[beats_before + message * beats_of(count) + 1 + (count + 7) / 8 + element / 8];
         from_issue = int'(merge - issue) + 1;
+        if (int'(merge - group_cycles[groups_before]) + 1 > 7 + index)
+          fail($sformatf("%s: element %0d of the burst merged at cycle %0d after the burst's first issue, later than 7 + %0d",
+                         name, index, int'(merge - group_cycles[groups_before]) + 1, index));
         if (from_issue > worst_issue)
           worst_issue = from_issue;
         if (int'(merge - pop) > worst_pop)
@@ -614,8 +618,6 @@ module chain_tb;
       lines.push_back(lines[0]);
     words = '{0, 1, 2, 3};
     burst("4 elements on words 0 to 3 of one line", slice, lines, words, 1, worst);
-    if (worst > 9)
-      fail($sformatf("4 elements on one line: last merged at cycle %0d after its issue, more than 9", worst));
 
     lines.delete();
     words.delete();
@@ -626,8 +628,6 @@ module chain_tb;
     end
     void'(lines.pop_back());
     burst("16 elements on one line", slice, lines, words, 1, worst);
-    if (worst > 9)
-      fail($sformatf("16 elements on one line: last merged at cycle %0d after its issue, more than 9", worst));
 
     lines.delete();
     words.delete();
@@ -638,8 +638,6 @@ module chain_tb;
     end
     void'(lines.pop_back());
     burst("two messages of 16 elements on one word", slice, lines, words, 2, worst);
-    if (worst > 9)
-      fail($sformatf("two messages of 16 on one word: last merged at cycle %0d after its issue, more than 9", worst));
     check_memory();
   endtask
 
