@@ -212,11 +212,12 @@ given here.
      - Lowest free slot. A slot freed in a cycle can be allocated from the
        next cycle.
    * - Accesses of the RMW engine
-     - In order of priority: the result write, the read of a new line's
-       staged words, the read-out of a parked slot into the write register.
-       The pipeline model reads out the oldest parked slot, the message
-       model any parked slot. The write register is loaded when it is empty
-       at the start of the cycle or enters the write chain in it.
+     - In order of priority: the result write, the read-out of a parked
+       slot into the write register, the read of a new line's staged words,
+       as in the RTL. The pipeline model reads out the oldest parked slot,
+       the message model any parked slot. The write register is loaded when
+       it is empty at the start of the cycle or enters the write chain in
+       it.
    * - Slot order
      - The pipeline model issues reads and read-outs oldest entry first,
        from picks registered a cycle earlier. The message model issues the

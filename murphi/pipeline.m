@@ -248,13 +248,14 @@ begin
 end;
 
 -- rmw engine accesses in order of priority
--- a parked line is read out also in the cycle in which the write register
--- enters the write chain
+-- a parked line is read out ahead of a new line's staged read, also in the
+-- cycle in which the write register enters the write chain, so that read
+-- data cannot keep a parked slot waiting
 function rmw_access(write_admitted: boolean): rmw_access_t;
 begin
   if now.rmw.busy then return RESULT_WRITE; end;
-  if now.buffered > 0 then return STAGED_READ; end;
   if (!now.write_register.valid | write_admitted) & now.park_pick != SLOTS then return WRITE_OUT; end;
+  if now.buffered > 0 then return STAGED_READ; end;
   return NONE;
 end;
 
