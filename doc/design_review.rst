@@ -185,39 +185,49 @@ not yet run says so.
        cycles, and under uniform traffic it has no margin, since a wave
        that passes in a grant cycle is lost to it.
      - high
-     - Holds, and the RTL is unchanged. With every line in one slice,
-       positions 0 and 1 retire 125 lines per 1,000 cycles and position 7
-       retires 215. Position 1 is held by the write chain, because the
-       write register cannot refill between two adjacent own waves. Under
-       uniform traffic the block drops to 803 line writes per 1,000 cycles
-       at a read latency of 25 and to 881 at 8, with ``u_slice_5`` holding
-       a waiting read in 98% of cycles while the others fall to about 50%.
-       The Peak power section also overstates one slice's rate, which is
-       bounded by ``READ_GAP`` at 333.
-     - Review cases ``busy_slice`` and ``uniform`` (listed misses).
+     - Holds, and is fixed for uniform traffic only. Under uniform traffic
+       the block dropped to 803 line writes per 1,000 cycles at a read
+       latency of 25, because ``u_slice_5`` lost own waves to engine
+       grants. The read chain now reads the line of its pick through a
+       slot read port of its own, so no wave is lost, and the block holds
+       990 or more at every latency from 2 to 32 (Specification, Request
+       chains). A slice that alone has work still gets only its own waves
+       and the leftovers ahead of it: 125 lines per 1,000 cycles at
+       positions 0 and 1 against 208 at position 5. A slice cannot see
+       whether the positions behind it need their waves, and every rule
+       tried that lets a busy slice take them lowered uniform traffic to
+       between 873 and 966. The Specification gives each position's rate,
+       and Peak power no longer claims the port's whole rate for one slice.
+     - Review case ``uniform``; ``busy_slice`` stays a listed miss.
    * - T2
      - Lone lines every 16 cycles in positions 0 and 1, timed to take
        waves 0 and 8, take both waves of position 7 while the positions
        between hold a backlog.
      - high
-     - Holds in part. In a chain of eight slices with exact timing, the
-       lone reads take waves 0 and 8 every time and ``u_slice_4`` gets 104
-       reads in 1,600 cycles against about 255 for the others, with waits
-       of up to 156 cycles. It is not shut out, because the backlogged
-       slices leave some waves empty. At the top the parser's timing moves
-       the lone reads off those waves, and the longest wait is 15 cycles.
-     - Review cases ``chain_slices`` (listed miss) and ``starve``.
+     - Holds in part, and is fixed. In a chain of eight slices with exact
+       timing, the lone reads took waves 0 and 8 every time and
+       ``u_slice_4`` waited up to 156 cycles. One wave of each owner is now
+       reserved and a lone request never takes it, so every position
+       enters a read within 17 chain cycles and a write within 16
+       (Specification, Request chains). ``u_slice_4`` now waits at most 17
+       cycles. The read of a lone line follows ``CLOSE_AGE`` to within one
+       cycle, no longer exactly.
+     - Review cases ``chain_slices`` and ``starve``; mutants
+       ``quiet_reserved`` and ``any_wave`` fail ``chain_slices``.
    * - T3
      - Requirement 8 bounds the latency from element accept to staging
        merge at nine cycles, and the Specification defines accept as issue,
        so any burst of four or more elements into one slice misses it.
      - high
-     - Holds as a documentation fault. From its own issue, element 3 of a
-       burst of four merges in cycle 10, element 15 of a 16-element message
-       in cycle 19, and the last of two such messages on one word in cycle
-       30. From the release by the ingress queue every element merges
-       4 cycles later. The requirement needs a stated reading.
-     - Review case ``latency`` (listed miss).
+     - Holds as a documentation fault, and the Specification is fixed. An
+       element is accepted when the parser issues it, and element ``j`` of
+       a burst into one slice merges by cycle ``7 + j`` after the burst's
+       first element is accepted, 4 cycles after its release by the
+       ingress queue (Pipeline and latency). Requirement 8's nine cycles
+       therefore hold for a lone element and the first three elements of a
+       burst only, which departs from the requirement's wording.
+     - Review case ``latency``, which checks 7 cycles for a lone element
+       and ``7 + j`` for each element of three bursts; own latency test.
    * - T4
      - The Specification reads a parked slot out before any further result,
        while the Ordering models give a new line's staged read priority.
@@ -226,16 +236,16 @@ not yet run says so.
      - high
      - Does not hold in the RTL, which reads a parked slot out first and
        grants the engine nothing during a result's passes. The pipeline
-       model still gives the staged read priority, so it checks another
-       order than the RTL's.
+       model gave the staged read priority, and now reads the parked slot
+       out first, as the RTL does (Ordering models, Decisions).
      - Review cases ``park_starve`` and ``park_overwrite``, each failed by
        a mutant of the engine.
    * - T5
      - Once token 0 has passed and tag 0 is reused by message 64 while
        token 1 is still upstream, the slot ages make message 64 the oldest.
      - medium
-     - Holds. In ``u_slice_5`` the eight lines of message 64 are read ahead
-       of the 20 lines of messages 1 to 20. Data stays correct. Ages taken
-       from the tag after the last token that has left the slice give the
-       right order.
-     - Review case ``tag_wrap`` (listed miss).
+     - Holds, and is fixed. In ``u_slice_5`` the eight lines of message 64
+       were read ahead of the 20 lines of messages 1 to 20. Ages now count
+       from ``age_base``, the tag after the last token that has left the
+       slice (Specification, Slot order), and message 64 is read last.
+     - Review case ``tag_wrap``; mutant ``age_query`` fails it.

@@ -88,13 +88,23 @@ Open (each with its figure in `signoff/pending` or the run records):
   and 15)
 - the cell counts are about 1.8 times the plan's estimates (slice 45,599,
   top 22,452 of its own)
-- five review cases that fail on the RTL as it stands and are listed as
-  misses in `tests/review/cases.txt` (design review, rows T1 to T3 and
-  T5): position 0 of the request chains holds a busy slice to 125 lines
-  per 1,000 cycles and uniform traffic to 803 at some read latencies,
-  lone lines ahead cut `u_slice_4` to 104 reads in 1,600 cycles, a burst
-  of four misses the nine-cycle merge bound, and a reused tag is read
-  ahead of older messages
+- review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
+  (design review, row T1): a slice that alone has work retires 125 lines
+  per 1,000 cycles at chain positions 0 and 1 against 208 at position 5,
+  and whether `test=slicepeak` on `u_slice_0` holds the peak power of a
+  slice is not measured
+- requirement 8's nine cycles from accept to merge hold for a lone element
+  and the first three elements of a burst into one slice, and element `j`
+  of a burst merges by cycle `7 + j` (design review, row T3)
+- the RTL changed for the design review (rows T1, T2 and T5): the slice
+  synthesizes to 47,568 cells, and runs 14 and 15 are layouts of the RTL
+  before it
+- the sign-off bench on that RTL fails two runs at the top: `test=regs`
+  still expects the read of a lone line to follow `CLOSE_AGE` exactly,
+  which now holds to within one cycle, and in `test=hazards` the lone
+  lines of the park order rounds of `u_slice_0` and `u_slice_6` are not
+  written within the 2,000 cycles that the bench waits (all 250 messages
+  complete and memory is correct); coverage and mutants did not run
 
 ## Targets and results
 
