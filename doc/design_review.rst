@@ -213,7 +213,9 @@ not yet run says so.
        cycles. The read of a lone line follows ``CLOSE_AGE`` to within one
        cycle, no longer exactly.
      - Review cases ``chain_slices`` and ``starve``; mutants
-       ``quiet_reserved`` and ``any_wave`` fail ``chain_slices``.
+       ``quiet_reserved`` and ``any_wave`` fail ``chain_slices``. Bench
+       run ``test=regs`` checks the read of a lone line to within one
+       cycle of its close and the close age exactly.
    * - T3
      - Requirement 8 bounds the latency from element accept to staging
        merge at nine cycles, and the Specification defines accept as issue,

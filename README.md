@@ -51,8 +51,9 @@ Closed:
 - the throughput goals in the sign-off bench: 993 and 996 against 980,
   with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants at both (top 27 of 30 and 19 of 20,
-  slice 27 of 30 and 18 of 20), and the reference model in `model/`
+  levels on the RTL with the design review's fixes, with coverage and
+  mutants at both (top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of
+  20), and the reference model in `model/`
 - the slice of the changed RTL routed to GDS and views at its new outline
   with no router violation: its whole sign-off ends in SIGNOFF PASS (run
   14, setup +7.7 ps, hold +5.8 ps, drop 0.38% and 0.38%, 29.1 mW)
@@ -99,12 +100,6 @@ Open (each with its figure in `signoff/pending` or the run records):
 - the RTL changed for the design review (rows T1, T2 and T5): the slice
   synthesizes to 47,568 cells, and runs 14 and 15 are layouts of the RTL
   before it
-- the sign-off bench on that RTL fails two runs at the top: `test=regs`
-  still expects the read of a lone line to follow `CLOSE_AGE` exactly,
-  which now holds to within one cycle, and in `test=hazards` the lone
-  lines of the park order rounds of `u_slice_0` and `u_slice_6` are not
-  written within the 2,000 cycles that the bench waits (all 250 messages
-  complete and memory is correct); coverage and mutants did not run
 
 ## Targets and results
 
