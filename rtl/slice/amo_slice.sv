@@ -89,6 +89,7 @@ module amo_slice #(
   logic [12:0]  head_key;
   logic         head_pop;
   logic [5:0]   query_tag;
+  logic [5:0]   age_base;
   logic         ingress_holds;
 
   slice_ingress u_ingress (
@@ -189,6 +190,7 @@ module amo_slice #(
   logic [5:0]   write_stage_slot;
   logic         ar_ready;
   logic [5:0]   ar_slot;
+  logic [41:0]  ar_line;
   logic         ar_issue;
   logic         rmw_done;
   logic [5:0]   rmw_slot;
@@ -237,6 +239,7 @@ module amo_slice #(
     .write_stage_slot  (write_stage_slot),
     .ar_ready          (ar_ready),
     .ar_slot           (ar_slot),
+    .ar_line           (ar_line),
     .ar_issue          (ar_issue),
     .rmw_done          (rmw_done),
     .rmw_slot          (rmw_slot),
@@ -251,6 +254,7 @@ module amo_slice #(
     .view_op           (view_op),
     .view_mask         (view_mask),
     .query_tag         (query_tag),
+    .age_base          (age_base),
     .holds_tag         (slot_holds)
   );
 
@@ -347,6 +351,7 @@ module amo_slice #(
     .bresp_slot   (bresp_slot),
     .ar_ready     (ar_ready),
     .ar_slot      (ar_slot),
+    .ar_line      (ar_line),
     .ar_issue     (ar_issue),
     .rmw_done     (rmw_done),
     .rmw_slot     (rmw_slot),
@@ -411,6 +416,7 @@ module amo_slice #(
     .ret_out_count  (ret_out_count),
     .ret_out_errors (ret_out_errors),
     .query_tag      (query_tag),
+    .age_base       (age_base),
     .query_held     (ingress_holds || key_holds || slot_holds)
   );
 

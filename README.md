@@ -51,8 +51,9 @@ Closed:
 - the throughput goals in the sign-off bench: 993 and 996 against 980,
   with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
 - the top's testbench: twelve runs pass in the sign-off bench at both
-  levels, with coverage and mutants at both (top 27 of 30 and 19 of 20,
-  slice 27 of 30 and 18 of 20), and the reference model in `model/`
+  levels on the RTL with the design review's fixes, with coverage and
+  mutants at both (top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of
+  20), and the reference model in `model/`
 - the slice of the changed RTL routed to GDS and views at its new outline
   with no router violation: its whole sign-off ends in SIGNOFF PASS (run
   14, setup +7.7 ps, hold +5.8 ps, drop 0.38% and 0.38%, 29.1 mW)
@@ -88,13 +89,17 @@ Open (each with its figure in `signoff/pending` or the run records):
   and 15)
 - the cell counts are about 1.8 times the plan's estimates (slice 45,599,
   top 22,452 of its own)
-- five review cases that fail on the RTL as it stands and are listed as
-  misses in `tests/review/cases.txt` (design review, rows T1 to T3 and
-  T5): position 0 of the request chains holds a busy slice to 125 lines
-  per 1,000 cycles and uniform traffic to 803 at some read latencies,
-  lone lines ahead cut `u_slice_4` to 104 reads in 1,600 cycles, a burst
-  of four misses the nine-cycle merge bound, and a reused tag is read
-  ahead of older messages
+- review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
+  (design review, row T1): a slice that alone has work retires 125 lines
+  per 1,000 cycles at chain positions 0 and 1 against 208 at position 5,
+  and whether `test=slicepeak` on `u_slice_0` holds the peak power of a
+  slice is not measured
+- requirement 8's nine cycles from accept to merge hold for a lone element
+  and the first three elements of a burst into one slice, and element `j`
+  of a burst merges by cycle `7 + j` (design review, row T3)
+- the RTL changed for the design review (rows T1, T2 and T5): the slice
+  synthesizes to 47,568 cells, and runs 14 and 15 are layouts of the RTL
+  before it
 
 ## Targets and results
 
