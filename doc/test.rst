@@ -151,7 +151,7 @@ synchronizers in ``clk`` and ``reg_clk`` (``u_mbist.u_request_sync``,
 ``u_regs.u_req_sync``, ``u_regs.u_ack_sync``) and the four stages of the
 reset synchronizers, which reset asynchronously.
 
-The table is traced through the final netlists of runs 14 (slice) and 15
+The table is traced through the final netlists of runs 18 (slice) and 21
 (top) and compared with the chain records that the flow wrote at
 placement. Clocks are listed in shift order, and so are the places of the
 lockup latches. After a new route, ``python3 scripts/chain_table.py
@@ -293,8 +293,8 @@ if it no longer matches the netlists.
      - 1,790
      - 170
      - ``u_slice_1`` 5 (1,620)
-     - ``clk``
-     - 1: slice entry
+     - ``clk``, ``reg_clk``, ``clk``
+     - 2: clk to reg_clk, slice entry
      - no
    * - 14
      - ``scan_in[14]``
