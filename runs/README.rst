@@ -199,3 +199,12 @@ standard-cell area in um2 without macros.
      - 3 gcell edges
      - 1,129
      - 
+   * - 22_ci_lanes
+     - both
+     - CI in three lanes; 8 of 8 in 1,195 s on a loaded machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
