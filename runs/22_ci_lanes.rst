@@ -45,5 +45,5 @@ cores), so these are not idle-machine times. It passed 8 of 8 in 1,195 s.
 
 The top's bench lane sets the total; the mutant runs are most of it. An
 earlier clean clone of ``b611f11`` under the same kind of load took 1,683
-s, with ``bench-top`` at 1,683 s and the flow's lane at 1,508 s. Times on
+s, with ``bench-top`` at 1,683 s and the flow's lane at 1,659 s. Times on
 an idle machine have not been taken.

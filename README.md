@@ -13,93 +13,93 @@ eight copies of the hardened slice `amo_slice`.
 
 ## Status
 
-The design is **not signed off**. The RTL changed at commit `e32b8fc` to
-meet the throughput goals, which the sign-off bench now gives as 993 stream
-beats and 996 line writes per 1,000 cycles against 980 (run 13). Both
-levels of the changed RTL are routed to GDS: the slice at its new outline
-(run 14) and the top around it (run 15), with flow at commit `584ada4`.
-The slice's whole sign-off on this layout ends in SIGNOFF PASS, and its
-figures are recorded in `runs/signoff.csv`. The top's whole sign-off has
-not run on it; its electrical limits, timing, routing and drop were checked
-(run 15). Timing passes at every corner and mode, every port has a
-buffer of its own, the drop is 1.10% and 1.28% against 1.6%, and one pin
-is 1.3 ps over the slew limit at SS.
+The design is **not signed off**, and the RTL is ahead of the layouts.
 
-The top's last recorded whole sign-off (run 09, frozen RTL) failed on its
-electrical limits and its static drop. The flow at later commits mends
-both: run 12 (frozen RTL, flow at `37e5a8f`) passes the electrical check
-with every port buffered and no pin over the slew limit, passes timing,
-LVS and equivalence, and gives 1.26% and 1.38% of drop against the top's
-1.6% with a dense M8 and M9 mesh. `runs/signoff.csv` holds the recorded
-figures of the slice's run 14 and of the top's run 09.
+The RTL changed after the design review of the throughput changes (commit
+`c950be3` and the commits around it, merged at `f021bd1`): the read chain
+has a slot read port of its own and one reserved wave per chain position,
+slot ages count from the last retire token that left the slice, and the
+specification defines accept and the merge bound of a burst. The sign-off
+bench passes on it at both levels (workload 997, portrate 1,000, mutants
+top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20), and so do the
+review cases but `busy_slice`, the protocol models, the latency, model
+and BIST tests. The slice synthesizes to 47,568 cells. Neither level has
+been laid out with this RTL.
 
-**RTL freeze.** The RTL was frozen at commit `a229fce`, and changed after
-it at `e32b8fc` for the failing goals check, with the reason in the commit.
-The freeze holds again from there: an RTL change needs a reason from a
-sign-off report, a review or a failing test, named in its commit. The
-slice's outline follows from the changed RTL: a core of 157.248 x 157.140
-um, which the routed slice fills to 53.03%, derived in the Floorplan
-chapter (section Outline).
+The layouts are of the RTL before it (commit `e32b8fc`). The slice, with
+its reworked clock tree, ends its whole sign-off in SIGNOFF PASS (run 18:
+setup +33.5 ps, hold +0.1 ps in `shift`, 28.8 mW, drop 0.38% on each
+rail), recorded in `runs/signoff.csv`. The top around it has not passed a
+whole sign-off: RUN21_STATUS The top's last recorded whole sign-off is
+still run 09, which failed on its electrical limits and static drop, both
+mended in the flow since (runs 12 and 15). The sign-off's DRC passes on
+run 15's layout with the dense M8 and M9 mesh (723 windows, no marker in a
+judged rule).
+
+**RTL freeze.** The RTL was frozen at commit `a229fce`. It changed after
+it at `e32b8fc` for the failing goals check and at `c950be3` and `6264fcf`
+for the failing review cases, each with its reason in the commit. An RTL
+change needs a reason from a sign-off report, a review or a failing test,
+named in its commit. The slice's outline (a core of 157.248 x 157.140 um)
+follows from the RTL of `e32b8fc` (Floorplan chapter, section Outline).
 
 Closed:
 
-- specification, interface, floorplan, constraints and design review in
-  `doc/`, with the protocol models (`make model`) and their counterexamples
-  as an own test (`tests/model_cases/`)
-- RTL of both levels at full size, with `ALU_LANES` at 4 from the first
-  synthesis count (`runs/01_first_synthesis.rst`)
-- the throughput goals in the sign-off bench: 993 and 996 against 980,
-  with means of 989.2 and 989.2 over seeds 1 to 8 (run 13)
-- the top's testbench: twelve runs pass in the sign-off bench at both
-  levels on the RTL with the design review's fixes, with coverage and
-  mutants at both (top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of
-  20), and the reference model in `model/`
-- the slice of the changed RTL routed to GDS and views at its new outline
-  with no router violation: its whole sign-off ends in SIGNOFF PASS (run
-  14, setup +7.7 ps, hold +5.8 ps, drop 0.38% and 0.38%, 29.1 mW)
-- the top of the changed RTL routed to GDS with no router violation (run
-  15)
-- the top's electrical limits and static drop, mended in the flow: port
-  buffers, the `test_mode` tree and an ECO touch-up for the last slew and
-  hold misses, and a dense M8 and M9 mesh (run 12, partial sign-off)
-- own checks on the final netlists of runs 14 and 15: scan shift through
-  all 64 chains, BIST through the TAP with every macro passing and planted
-  faults found, no unknown control output after reset, SLVT share, chain
-  balance, utilization and channel widths pass; flat timing across both
-  levels passes in every mode (setup +1.4 ps, hold +5.8 ps)
-- CI: `make ci` (bench, coverage and mutants at both levels, the review
-  cases, the slice through global placement, equivalence of the placed
-  slice with the RTL, early sign-off at both levels, placement checks)
+- specification, interface, floorplan, constraints, design review, test
+  chapter and integration notes in `doc/`, with the protocol models
+  (`make model`) and their counterexamples as an own test
+  (`tests/model_cases/`)
+- RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
+  unit from synthesis, with the function of its registers, in the
+  specification (section Size, `make size`): the block is 387,196
+  synthesized cells against the requirement's estimate of about 214,000,
+  most of the difference being the 64 line slots and the 32-entry ingress
+  queue of each slice and the top's AXI4 buffers
+- the throughput goals in the sign-off bench: 997 and 1,000 against 980
+  on the current RTL
+- the testbench and the design review's cases (`make review-cases`): T2,
+  T3, T4 and T5 and the uniform-traffic part of T1 hold on the current RTL
+- the slice routed to GDS with a balanced clock tree and signed off whole
+  (run 18, SIGNOFF PASS; own clock check 26.5 ps of skew, 229 to 255 ps)
+- the slew gap between the flow's extraction and sign-off's, measured net
+  by net, and the ECO judging each pin with it (run 16)
+- the top's DRC with the dense mesh (run 15)
+- hand-off views of both levels by `make handoff` (GDS, abstracts, Liberty
+  at three corners, netlists, SPEF, SDC of each mode) and the pin tables in
+  `doc/pins/`, checked against the layouts
+- CI: `make ci`, in three lanes side by side (bench, coverage and mutants
+  at both levels, the review cases, the slice through placement,
+  equivalence of the placed slice with the RTL, early sign-off at both
+  levels, placement checks); 8 of 8 passed in 1,683 s on a clean clone at
+  `b611f11` on a loaded machine, with each step's time in `build/ci/`
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- the top's whole sign-off on the layout of the changed RTL (run 15),
-  which needs the slice's recorded run in the same build first; its DRC
-  (the dense mesh has not been through the deck), LVS, power check and the
-  remaining checks have not run on this layout
-- the top's setup margin: +12.4 ps in its sign-off timing and +1.4 ps in
-  the flat timing, on the path from `axi_arready` into the read queue (run
-  15)
-- one pin of the top 1.3 ps over the slew limit at SS (run 15), as
-  `signoff/pending` gives: the flow's own extraction reads it more than 5%
-  under the limit, so the ECO touch-up does not see it
-- the own clock tree check at both levels: `clk` reaches the top's
-  registers up to 649 ps after the edge with 102.3 ps of skew, and the
-  slice's own tree has 64.3 ps of skew, against 500 ps and 50 ps (runs 14
-  and 15)
-- the cell counts are about 1.8 times the plan's estimates (slice 45,599,
-  top 22,452 of its own)
+- the layout of the current RTL at both levels, and the top's whole
+  sign-off, which needs the slice's recorded run in the same build
+- RUN21_OPEN
+- the own clock tree check of the top: insertion RUN21_CLOCK against 500
+  ps. With the clock port on the west edge, as the plan has it, a repeated
+  clock wire of 41 ps per 100 um reaches the far slice pin at about 336 ps
+  at best, and the slice's tree adds 255 ps (Floorplan chapter, the top's
+  clock structure). Three attempts did not close it: the single tree
+  builder call (run 15), a trunk laid out from the floorplan (run 17) and
+  the top's registers balanced into the slice's spread (run 20), which
+  brought the skew under 50 ps
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
-  per 1,000 cycles at chain positions 0 and 1 against 208 at position 5,
-  and whether `test=slicepeak` on `u_slice_0` holds the peak power of a
-  slice is not measured
+  per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
+  a fix needs a signal from the port to the slices, and whether
+  `test=slicepeak` on `u_slice_0` holds a slice's peak power is not
+  measured
 - requirement 8's nine cycles from accept to merge hold for a lone element
-  and the first three elements of a burst into one slice, and element `j`
-  of a burst merges by cycle `7 + j` (design review, row T3)
-- the RTL changed for the design review (rows T1, T2 and T5): the slice
-  synthesizes to 47,568 cells, and runs 14 and 15 are layouts of the RTL
-  before it
+  and the first three elements of a burst into one slice; element `j` of a
+  burst merges by cycle `7 + j` (design review, row T3)
+- the slice's hold at the `scan_en` port in `shift` is +0.1 ps at its own
+  sign-off (run 18): the port's budget counts from the earliest register
+  clock; flat timing has not run on run 18's slice
+- mutant survivors without a new test: top 6, 8, 22, 106; slice 13, 14,
+  24, 99, 105
 
 ## Targets and results
 
