@@ -266,10 +266,10 @@ must: the slice's parasitics named some 3,000 nets that its netlist lacked.
 Results on the final netlists
 -----------------------------
 
-The final netlists, DEFs and databases of runs 14 and 15 (the RTL of
+The final netlists, DEFs and databases of runs 18 and 21 (the RTL of
 commit ``e32b8fc``) gave these figures, with flat timing on the parasitics
-of the slice's recorded sign-off and of the top's partial one. Only the
-clock tree check fails, at both levels.
+of the slice's recorded sign-off and of the top's partial one. The top's
+clock tree and the flat timing's hold fail.
 
 .. list-table::
    :header-rows: 1
@@ -291,34 +291,46 @@ clock tree check fails, at both levels.
      - 9 of 9 controls known in 200 cycles
      - pass
    * - SLVT share
-     - slice 12.8% of 59,606 cells, top 21.7% of 63,802, block 13.9% of
-       540,650
+     - slice 5.7% of 59,244 cells, top 18.0% of 63,955, block 7.1% of
+       537,907
      - pass
    * - chain balance
      - slice 0.06%, top 0.11%
      - pass
    * - utilization
-     - 53.03%
+     - 53.08%
      - pass
    * - channels
      - 9.936 um
      - pass
    * - clock tree, slice
-     - ``clk`` insertion 231 to 295 ps, skew 64.3 ps
-     - fail
+     - ``clk`` insertion 229 to 255 ps, skew 26.5 ps
+     - pass
    * - clock tree, top
-     - ``clk`` insertion 546 to 649 ps, skew 102.3 ps; ``reg_clk``
-       insertion 582 to 590 ps
+     - ``clk`` insertion 545 to 598 ps, skew 52.8 ps; ``reg_clk``
+       insertion 588 to 598 ps
      - fail
    * - flat timing
-     - setup +1.4 ps at SS, hold +5.8 ps at FF; crossings +114.7 ps and
-       +22.6 ps
-     - pass
+     - setup +31.9 ps at SS; hold -7.3 ps at FF (TNS -180.5 ps) on the
+       ``axi_rdata`` ports into ``u_axi.g_entry``; crossings +58.7 ps and
+       +31.4 ps
+     - fail
 
-The top's clock tree check was run alone after the slice's had failed,
-since the make target stops at the first failure. The worst flat setup
-path runs from the ``axi_arready`` port into ``u_axi.u_read_queue``.
+The flat hold misses are port paths. The constraints take each port's
+budget from the register nearest the mean clock arrival
+(``at_mean_arrival``). Timed flat, that mean is over the slices' 104,000
+registers as well as the top's, and the reference falls on a slice
+register at 311.7 ps at FF (the capture register is clocked at 379.9
+ps), where the top's own sign-off, with the slices as blocks, takes the
+reference among the top's registers and finds no hold path under +6.1 ps
+at FF. Since run 20 the top's registers sit 40 ps later in the tree than
+the slices' clock pins, which widened that gap; in run 15 the two views
+agreed within 0.2 ps. Which reference the flat timing should apply to the
+top's ports is open; the check has not been changed.
 
+On the final netlists of runs 14 and 15 the same checks passed but for the
+clock trees (slice skew 64.3 ps, top ``clk`` insertion 546 to 649 ps with
+102.3 ps of skew), with flat setup +1.4 ps and hold +5.8 ps.
 On the final netlists of runs 08 and 09 (the frozen RTL) the same checks
 passed but for the clock trees (slice skew 59.1 ps, top ``clk`` insertion
 514 to 609 ps with 95.2 ps of skew), with flat setup +43.1 ps and hold

@@ -5,8 +5,8 @@ Integration notes
 north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
 scan chains and TAP in the Test chapter. Figures here come from the top of
-run 15 and the slice of run 14 (RTL of commit ``e32b8fc``, flow at commit
-``584ada4``) unless another run is named. They will change with the next
+run 21 and the slice of run 18 (RTL of commit ``e32b8fc``, flow at commit
+``46c236b``) unless another run is named. They will change with the next
 route of either level.
 
 Outline
@@ -56,18 +56,17 @@ The coordinates and layers of every pin are tabled in ``doc/pins/``. The
 Floorplan chapter (section Pins) gives the edge of each interface:
 
 - the transport stream, completions, ``clk`` and ``rst_n`` on the west edge
-  across the spine's height (y 169.2 to 225.6 um in run 15), on M4 and M6;
+  across the spine's height, on M4 and M6;
 - the AXI4 port along the notch's south edge, on M5 and M7, in the order
   AR, R, AW, W, B from x 518.7 to 847.8 um;
-- the register port, the TAP and the scan pins on the south edge.
+- the register port, the TAP and the scan pins on the south edge, in the
+  two channels west of the notch: the register port, the TAP and 24 scan
+  chains' pairs between ``u_slice_0`` and ``u_slice_1``, 40 pairs between
+  ``u_slice_1`` and ``u_slice_2``.
 
 The AXI4 pins are 0.4 um long and stand 0.1 um inside the outline, at
 y 253.3 to 253.7 um, so the line cache's wires enter the block's outline
 by 0.1 um to reach them.
-
-In run 15 all 213 south-edge pins lie in the channel between ``u_slice_0``
-and ``u_slice_1``, from x 164.2 to 173.3 um, and not in the channels that
-the Floorplan chapter assigns to them. This difference is open.
 
 Supply
 ------
@@ -93,23 +92,23 @@ scaled linearly to 1.25 times the power of the analysis:
      - Own limit
      - Source
    * - top, bumps to slice pins
-     - 1.10%
-     - 1.28%
+     - 1.08%
+     - 1.26%
      - 1.6%
-     - run 15, each slice at run 14's 29.1 mW, 251 mW in all
+     - run 21, each slice at run 18's 28.8 mW
    * - slice, its pins to its cells
      - 0.38%
      - 0.38%
      - 0.8%
-     - run 14 sign-off
+     - run 18 sign-off
    * - block at peak power
-     - 1.48%
-     - 1.66%
+     - 1.46%
+     - 1.64%
      - 2.4%
      -
    * - block at 1.25 times peak
-     - 1.85%
-     - 2.08%
+     - 1.83%
+     - 2.05%
      - 3%
      -
 
@@ -121,9 +120,9 @@ Clock pins
 
 The chip's clock tree must balance each clock pin against the block's own
 insertion delay. These figures come from the own clock tree check on the
-final database of run 15 at SS, with propagated clocks, wires estimated by
+final database of run 21 at SS, with propagated clocks, wires estimated by
 the layout tool and each slice's registers counted at the arrival at its
-clock pin plus the slice's own 231 to 295 ps (run 14). They will be
+clock pin plus the slice's own 229 to 255 ps (run 18). They will be
 replaced by figures from extracted parasitics.
 
 .. list-table::
@@ -131,31 +130,28 @@ replaced by figures from extracted parasitics.
 
    * - Pin
      - Insertion delay, least (ps)
-     - Mean (ps)
      - Greatest (ps)
      - Skew (ps)
    * - ``clk``
-     - 546.5
-     - 568.9
-     - 648.8
-     - 102.3
+     - 545.1
+     - 597.8
+     - 52.8
    * - ``reg_clk``
-     - 581.5
-     - 589.3
-     - 590.5
-     - 8.9
+     - 588.3
+     - 598.2
+     - 9.8
    * - ``tck``
-     - 204.8
-     - 216.8
-     - 217.8
-     - 13.0
+     - 211.0
+     - 227.4
+     - 16.4
 
-The top's own registers on ``clk`` are reached after 546.5 to 591.9 ps, and
-the slices' clock pins after 335.0 to 353.6 ps, to which each slice adds its
+The top's own registers on ``clk`` are reached after 545.1 to 595.0 ps, and
+the slices' clock pins after 334.6 to 342.7 ps, to which each slice adds its
 own insertion delay. The register of ``tdo_en``, on the inverted ``tck``, is
-reached 219.0 ps after the falling edge. ``clk`` fails the project's own
+reached 226.6 ps after the falling edge. ``clk`` fails the project's own
 limits of 50 ps of skew and 500 ps of insertion delay, and ``reg_clk`` the
-limit of insertion delay (Own checks chapter). ``reg_clk`` is delayed in the block to the mean arrival of
+limit of insertion delay (Own checks chapter; the Floorplan chapter derives
+why 500 ps is out of reach with the clock pin on the west edge). ``reg_clk`` is delayed in the block to the mean arrival of
 ``clk``, so that the two are in phase at the registers in scan shift; the
 chip must therefore bring ``clk`` and ``reg_clk`` to their pins in phase
 when it shifts.
@@ -361,10 +357,12 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The top's whole sign-off has not run on the layout of run 15. DRC, LVS,
-  equivalence, the power check and the constraint audits have not run on
-  it, and the dense M8 and M9 mesh has not been through the DRC deck at all.
-  One pin is 1.3 ps over the slew limit at SS.
+- The top's whole sign-off has not run on the layout of run 21; its
+  timing, electrical limits, routing and drop were checked alone (run 21
+  record). The sign-off's DRC passed on run 15's layout, which has the same
+  M8 and M9 mesh.
+- The layouts are of the RTL of ``e32b8fc``; the RTL has changed since for
+  the design review (rows T1, T2 and T5).
 - The clock figures come from estimated wires, and both levels fail the own
   clock tree check.
 - The block has not been timed against a real line cache or a chip clock

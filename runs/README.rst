@@ -208,3 +208,12 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 
+   * - 21_top_route
+     - ``amo_top``
+     - GDS; timing, electrical, routing and drop pass alone; clock tree and flat hold fail
+     - +0.055
+     - 0
+     - +0.006
+     - 3 gcell edges
+     - 0
+     - 218,182 with slices

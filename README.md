@@ -9,7 +9,7 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices](runs/15_top_route.png)
+![Routed top with its eight slices (run 21)](runs/21_top_route.png)
 
 ## Status
 
@@ -30,7 +30,11 @@ The layouts are of the RTL before it (commit `e32b8fc`). The slice, with
 its reworked clock tree, ends its whole sign-off in SIGNOFF PASS (run 18:
 setup +33.5 ps, hold +0.1 ps in `shift`, 28.8 mW, drop 0.38% on each
 rail), recorded in `runs/signoff.csv`. The top around it has not passed a
-whole sign-off: RUN21_STATUS The top's last recorded whole sign-off is
+whole sign-off: on run 21 the checks run alone pass (timing 72 of 72
+with setup +55.0 ps at SS and hold +6.1 ps at FF, every electrical limit,
+drop 1.08% and 1.26% against 1.6%, routing), and the own
+checks on its final netlists pass but for the clock tree and the flat
+timing's hold at the AXI4 read-data ports. The top's last recorded whole sign-off is
 still run 09, which failed on its electrical limits and static drop, both
 mended in the flow since (runs 12 and 15). The sign-off's DRC passes on
 run 15's layout with the dense M8 and M9 mesh (723 windows, no marker in a
@@ -51,10 +55,12 @@ Closed:
   (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
   unit from synthesis, with the function of its registers, in the
-  specification (section Size, `make size`): the block is 387,196
-  synthesized cells against the requirement's estimate of about 214,000,
-  most of the difference being the 64 line slots and the 32-entry ingress
-  queue of each slice and the top's AXI4 buffers
+  specification (section Size, `make size`, tables from the synthesis of
+  the RTL of `e32b8fc`): the block is 387,196 synthesized cells and
+  537,907 in its final netlists (run 21), against the requirement's
+  estimate of about 214,000 as placed; the 64 line slots and the 32-entry
+  ingress queue of each slice and the top's AXI4 buffers hold most of the
+  difference. The current RTL's slice synthesizes to 47,568 cells.
 - the throughput goals in the sign-off bench: 997 and 1,000 against 980
   on the current RTL
 - the testbench and the design review's cases (`make review-cases`): T2,
@@ -70,22 +76,27 @@ Closed:
 - CI: `make ci`, in three lanes side by side (bench, coverage and mutants
   at both levels, the review cases, the slice through placement,
   equivalence of the placed slice with the RTL, early sign-off at both
-  levels, placement checks); 8 of 8 passed in 1,683 s on a clean clone at
-  `b611f11` on a loaded machine, with each step's time in `build/ci/`
+  levels, placement checks); 8 of 8 passed in 1,195 s on a clean clone of
+  `f021bd1` on a loaded machine, each step timed (run 22)
 
 Open (each with its figure in `signoff/pending` or the run records):
 
 - the layout of the current RTL at both levels, and the top's whole
   sign-off, which needs the slice's recorded run in the same build
-- RUN21_OPEN
-- the own clock tree check of the top: insertion RUN21_CLOCK against 500
-  ps. With the clock port on the west edge, as the plan has it, a repeated
-  clock wire of 41 ps per 100 um reaches the far slice pin at about 336 ps
-  at best, and the slice's tree adds 255 ps (Floorplan chapter, the top's
-  clock structure). Three attempts did not close it: the single tree
-  builder call (run 15), a trunk laid out from the floorplan (run 17) and
-  the top's registers balanced into the slice's spread (run 20), which
-  brought the skew under 50 ps
+- flat timing on runs 18 and 21: setup +31.9 ps, but hold -7.3 ps (TNS
+  -180.5 ps) on the `axi_rdata` ports, whose budget reference the flat
+  view takes among all the block's registers (a slice register at 311.7
+  ps) where the top's own timing takes it among the top's (Own checks
+  chapter, results)
+- the own clock tree check of the top: insertion 545 to 598 ps against
+  500 ps, and skew 52.8 ps against 50 ps (run 21). With the clock pin on
+  the west edge, as the plan has it, a repeated clock wire of 41 ps per
+  100 um reaches the far slice pin at about 336 ps at best, and the
+  slice's tree adds 255 ps (Floorplan chapter, the top's clock
+  structure). Three attempts have not closed it: the single tree builder
+  call (run 15), a trunk laid out from the floorplan (run 17) and the
+  top's registers balanced into the slice's spread (run 20, 45.2 ps of
+  skew at the clock stage, 52.8 ps once routed)
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
   per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
@@ -104,32 +115,33 @@ Open (each with its figure in `signoff/pending` or the run records):
 ## Targets and results
 
 Figures name the run that made them. Bench figures are from the sign-off
-bench at commit `e32b8fc`, layout figures from runs 14 (slice) and 15 (top)
-at commit `584ada4`.
+bench on the current RTL (commit `f021bd1`); layout figures from runs 18
+(slice) and 21 (top), laid out from the RTL of `e32b8fc` with the flow at
+commit `46c236b`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +7.7 ps (sign-off); top +12.4 ps (sign-off timing, run 15 in part); flat +1.4 ps | runs 14, 15, `make checks` |
-| hold, FF | slack at least 0 | slice +5.8 ps (sign-off); top +6.0 ps (sign-off timing, run 15 in part); flat +5.8 ps | runs 14, 15, `make checks` |
-| stream beats per 1,000 cycles | at least 980 | 993 | bench `test=workload`, run 13 |
-| line writes per 1,000 cycles | at least 980 | 996 | bench `test=portrate`, run 13 |
-| accept-to-merge latency | at most 9 cycles | 7, element j of a burst 7 + j | `tests/latency` |
-| slice utilization | 53% | 53.03% routed | run 14 |
-| SLVT share | at most 28% | slice 12.8%, top 21.7%, block 13.9% (final) | `make checks` |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | `make checks` |
-| channels between slices | at most 12 um | 9.936 um | `make checks` |
-| router violations | none | slice 0, top 0 | runs 14, 15 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 14); top 1.10% and 1.28% against 1.6% (run 15, in part) | runs 14, 15 |
-| clock skew, insertion | 50 ps, 500 ps (own limits) | slice 64.3 ps, 295 ps; top 102.3 ps, 649 ps | `make checks` |
-| cells | slice 25,000, top 14,000 (estimates) | slice 45,599, top 22,452 | synthesis at `584ada4` |
-| coverage, lines and branches | at least 90% | slice 99.8% and 99.6% (run 14); top passes in CI | run 14, CI |
-| scan shift, BIST through the TAP | pass on the final netlist | pass | `make checks` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +33.5 ps (sign-off); top +55.0 ps (sign-off timing alone, run 21); flat +31.9 ps | runs 18, 21 |
+| hold, FF | slack at least 0 | slice +0.1 ps (sign-off, `shift`), +6.3 ps (`func`); top +6.1 ps (sign-off timing alone, run 21); flat -7.3 ps | runs 18, 21 |
+| stream beats per 1,000 cycles | at least 980 | 997 | bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 1,000 | bench `test=portrate` |
+| accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
+| slice utilization | 53% | 53.08% routed | run 18 |
+| SLVT share | at most 28% | slice 5.7%, top 18.0%, block 7.1% (final) | run 21 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 21 |
+| channels between slices | at most 12 um | 9.936 um | run 21 |
+| router violations | none | slice 0, top 0 | runs 18, 21 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 18); top 1.08% and 1.26% against 1.6% (run 21, ir alone) | runs 18, 21 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 26.5 ps, 229 to 255 ps; top 52.8 ps, 545 to 598 ps | runs 18, 21 |
+| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,568 synthesized (current RTL); 537,907 in the final netlists of the block, eight slices and the top (run 21) | specification, section Size |
+| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 21 |
 
 ## Contents
 
 | Folder | What it holds |
 |---|---|
-| `doc/` | specification, interface, floorplan, constraints, protocol models, own checks, design review, integration notes and the pin tables |
+| `doc/` | specification, interface, floorplan, constraints, protocol models, own checks, design review, test chapter, integration notes and the pin tables |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `slice/`, `top/` |
 | `tb/` | self-checking testbench of the top and the SRAM and cell models for simulation |
 | `model/` | reference model of the block at its ports, with its tests |
@@ -159,5 +171,6 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make bumps` | the supply bumps for the drop analysis, from the top's final DEF |
 | `make checks` | the project's own checks on the final products (`doc/checks.rst`) |
 | `make model` | the protocol models, outside CI |
+| `make size` | the cell and flop tables of both levels by unit, from the synthesized netlists in `build/` and any sign-off reports there, written into the specification (section Size) |
 | `make review-cases` | the design review's cases and their mutants; a listed miss is reported and does not fail the step |
 | `make signoff` | a full rebuild of both levels, the whole sign-off and the hand-off views, outside CI |
