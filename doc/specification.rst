@@ -929,7 +929,11 @@ Layout adds cells to every level. The routed slice has 59,606 standard
 cells against 45,594 synthesized. Most of the difference is hold buffers
 (7,088 cells) and the buffers and inverters of repair and the clock tree.
 Eight slices as placed therefore hold 476,848 cells, 2.2 times the estimate
-for the whole block before the top's own cells. The top's placed count and
-the count over both levels are not yet measured on the current layout. The
-count over all levels is sign-off's, which leaves buffers and ties aside as
-its size check does.
+for the whole block before the top's own cells. The final netlists of runs
+18 and 21 (the same RTL, the slice with its reworked clock tree) hold
+537,907 cells without fill, tap and decap cells: 59,244 in each slice and
+63,955 in the top, hold and repair buffers included, against the estimate
+of about 214,000 (counted by the SLVT share check, Own checks chapter). The
+table's placed and all-levels columns of the top wait for its whole
+sign-off; the count over all levels is sign-off's, which leaves buffers and
+ties aside as its size check does.

@@ -32,10 +32,10 @@ setup +33.5 ps, hold +0.1 ps in `shift`, 28.8 mW, drop 0.38% on each
 rail), recorded in `runs/signoff.csv`. The top around it has not passed a
 whole sign-off: on run 21 the checks run alone pass (timing 72 of 72
 with setup +55.0 ps at SS and hold +6.1 ps at FF, every electrical limit,
-drop 1.08% and 1.26% against 1.6%, routing), and the own
-checks on its final netlists pass but for the clock tree and the flat
-timing's hold at the AXI4 read-data ports. The top's last recorded whole sign-off is
-still run 09, which failed on its electrical limits and static drop, both
+drop 1.08% and 1.26% against 1.6%, routing), and the own checks on its
+final netlists pass but for the clock tree and the flat timing's hold at
+the AXI4 read-data ports. The top's last recorded whole sign-off is still
+run 09, which failed on its electrical limits and static drop, both
 mended in the flow since (runs 12 and 15). The sign-off's DRC passes on
 run 15's layout with the dense M8 and M9 mesh (723 windows, no marker in a
 judged rule).
@@ -63,8 +63,9 @@ Closed:
   difference. The current RTL's slice synthesizes to 47,568 cells.
 - the throughput goals in the sign-off bench: 997 and 1,000 against 980
   on the current RTL
-- the testbench and the design review's cases (`make review-cases`): T2,
-  T3, T4 and T5 and the uniform-traffic part of T1 hold on the current RTL
+- the testbench and the design review's cases (`make review-cases`): the
+  cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass on
+  the current RTL, each with a mutant that it catches
 - the slice routed to GDS with a balanced clock tree and signed off whole
   (run 18, SIGNOFF PASS; own clock check 26.5 ps of skew, 229 to 255 ps)
 - the slew gap between the flow's extraction and sign-off's, measured net
