@@ -80,7 +80,7 @@ Closed:
   levels, placement checks); 8 of 8 passed in 1,195 s on a clean clone of
   `f021bd1` on a loaded machine, each step timed (run 22)
 
-Open (each with its figure in `signoff/pending` or the run records):
+Open (each with its figures in the run records; `signoff/pending` is empty, since no sign-off check fails on the latest layouts when run):
 
 - the layout of the current RTL at both levels, and the top's whole
   sign-off, which needs the slice's recorded run in the same build
