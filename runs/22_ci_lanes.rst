@@ -45,5 +45,27 @@ cores), so these are not idle-machine times. It passed 8 of 8 in 1,195 s.
 
 The top's bench lane sets the total; the mutant runs are most of it. An
 earlier clean clone of ``b611f11`` under the same kind of load took 1,683
-s, with ``bench-top`` at 1,683 s and the flow's lane at 1,659 s. Times on
-an idle machine have not been taken.
+s, with ``bench-top`` at 1,683 s and the flow's lane at 1,659 s.
+
+A clean clone of ``0bf9614`` (the same code) then ran with nothing else on
+the machine, so that CI's own lanes were the only load: 8 of 8 in 1,035 s.
+
+.. list-table:: Step times (s), clean clone of ``0bf9614``, machine otherwise idle
+   :header-rows: 1
+
+   * - Lane
+     - Step
+     - Time
+   * - 1
+     - ``bench-top``
+     - 1,035
+   * - 2
+     - ``bench-slice``, ``review-cases``
+     - 396, 39
+   * - 3
+     - ``place-slice``, ``equivalence``, ``early-slice``, ``early-top``,
+       ``check-placement``
+     - 52, 13, 321, 109, 132
+
+The total is the top's bench at 17 minutes, within the aim of 20; the other
+lanes end after 7 and 10 minutes.

@@ -201,7 +201,7 @@ standard-cell area in um2 without macros.
      - 
    * - 22_ci_lanes
      - both
-     - CI in three lanes; 8 of 8 in 1,195 s on a loaded machine
+     - CI in three lanes; 8 of 8 in 1,035 s, 1,195 s on a loaded machine
      - 
      - 
      - 

@@ -77,8 +77,8 @@ Closed:
 - CI: `make ci`, in three lanes side by side (bench, coverage and mutants
   at both levels, the review cases, the slice through placement,
   equivalence of the placed slice with the RTL, early sign-off at both
-  levels, placement checks); 8 of 8 passed in 1,195 s on a clean clone of
-  `f021bd1` on a loaded machine, each step timed (run 22)
+  levels, placement checks); 8 of 8 passed in 1,035 s on a clean clone of
+  `0bf9614` with the machine otherwise idle, each step timed (run 22)
 
 Open (each with its figures in the run records; `signoff/pending` is empty, since no sign-off check fails on the latest layouts when run):
 
