@@ -111,15 +111,10 @@ ci:
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
-# full rebuild and sign-off at both levels, outside CI
+# full rebuild and sign-off at both levels with the own checks and the
+# hand-off views, outside CI; the steps and their order are in the script
 signoff:
-	rm -rf $(SLICE) $(TOP)
-	$(MAKE) $(SLICE)/final.def $(SLICE)/final.gds
-	signoff run signoff/amo_slice.toml -j $(THREADS)
-	$(MAKE) $(TOP)/final.def $(TOP)/final.gds bumps
-	signoff run signoff/amo_top.toml -j $(THREADS)
-	$(MAKE) checks
-	$(MAKE) handoff
+	bash scripts/signoff_build.sh
 
 FORCE:
 include checks.mk

@@ -23,14 +23,19 @@ TOP_SPEF_FF ?= $(SIGNOFF_OUT)/amo_top/parasitics/FF.spef
 SLICE_SPEF_SS ?= $(SIGNOFF_OUT)/amo_slice/parasitics/SS.spef
 SLICE_SPEF_FF ?= $(SIGNOFF_OUT)/amo_slice/parasitics/FF.spef
 
-CHECKS = check-scan-shift check-bist-netlist check-xcheck check-vt-share check-chain-balance \
-	check-utilization check-channels check-clock-tree check-flat-timing
+# the checks that judge only the final netlists and layouts, and the one that
+# reads the sign-off's parasitics
+CHECKS_LAYOUT = check-scan-shift check-bist-netlist check-xcheck check-vt-share check-chain-balance \
+	check-utilization check-channels check-clock-tree
+CHECKS = $(CHECKS_LAYOUT) check-flat-timing
 
-.PHONY: checks check-cases $(CHECKS)
+.PHONY: checks checks-layout check-cases $(CHECKS)
 
-checks:
+checks: CHECK_LIST = $(CHECKS)
+checks-layout: CHECK_LIST = $(CHECKS_LAYOUT)
+checks checks-layout:
 	@passed=0; failed=0; \
-	for check in $(CHECKS); do \
+	for check in $(CHECK_LIST); do \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
 	done; \
