@@ -20,12 +20,19 @@ foreach inst [$block getInsts] {
 }
 set tap_share 0.006
 set core_area [expr {($cell_area * (1.0 + $tap_share) + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area)}] 0.432]
-set core_height [snap [expr {$core_area / $core_width}] 0.54]
+set derived_width [snap [expr {sqrt($core_area)}] 0.432]
+set derived_height [snap [expr {$core_area / $derived_width}] 0.54]
+
+# The core stays at the one derived from the RTL at freeze, since the top is
+# built around it; a later netlist fills it beyond 53%, which the routed
+# utilization check bounds.
+set core_width 157.248
+set core_height 157.140
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (derived %.3f x %.3f um at %.0f%%), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $derived_width $derived_height [expr {100 * $utilization}] \
+  $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
