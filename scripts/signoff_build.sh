@@ -12,8 +12,8 @@
 # and time go to build/signoff_build/.
 set -u
 MAKE=make
-SLICE_JOBS=${SLICE_SIGNOFF_JOBS:-6}
-TOP_JOBS=${TOP_SIGNOFF_JOBS:-10}
+SLICE_JOBS=${SLICE_SIGNOFF_JOBS:-10}
+TOP_JOBS=${TOP_SIGNOFF_JOBS:-12}
 LOG=build/signoff_build
 
 rm -rf build/amo_slice build/amo_top build/signoff/amo_slice build/signoff/amo_top \
