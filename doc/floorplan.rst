@@ -53,6 +53,14 @@ with 3%, so the allowance is 14%. This outline is fixed at RTL freeze.
 The routed slice of this outline fills 53.04% of its core (7,888 um2 of
 cells, 73 um2 of taps), with 13.5% growth from the scan netlist (run 06).
 
+The table is the derivation at freeze (commit ``e32b8fc``), and the flow
+keeps its core for every later netlist, because the top's floorplan and
+the slice's die-area goal of at most 26,100 um2 rest on it. The RTL changes
+of the design review (commit ``f021bd1``) add 1,969 cells, so the same
+derivation now gives a core of 158.544 x 158.760 um. The flow prints both,
+and the frozen core is filled beyond 53% instead. The routed utilization
+check bounds it at 56%.
+
 The margin of 2.16 um is the least common multiple of the row pair (0.54 um)
 and the M4 pitch (0.048 um), so that macros placed on the core edge have
 their M4 pins on tracks.
