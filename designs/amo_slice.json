@@ -72,7 +72,7 @@
       "+test=core_reset",
       "+test=regs",
       "+test=tap_reset",
-      "+test=bist",
+      "+test=bist +key_ram_coupling=17",
       "+test=framing",
       "+test=random +seed=1"
     ],

@@ -933,6 +933,13 @@ code 0110. Run with ``+wrong_expect``, which plants the faults but expects
 none, it reports 7 errors and fails. The BIST on the final netlists is one
 of the own checks (Own checks chapter).
 
+The sign-off bench's BIST run (``test=bist,key_ram_coupling=17``) gives
+every key macro a coupling fault in its model: a write that clears bit 0 of
+address 16 sets bit 0 of address 17. Only the final r0 element reads the
+changed victim, so each of its runs must report the 16 key macros failing
+at address 17 and the other 24 macros passing with address 0. A collar
+that drops the compares of that element shows no fail.
+
 Not checked
 -----------
 
@@ -940,9 +947,10 @@ Not checked
   coverage figures exist.
 - Scan shift has been simulated at zero delay only. Its timing rests on
   static timing in the ``shift`` mode.
-- The BIST has been tried with stuck bits only, one at a time, at one
-  address or along one column. Coupling and transition faults have not been
-  planted.
+- The BIST has been tried with stuck bits, one at a time, at one address
+  or along one column, and with one coupling fault in every key macro.
+  Transition faults, and coupling faults in the line banks and pending
+  tables, have not been planted.
 - Every figure that involves the SRAMs rests on the project's own
   simulation models and the macros' abstract, typical-only timing views.
 - The block's TAP has not been joined to a chip's TAP, and the
