@@ -220,7 +220,10 @@ not yet run says so.
      - Review cases ``chain_slices`` and ``starve``; mutants
        ``quiet_reserved`` and ``any_wave`` fail ``chain_slices``. Bench
        run ``test=regs`` checks the read of a lone line to within one
-       cycle of its close and the close age exactly.
+       cycle of its close and the close age exactly, and that the writes
+       of ``u_slice_5``, ``u_slice_0`` and ``u_slice_6`` that follow their
+       last within 16 cycles take only the waves of their own position
+       and those ahead.
    * - T3
      - Requirement 8 bounds the latency from element accept to staging
        merge at nine cycles, and the Specification defines accept as issue,
