@@ -33,13 +33,19 @@ CHECKS = $(CHECKS_LAYOUT) check-flat-timing
 
 checks: CHECK_LIST = $(CHECKS)
 checks-layout: CHECK_LIST = $(CHECKS_LAYOUT)
+# A failing check with a row 'own:CHECK' in signoff/pending counts as open,
+# as the sign-off treats its own rows; such a row under a passing check fails.
 checks checks-layout:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for check in $(CHECK_LIST); do \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		row=$$(grep -c "^own:$$check " signoff/pending); \
+		if $(MAKE) --no-print-directory $$check; then \
+			if [ $$row -eq 0 ]; then passed=$$((passed + 1)); \
+			else failed=$$((failed + 1)); echo "== $$check passed: remove its row from signoff/pending"; fi; \
+		elif [ $$row -ne 0 ]; then open=$$((open + 1)); echo "== $$check OPEN: $$(grep "^own:$$check " signoff/pending)"; \
 		else failed=$$((failed + 1)); echo "== $$check FAILED"; fi; \
 	done; \
-	echo "$$passed checks passed, $$failed failed"; \
+	echo "$$passed checks passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 # gate-level simulations
@@ -78,11 +84,15 @@ check-clock-tree:
 	python3 scripts/clock_tree.py amo_top $(TOP_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
 	  --slice-report $(CHECK_OUT)/clock_tree/amo_slice.json
 
-# the routed netlists only, since the parasitics come from sign-off
-check-flat-timing:
+# the routed netlists only, since the parasitics come from sign-off; the
+# constraints are the top's as handed off, whose port budgets name the
+# reference registers of the top's own timing
+TOP_HANDOFF_SDC ?= $(HANDOFF_DIR)/amo_top
+
+check-flat-timing: $(HANDOFF_DIR)/amo_top/constraints.done
 	python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" --out $(CHECK_OUT)/flat_timing \
 	  --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) --slice-spef-ss $(SLICE_SPEF_SS) \
-	  --slice-spef-ff $(SLICE_SPEF_FF)
+	  --slice-spef-ff $(SLICE_SPEF_FF) --sdc-dir $(TOP_HANDOFF_SDC)
 
 # cell counts by unit, written into the specification's size tables
 SIZE_REPORTS = $(wildcard $(SIGNOFF_OUT)/amo_slice/report.json $(SIGNOFF_OUT)/amo_top/report.json)
@@ -122,3 +132,11 @@ check-cases:
 	$(call must_fail,flat_timing,python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" \
 	  --out $(CHECK_OUT)/cases/flat_timing --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
 	  --slice-spef-ss $(CHECK_OUT)/cases/flat_timing/no_slice.spef --slice-spef-ff $(SLICE_SPEF_FF))
+	@mkdir -p $(CHECK_OUT)/cases/flat_timing_sdc
+	sed -E 's/(-reference_pin \[get_pins \{?[^]} ]+)/\1_missing/' $(TOP_HANDOFF_SDC)/amo_top_func.sdc \
+	  > $(CHECK_OUT)/cases/flat_timing_sdc/amo_top_func.sdc
+	grep -q -- '_missing' $(CHECK_OUT)/cases/flat_timing_sdc/amo_top_func.sdc
+	$(call must_fail,flat_timing_sdc,python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" \
+	  --out $(CHECK_OUT)/cases/flat_timing_sdc --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
+	  --slice-spef-ss $(SLICE_SPEF_SS) --slice-spef-ff $(SLICE_SPEF_FF) --corners SS --modes func \
+	  --sdc-dir $(CHECK_OUT)/cases/flat_timing_sdc)

@@ -13,11 +13,16 @@ Running
 -------
 
 ``make checks`` runs all nine on the final products of both levels and
-ends with a count. ``CHECK_STAGE=placed`` runs them on the placed netlists
+ends with a count. A failing check that has a row ``own:`` and its target
+name in ``signoff/pending`` counts as open, with the row's reason printed,
+and a passing check that still has such a row fails, as the sign-off
+treats its own pending rows. ``CHECK_STAGE=placed`` runs them on the placed netlists
 and DEFs instead, and ``SLICE_NETLIST``, ``TOP_DEF``, ``SLICE_DB`` and the
 other variables in ``checks.mk`` point a check at any other file.
 ``make check-cases`` runs each check on its bad input in ``tests/cases`` and
-passes only if every one of them fails.
+passes only if every one of them fails. The flat timing has two: a missing
+slice SPEF, and hand-off constraints whose reference register is renamed
+to one the netlist lacks.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +57,8 @@ passes only if every one of them fails.
      - database of each level
    * - ``check-flat-timing``
      - ``scripts/flat_timing.py``
-     - final netlist of each level, and each level's own parasitics from
-       sign-off at SS and FF
+     - final netlist of each level, each level's own parasitics from
+       sign-off at SS and FF, and the top's hand-off constraints
 
 Gate-level simulation
 ---------------------
@@ -161,8 +166,13 @@ Flat timing
 The top's final netlist is timed with the slice's final netlist under each
 of ``u_slice_0`` to ``u_slice_7``. Each level's wires carry its own
 extracted parasitics, read under its own instance for the slices. The
-constraints are the top's, read once for each mode, with every clock
-propagated. In ``mbist`` the slice's strap on its BIST sequencer's
+constraints are the top's hand-off constraints of each mode
+(``build/handoff/amo_top/amo_top_MODE.sdc``), with every clock
+propagated. They are the ones chip integration times the block with, and
+their port budgets name the reference register that the top's own timing
+took, since the flat netlist's mean clock arrival over all registers,
+most of them inside the slices, is not the top's. A constraint line that
+names an object the netlist lacks stops the check. In ``mbist`` the slice's strap on its BIST sequencer's
 ``running`` register is applied in every slice too, because the top's
 constraints cannot reach it. The layout tool runs
 ``scripts/flat_timing.tcl`` once for each corner and mode, so a generated

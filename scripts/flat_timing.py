@@ -24,6 +24,9 @@ PHYSICAL_ONLY = re.compile(r"(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(R|L|
 # messages of the SPEF reader that name an object the netlist lacks
 SPEF_MISMATCH = re.compile(r"\[WARNING STA-16(47|50|54)\] (.*?): ")
 
+# a message of the constraints reader about one of its lines
+SDC_MESSAGE = re.compile(r"\[(WARNING|ERROR) STA-\d+\] \S+\.sdc line \d+")
+
 
 class CheckError(Exception):
     pass
@@ -221,6 +224,7 @@ def run(corner, mode, options, folder):
         "FLAT_TOP_SPEF": getattr(options, "top_spef_" + corner.lower()),
         "FLAT_SLICE_SPEF": getattr(options, "slice_spef_" + corner.lower()),
         "FLAT_CROSSING_PATHS": str(options.crossing_paths),
+        "FLAT_SDC": sdc_file(options, mode),
     })
     environment.pop("SIGNOFF_MODE", None)
     if options.setup_uncertainty is not None:
@@ -233,11 +237,24 @@ def run(corner, mode, options, folder):
     return report, seconds, read_log(log, status)
 
 
+def sdc_file(options, mode):
+    """The top's hand-off constraints of the mode, or with no folder given, its source constraints."""
+    if not options.sdc_dir:
+        return os.path.join(ROOT, "constraints", "amo_top.sdc")
+    path = os.path.join(os.path.abspath(options.sdc_dir), "amo_top_%s.sdc" % mode)
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise CheckError("no hand-off constraints of mode %s (%s)" % (mode, path))
+    return path
+
+
 def read_log(log, status):
-    """A crash or a black box stops the check. Parasitics of another layout are a fault, and the figures still count."""
+    """A crash, a black box or a constraint that names nothing stops the check. Parasitics of another layout are a
+    fault, and the figures still count."""
     mismatched = {}
     with open(log, errors="replace") as handle:
         for line in handle:
+            if SDC_MESSAGE.search(line):
+                raise CheckError("the constraints were not all applied: %s" % line.strip()[:160])
             if line.startswith("[ERROR") or line.startswith("Error:"):
                 raise CheckError("the layout tool stopped: %s" % line.strip()[:160])
             if "is neither a module nor a library cell" in line:
@@ -275,6 +292,9 @@ def main():
                         help="setup uncertainty in ps on every clock, in place of the SDC's")
     parser.add_argument("--crossing-paths", type=int, default=200,
                         help="paths a group searched for the worst one across a slice boundary")
+    parser.add_argument("--sdc-dir",
+                        help="folder of the top's hand-off constraints, amo_top_MODE.sdc, whose port budgets name "
+                             "the reference registers of the top's own timing; default: the source constraints")
     parser.add_argument("--out", default="build/checks/flat_timing", help="work folder")
     options = parser.parse_args()
 
