@@ -133,9 +133,9 @@ check-cases:
 	  --out $(CHECK_OUT)/cases/flat_timing --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
 	  --slice-spef-ss $(CHECK_OUT)/cases/flat_timing/no_slice.spef --slice-spef-ff $(SLICE_SPEF_FF))
 	@mkdir -p $(CHECK_OUT)/cases/flat_timing_sdc
-	sed -E 's/(-reference_pin \[get_pins \{?[^]} ]+)/\1_missing/' $(TOP_HANDOFF_SDC)/amo_top_func.sdc \
+	sed 's/-reference_pin \[get_pins {/&missing_/' $(TOP_HANDOFF_SDC)/amo_top_func.sdc \
 	  > $(CHECK_OUT)/cases/flat_timing_sdc/amo_top_func.sdc
-	grep -q -- '_missing' $(CHECK_OUT)/cases/flat_timing_sdc/amo_top_func.sdc
+	grep -q -- 'missing_' $(CHECK_OUT)/cases/flat_timing_sdc/amo_top_func.sdc
 	$(call must_fail,flat_timing_sdc,python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" \
 	  --out $(CHECK_OUT)/cases/flat_timing_sdc --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) \
 	  --slice-spef-ss $(SLICE_SPEF_SS) --slice-spef-ff $(SLICE_SPEF_FF) --corners SS --modes func \

@@ -24,8 +24,9 @@ PHYSICAL_ONLY = re.compile(r"(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(R|L|
 # messages of the SPEF reader that name an object the netlist lacks
 SPEF_MISMATCH = re.compile(r"\[WARNING STA-16(47|50|54)\] (.*?): ")
 
-# a message of the constraints reader about one of its lines
-SDC_MESSAGE = re.compile(r"\[(WARNING|ERROR) STA-\d+\] \S+\.sdc line \d+")
+# a message of the constraints reader about one of its lines, or an object
+# that a constraint names and the netlist lacks
+SDC_MESSAGE = re.compile(r"\[(WARNING|ERROR) STA-\d+\] (\S+\.sdc line \d+|(pin|port|net|instance|cell|clock) '[^']*' not found)")
 
 
 class CheckError(Exception):
