@@ -15,7 +15,7 @@ include flow/handoff.mk
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/amo_slice.json"))["files"]))')
 
-.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model review-cases ci signoff FORCE
+.PHONY: all synth-slice synth-top bench bench-top bench-slice early early-slice early-top equivalence model review-cases ci signoff release FORCE
 all: synth-slice synth-top
 
 # content stamps: a stage reruns when its inputs' content changes, not their
@@ -115,6 +115,12 @@ ci:
 # hand-off views, outside CI; the steps and their order are in the script
 signoff:
 	bash scripts/signoff_build.sh
+
+# the release bars at each level, on the build of 'make signoff' at the same
+# commit after its figures are committed in runs/signoff.csv
+release:
+	signoff run signoff/amo_slice.toml --release -j 10
+	signoff run signoff/amo_top.toml --release -j 12
 
 FORCE:
 include checks.mk
