@@ -4,10 +4,9 @@ Integration notes
 ``amo_top`` is an L-shaped hard block. The NIC's line cache sits in its
 north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
-scan chains and TAP in the Test chapter. Figures here come from the top of
-run 21 and the slice of run 18 (RTL of commit ``e32b8fc``, flow at commit
-``46c236b``) unless another run is named. They will change with the next
-route of either level.
+scan chains and TAP in the Test chapter. Figures here come from run 23,
+the clean build of both levels at commit ``f8330b4``, unless another run is
+named. They will change with the next route of either level.
 
 Outline
 -------
@@ -95,12 +94,12 @@ scaled linearly to 1.25 times the power of the analysis:
      - 1.08%
      - 1.26%
      - 1.6%
-     - run 21, each slice at run 18's 28.8 mW
+     - top sign-off, each slice at its own 28.7 mW
    * - slice, its pins to its cells
      - 0.38%
      - 0.38%
      - 0.8%
-     - run 18 sign-off
+     - slice sign-off
    * - block at peak power
      - 1.46%
      - 1.64%
@@ -120,9 +119,9 @@ Clock pins
 
 The chip's clock tree must balance each clock pin against the block's own
 insertion delay. These figures come from the own clock tree check on the
-final database of run 21 at SS, with propagated clocks, wires estimated by
-the layout tool and each slice's registers counted at the arrival at its
-clock pin plus the slice's own 229 to 255 ps (run 18). They will be
+final database at SS, with propagated clocks, wires estimated by the
+layout tool and each slice's registers counted at the arrival at its clock
+pin plus the slice's own 239 to 265 ps. They will be
 replaced by figures from extracted parasitics.
 
 .. list-table::
@@ -133,22 +132,22 @@ replaced by figures from extracted parasitics.
      - Greatest (ps)
      - Skew (ps)
    * - ``clk``
-     - 545.1
-     - 597.8
-     - 52.8
+     - 557.5
+     - 613.2
+     - 55.7
    * - ``reg_clk``
-     - 588.3
-     - 598.2
-     - 9.8
+     - 591.8
+     - 602.2
+     - 10.3
    * - ``tck``
-     - 211.0
-     - 227.4
-     - 16.4
+     - 235.9
+     - 247.8
+     - 11.9
 
-The top's own registers on ``clk`` are reached after 545.1 to 595.0 ps, and
-the slices' clock pins after 334.6 to 342.7 ps, to which each slice adds its
+The top's own registers on ``clk`` are reached after 557.5 to 599.2 ps, and
+the slices' clock pins after 335.1 to 348.5 ps, to which each slice adds its
 own insertion delay. The register of ``tdo_en``, on the inverted ``tck``, is
-reached 226.6 ps after the falling edge. ``clk`` fails the project's own
+reached 247 ps after the falling edge. ``clk`` fails the project's own
 limits of 50 ps of skew and 500 ps of insertion delay, and ``reg_clk`` the
 limit of insertion delay (Own checks chapter; the Floorplan chapter derives
 why 500 ps is out of reach with the clock pin on the west edge). ``reg_clk`` is delayed in the block to the mean arrival of
@@ -261,9 +260,8 @@ models are the project's own (``tb/models``).
 These figures rest on the SRAM models and are estimates:
 
 - every timing figure of a path that starts or ends at an SRAM, among them
-  the slice's setup and hold slack (run 14) and the flat timing across both
-  levels;
-- the slice's 29.1 mW, the 251 mW of the top's drop analysis and the
+  the slice's setup and hold slack and the flat timing across both levels;
+- the slice's 28.7 mW, the 248.9 mW of the top's power figure and the
   drops above, which
   count 3.0 mW for each 64x256, 1.5 mW for the 64x64 and 0.8 mW for each
   32x46;
@@ -357,14 +355,9 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The top's whole sign-off has not run on the layout of run 21; its
-  timing, electrical limits, routing and drop were checked alone (run 21
-  record). The sign-off's DRC passed on run 15's layout, which has the same
-  M8 and M9 mesh.
-- The layouts are of the RTL of ``e32b8fc``; the RTL has changed since for
-  the design review (rows T1, T2 and T5).
-- The clock figures come from estimated wires, and both levels fail the own
-  clock tree check.
+- The release bars of the sign-off (``make release``) have not run.
+- The clock figures come from estimated wires, and the top fails the own
+  clock tree check (open, ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock
   tree.
 - No halo or spacing to the chip's neighbouring blocks has been set.

@@ -135,8 +135,8 @@ An input therefore has to be stable from the clock's mean arrival until
 mean arrival until the next one. The block meets hold with an input that
 changes at the mean arrival itself. Paths between ``tck`` and the tester's
 clock are bounded to 1.25 ns and not timed for hold. Setup and hold in
-``shift`` pass at SS and FF in the top's partial sign-off of run 15 and in
-the flat timing across both levels (Own checks chapter).
+``shift`` pass at SS and FF in the top's sign-off of run 23 and in the flat
+timing across both levels (Own checks chapter).
 
 Scan chains
 -----------
