@@ -217,3 +217,30 @@ standard-cell area in um2 without macros.
      - 3 gcell edges
      - 0
      - 218,182 with slices
+   * - 23_clean_build
+     - ``amo_slice``
+     - ``make signoff`` from an empty build: GDS, SIGNOFF PASS
+     - +0.068
+     - 0
+     - +0.008
+     - 10 gcell edges
+     - 0
+     - 9,790
+   * - 23_clean_build
+     - ``amo_top``
+     - ``make signoff`` from an empty build: GDS, SIGNOFF PASS; own clock tree open
+     - +0.091
+     - 0
+     - +0.006
+     - 70 gcell edges
+     - 0
+     - 218,820 with slices
+   * - 24_mutant_survivors
+     - both
+     - mutants check with two new bench checks: slice 29 of 30, top 27 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
