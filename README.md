@@ -9,43 +9,33 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices (run 21)](runs/21_top_route.png)
+![Routed top with its eight slices (run 23)](runs/23_top_route.png)
 
 ## Status
 
-The design is **not signed off**, and the RTL is ahead of the layouts.
+Both levels end their whole sign-off in **SIGNOFF PASS** from one
+`make signoff` in an empty `build/` at commit `f8330b4` (run 23, 2 h 30
+min), and their figures are recorded in `runs/signoff.csv`. The block is
+not released: one own check stays open (the top's clock tree, in
+`signoff/pending`), and the release bars (`make release`) have not run.
 
-The RTL changed after the design review of the throughput changes (commit
-`c950be3` and the commits around it, merged at `f021bd1`): the read chain
-has a slot read port of its own and one reserved wave per chain position,
-slot ages count from the last retire token that left the slice, and the
-specification defines accept and the merge bound of a burst. The sign-off
-bench passes on it at both levels (workload 997, portrate 1,000, mutants
-top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20), and so do the
-review cases but `busy_slice`, the protocol models, the latency, model
-and BIST tests. The slice synthesizes to 47,568 cells. Neither level has
-been laid out with this RTL.
-
-The layouts are of the RTL before it (commit `e32b8fc`). The slice, with
-its reworked clock tree, ends its whole sign-off in SIGNOFF PASS (run 18:
-setup +33.5 ps, hold +0.1 ps in `shift`, 28.8 mW, drop 0.38% on each
-rail), recorded in `runs/signoff.csv`. The top around it has not passed a
-whole sign-off: on run 21 the checks run alone pass (timing 72 of 72
-with setup +55.0 ps at SS and hold +6.1 ps at FF, every electrical limit,
-drop 1.08% and 1.26% against 1.6%, routing), and the own checks on its
-final netlists pass but for the clock tree and the flat timing's hold at
-the AXI4 read-data ports. The top's last recorded whole sign-off is still
-run 09, which failed on its electrical limits and static drop, both
-mended in the flow since (runs 12 and 15). The sign-off's DRC passes on
-run 15's layout with the dense M8 and M9 mesh (723 windows, no marker in a
-judged rule).
+Run 23 is the first layout of the current RTL, with the design review's
+fixes (merged at `f021bd1`). The slice keeps the outline of RTL freeze
+and fills its core to 54.06%. The top's whole sign-off took 1 h 48 min on
+twelve jobs, 21.0 GB in its largest process. After the run, the flat
+timing check was changed to read the top's hand-off constraints, and the
+pin and chain tables were generated again from the run's layouts. On the
+same build `make checks` then gives 8 passed, 1 open, and `make handoff`
+passes. The bench gained two checks after the run (run 24), and the
+commits since `f8330b4` change no RTL, constraint or flow script.
 
 **RTL freeze.** The RTL was frozen at commit `a229fce`. It changed after
 it at `e32b8fc` for the failing goals check and at `c950be3` and `6264fcf`
 for the failing review cases, each with its reason in the commit. An RTL
 change needs a reason from a sign-off report, a review or a failing test,
 named in its commit. The slice's outline (a core of 157.248 x 157.140 um)
-follows from the RTL of `e32b8fc` (Floorplan chapter, section Outline).
+was derived from the RTL of `e32b8fc` and is kept (Floorplan chapter,
+section Outline).
 
 Closed:
 
@@ -55,49 +45,49 @@ Closed:
   (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
   unit from synthesis, with the function of its registers, in the
-  specification (section Size, `make size`, tables from the synthesis of
-  the RTL of `e32b8fc`): the block is 387,196 synthesized cells and
-  537,907 in its final netlists (run 21), against the requirement's
-  estimate of about 214,000 as placed; the 64 line slots and the 32-entry
-  ingress queue of each slice and the top's AXI4 buffers hold most of the
-  difference. The current RTL's slice synthesizes to 47,568 cells.
+  specification (section Size, `make size`, from run 23): the block is
+  402,948 synthesized cells and 560,134 in its final netlists, against the
+  requirement's estimate of about 214,000 as placed; the 64 line slots and
+  the 32-entry ingress queue of each slice and the top's AXI4 buffers hold
+  most of the difference
+- both levels signed off whole from one clean build (run 23): slice setup
+  +67.9 ps and hold +7.9 ps, top setup +91.1 ps and hold +6.0 ps, drop
+  0.38% in the slice and 1.08% and 1.26% in the top, DRC, LVS, routing,
+  electrical limits, power, crossings and constraints
 - the throughput goals in the sign-off bench: 997 and 1,000 against 980
-  on the current RTL
 - the testbench and the design review's cases (`make review-cases`): the
-  cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass on
-  the current RTL, each with a mutant that it catches
-- the slice routed to GDS with a balanced clock tree and signed off whole
-  (run 18, SIGNOFF PASS; own clock check 26.5 ps of skew, 229 to 255 ps)
+  cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass, each
+  with a mutant that it catches
+- the own checks on run 23's final products: scan shift through all 64
+  chains, BIST through the TAP, the reset check, SLVT share, chain
+  balance, utilization, channels, the slice's clock tree and flat timing
 - the slew gap between the flow's extraction and sign-off's, measured net
   by net, and the ECO judging each pin with it (run 16)
-- the top's DRC with the dense mesh (run 15)
 - hand-off views of both levels by `make handoff` (GDS, abstracts, Liberty
   at three corners, netlists, SPEF, SDC of each mode) and the pin tables in
   `doc/pins/`, checked against the layouts
+- the mutant survivors, each traced to its outputs (run 24): slice 14 and
+  24 now fail a bench run, and the other seven change no output in the
+  block's specified use or only a rate that the specification does not fix
 - CI: `make ci`, in three lanes side by side (bench, coverage and mutants
   at both levels, the review cases, the slice through placement,
   equivalence of the placed slice with the RTL, early sign-off at both
   levels, placement checks); 8 of 8 passed in 1,035 s on a clean clone of
   `0bf9614` with the machine otherwise idle, each step timed (run 22)
 
-Open (each with its figures in the run records; `signoff/pending` is empty, since no sign-off check fails on the latest layouts when run):
+Open (`signoff/pending` holds the one own check that fails):
 
-- the layout of the current RTL at both levels, and the top's whole
-  sign-off, which needs the slice's recorded run in the same build
-- flat timing on runs 18 and 21: setup +31.9 ps, but hold -7.3 ps (TNS
-  -180.5 ps) on the `axi_rdata` ports, whose budget reference the flat
-  view takes among all the block's registers (a slice register at 311.7
-  ps) where the top's own timing takes it among the top's (Own checks
-  chapter, results)
-- the own clock tree check of the top: insertion 545 to 598 ps against
-  500 ps, and skew 52.8 ps against 50 ps (run 21). With the clock pin on
+- the own clock tree check of the top: insertion 557 to 613 ps against
+  500 ps, and skew 55.7 ps against 50 ps (run 23). With the clock pin on
   the west edge, as the plan has it, a repeated clock wire of 41 ps per
   100 um reaches the far slice pin at about 336 ps at best, and the
-  slice's tree adds 255 ps (Floorplan chapter, the top's clock
+  slice's tree adds 265 ps (Floorplan chapter, the top's clock
   structure). Three attempts have not closed it: the single tree builder
   call (run 15), a trunk laid out from the floorplan (run 17) and the
-  top's registers balanced into the slice's spread (run 20, 45.2 ps of
-  skew at the clock stage, 52.8 ps once routed)
+  top's registers balanced into the slice's spread (run 20)
+- release 1.0: `make signoff` and then `make release` from an empty
+  `build/` at one commit; run 23 predates the flat timing change, the
+  regenerated tables and the bench's new checks
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
   per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
@@ -107,36 +97,34 @@ Open (each with its figures in the run records; `signoff/pending` is empty, sinc
 - requirement 8's nine cycles from accept to merge hold for a lone element
   and the first three elements of a burst into one slice; element `j` of a
   burst merges by cycle `7 + j` (design review, row T3)
-- the slice's hold at the `scan_en` port in `shift` is +0.1 ps at its own
-  sign-off (run 18): the port's budget counts from the earliest register
-  clock; flat timing has not run on run 18's slice
-- mutant survivors without a new test: top 6, 8, 22, 106; slice 13, 14,
-  24, 99, 105
+- slice mutant 99 changes the retire ring's rate, which the specification
+  does not fix, so no bench check holds it (run 24)
+- no halo is set, and the AXI4 pins stand 0.1 um inside the outline
+  (Integration notes)
 
 ## Targets and results
 
-Figures name the run that made them. Bench figures are from the sign-off
-bench on the current RTL (commit `f021bd1`); layout figures from runs 18
-(slice) and 21 (top), laid out from the RTL of `e32b8fc` with the flow at
-commit `46c236b`.
+Figures name the run that made them: run 23 is the clean build of both
+levels at commit `f8330b4`, and bench figures are from its sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +33.5 ps (sign-off); top +55.0 ps (sign-off timing alone, run 21); flat +31.9 ps | runs 18, 21 |
-| hold, FF | slack at least 0 | slice +0.1 ps (sign-off, `shift`), +6.3 ps (`func`); top +6.1 ps (sign-off timing alone, run 21); flat -7.3 ps | runs 18, 21 |
-| stream beats per 1,000 cycles | at least 980 | 997 | bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 1,000 | bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +67.9 ps, top +91.1 ps (sign-off); flat +68.7 ps | run 23 |
+| hold, FF | slack at least 0 | slice +7.9 ps, top +6.0 ps (sign-off); flat +6.0 ps | run 23 |
+| stream beats per 1,000 cycles | at least 980 | 997 | run 23, bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 1,000 | run 23, bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
-| slice utilization | 53% | 53.08% routed | run 18 |
-| SLVT share | at most 28% | slice 5.7%, top 18.0%, block 7.1% (final) | run 21 |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 21 |
-| channels between slices | at most 12 um | 9.936 um | run 21 |
-| router violations | none | slice 0, top 0 | runs 18, 21 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38% (run 18); top 1.08% and 1.26% against 1.6% (run 21, ir alone) | runs 18, 21 |
-| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 26.5 ps, 229 to 255 ps; top 52.8 ps, 545 to 598 ps | runs 18, 21 |
-| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,568 synthesized (current RTL); 537,907 in the final netlists of the block, eight slices and the top (run 21) | specification, section Size |
+| slice utilization | 53% | 54.06% routed, in the freeze outline | run 23 |
+| SLVT share | at most 28% | slice 8.6%, top 22.1%, block 10.2% (final) | run 23 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 23 |
+| channels between slices | at most 12 um | 9.936 um | run 23 |
+| router violations | none | slice 0, top 0 | run 23 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 1.08% and 1.26% against 1.6% | run 23 |
+| power | | slice 28.7 mW (`test=slicepeak`), block 248.9 mW (`test=workload`) | run 23 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 25.9 ps, 239 to 265 ps; top 55.7 ps, 557 to 613 ps (open) | run 23 |
+| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 560,134 in the final netlists of the block, eight slices and the top | run 23, specification, section Size |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 21 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 23 |
 
 ## Contents
 
@@ -174,4 +162,5 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make model` | the protocol models, outside CI |
 | `make size` | the cell and flop tables of both levels by unit, from the synthesized netlists in `build/` and any sign-off reports there, written into the specification (section Size) |
 | `make review-cases` | the design review's cases and their mutants; a listed miss is reported and does not fail the step |
-| `make signoff` | a full rebuild of both levels, the whole sign-off and the hand-off views, outside CI |
+| `make signoff` | a full rebuild of both levels from an empty `build/`, the whole sign-off of each with `--record`, the own checks and the hand-off views, outside CI (`scripts/signoff_build.sh`, about 2.5 hours) |
+| `make release` | the sign-off's release bars at each level, on the build of `make signoff` |
