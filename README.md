@@ -73,7 +73,8 @@ Closed:
   at both levels, the review cases, the slice through placement,
   equivalence of the placed slice with the RTL, early sign-off at both
   levels, placement checks); 8 of 8 passed in 1,035 s on a clean clone of
-  `0bf9614` with the machine otherwise idle, each step timed (run 22)
+  `0bf9614` with the machine otherwise idle, each step timed (run 22), and
+  in 993 s on a clean clone of `5db8b99`, with the bench's new checks
 
 Open (`signoff/pending` holds the one own check that fails):
 
