@@ -355,7 +355,7 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The release bars of the sign-off (``make release``) have not run.
+- The release bars of the sign-off (``make release``) have not run on a clean build; the slice's passed as a trial on run 23's build.
 - The clock figures come from estimated wires, and the top fails the own
   clock tree check (open, ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock

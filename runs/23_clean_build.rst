@@ -231,3 +231,21 @@ steps:
 
 With those commits, ``make checks`` on this build gives 8 checks passed, 1
 open and 0 failed. The release bars (``make release``) have not run.
+
+Release bars, slice
+-------------------
+
+As a trial of the release bars, ``signoff run signoff/amo_slice.toml
+--release`` ran on this build at commit ``71a36f7`` (with the bench's new
+checks of run 24), on eight jobs with its own output folder. It ends in
+SIGNOFF PASS in 40 min (7.3 GB), the record check among its items: the
+figures lie within 2% of the recorded ones.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1341 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS amo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It is not the release: the build predates that commit, and the top's
+release bars have not run.

@@ -18,8 +18,8 @@ top's clock tree, which stands in `signoff/pending` after three attempts.
 Both levels end their whole sign-off in SIGNOFF PASS from one `make
 signoff` in an empty `build/` at commit `f8330b4` (run 23, 2 h 30 min),
 with their figures recorded in `runs/signoff.csv`. Release 1.0 has not
-been made, and the release bars (`make release`) have not run on a clean
-build.
+been made. The slice's release bars pass on run 23's build as a trial;
+the top's have not run, and neither has `make release` on a clean build.
 
 Run 23 is the first layout of the current RTL, with the design review's
 fixes (merged at `f021bd1`). The slice keeps the outline of RTL freeze
