@@ -117,10 +117,25 @@ signoff:
 	bash scripts/signoff_build.sh
 
 # the release bars at each level, on the build of 'make signoff' at the same
-# commit after its figures are committed in runs/signoff.csv
+# commit; both levels side by side within 15 cores, each in a folder of its
+# own so that the recorded runs of 'make signoff' stay as they are; each
+# level's log, exit status and time go to build/release/
+RELEASE_SLICE_JOBS ?= 4
+RELEASE_TOP_JOBS ?= 11
 release:
-	signoff run signoff/amo_slice.toml --release -j 10
-	signoff run signoff/amo_top.toml --release -j 12
+	rm -rf build/release; mkdir -p build/release
+	( /usr/bin/time -v signoff run signoff/amo_slice.toml --release -j $(RELEASE_SLICE_JOBS) \
+	    --out build/release/amo_slice > build/release/amo_slice.log 2>&1; \
+	  echo $$? > build/release/amo_slice.rc ) & \
+	( /usr/bin/time -v signoff run signoff/amo_top.toml --release -j $(RELEASE_TOP_JOBS) \
+	    --out build/release/amo_top > build/release/amo_top.log 2>&1; \
+	  echo $$? > build/release/amo_top.rc ) & \
+	wait; \
+	for level in amo_slice amo_top; do \
+	  echo "== $$level exit $$(cat build/release/$$level.rc)"; \
+	  grep -E "^SIGNOFF |Elapsed \(wall|Maximum resident" build/release/$$level.log; \
+	done; \
+	test "$$(cat build/release/amo_slice.rc)" = 0 && test "$$(cat build/release/amo_top.rc)" = 0
 
 FORCE:
 include checks.mk
