@@ -6,7 +6,9 @@ north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
 scan chains and TAP in the Test chapter. Figures here come from run 23,
 the clean build of both levels at commit ``f8330b4``, unless another run is
-named. They will change with the next route of either level.
+named. Run 25, the clean build of release 1.0 at commit ``70a72bf``,
+reproduced run 23's layouts bit for bit and every figure here. They will
+change with the next route of either level.
 
 Outline
 -------
@@ -355,7 +357,6 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The release bars of the sign-off (``make release``) have not run on a clean build; the slice's passed as a trial on run 23's build.
 - The clock figures come from estimated wires, and the top fails the own
   clock tree check (open, ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock

@@ -244,3 +244,21 @@ standard-cell area in um2 without macros.
      - 
      - 
      - 
+   * - 25_release
+     - ``amo_slice``
+     - release 1.0 at ``70a72bf``: ``make signoff`` from an empty build, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +0.068
+     - 0
+     - +0.008
+     - 10 gcell edges
+     - 0
+     - 9,790
+   * - 25_release
+     - ``amo_top``
+     - release 1.0 at ``70a72bf``: ``make signoff`` from an empty build, SIGNOFF PASS; release bars SIGNOFF PASS; own clock tree open
+     - +0.091
+     - 0
+     - +0.006
+     - 70 gcell edges
+     - 0
+     - 218,820 with slices

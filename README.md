@@ -9,27 +9,31 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices (run 23)](runs/23_top_route.png)
+![Routed top with its eight slices (run 25, release 1.0)](runs/25_top_route.png)
 
 ## Status
 
-The design is **not signed off**, because one own check stays open: the
-top's clock tree, which stands in `signoff/pending` after three attempts.
-Both levels end their whole sign-off in SIGNOFF PASS from one `make
-signoff` in an empty `build/` at commit `f8330b4` (run 23, 2 h 30 min),
-with their figures recorded in `runs/signoff.csv`. Release 1.0 has not
-been made. The slice's release bars pass on run 23's build as a trial;
-the top's have not run, and neither has `make release` on a clean build.
+Release 1.0 is commit `70a72bf`. From an empty `build/` at that commit,
+`make signoff` rebuilt both levels, signed each off whole with `--record`,
+ran the own checks and wrote the hand-off views (run 25, 2 h 21 min, no
+step failed), and `make release` then passed the sign-off's release bars
+at both levels on that build (both SIGNOFF PASS with the record check, 1 h 49 min side by side). The commits after
+`70a72bf` add the run record and the status lines of this README and of
+the Integration notes, and change no RTL, bench, constraint, flow or
+script.
 
-Run 23 is the first layout of the current RTL, with the design review's
-fixes (merged at `f021bd1`). The slice keeps the outline of RTL freeze
-and fills its core to 54.06%. The top's whole sign-off took 1 h 48 min on
-twelve jobs, 21.0 GB in its largest process. After the run, the flat
-timing check was changed to read the top's hand-off constraints, and the
-pin and chain tables were generated again from the run's layouts. On the
-same build `make checks` then gives 8 passed, 1 open, and `make handoff`
-passes. The bench gained two checks after the run (run 24), and the
-commits since `f8330b4` change no RTL, constraint or flow script.
+Release 1.0 is **not signed off**, because one own check stays open: the
+top's clock tree (insertion 557 to 613 ps and skew 55.7 ps against the own
+limits of 500 ps and 50 ps), which stands in `signoff/pending` after three
+attempts. Both levels end their whole sign-off in SIGNOFF PASS, and `make
+checks` gives 8 passed, 1 open, 0 failed.
+
+Run 25's layouts are run 23's bit for bit (the final DEF and netlist of
+each level have the same checksums), since no RTL, constraint or flow
+script changed between them and the flow runs at fixed thread counts; its
+sign-off figures equal run 23's, and `runs/signoff.csv` is unchanged. The
+top's sign-off ran alone on twelve jobs in 1 h 42 min, 20.7 GB in its
+largest process.
 
 **RTL freeze.** The RTL was frozen at commit `a229fce`. It changed after
 it at `e32b8fc` for the failing goals check and at `c950be3` and `6264fcf`
@@ -47,12 +51,12 @@ Closed:
   (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
   unit from synthesis, with the function of its registers, in the
-  specification (section Size, `make size`, from run 23): the block is
+  specification (section Size, `make size`, from run 23, whose netlists run 25 repeats): the block is
   402,948 synthesized cells and 560,134 in its final netlists, against the
   requirement's estimate of about 214,000 as placed; the 64 line slots and
   the 32-entry ingress queue of each slice and the top's AXI4 buffers hold
   most of the difference
-- both levels signed off whole from one clean build (run 23): slice setup
+- both levels signed off whole from one clean build at the release commit (run 25): slice setup
   +67.9 ps and hold +7.9 ps, top setup +91.1 ps and hold +6.0 ps, drop
   0.38% in the slice and 1.08% and 1.26% in the top, DRC, LVS, routing,
   electrical limits, power, crossings and constraints
@@ -60,7 +64,7 @@ Closed:
 - the testbench and the design review's cases (`make review-cases`): the
   cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass, each
   with a mutant that it catches
-- the own checks on run 23's final products: scan shift through all 64
+- the own checks on run 25's final products: scan shift through all 64
   chains, BIST through the TAP, the reset check, SLVT share, chain
   balance, utilization, channels, the slice's clock tree and flat timing
 - the slew gap between the flow's extraction and sign-off's, measured net
@@ -81,16 +85,13 @@ Closed:
 Open (`signoff/pending` holds the one own check that fails):
 
 - the own clock tree check of the top: insertion 557 to 613 ps against
-  500 ps, and skew 55.7 ps against 50 ps (run 23). With the clock pin on
+  500 ps, and skew 55.7 ps against 50 ps (runs 23 and 25). With the clock pin on
   the west edge, as the plan has it, a repeated clock wire of 41 ps per
   100 um reaches the far slice pin at about 336 ps at best, and the
   slice's tree adds 265 ps (Floorplan chapter, the top's clock
   structure). Three attempts have not closed it: the single tree builder
   call (run 15), a trunk laid out from the floorplan (run 17) and the
   top's registers balanced into the slice's spread (run 20)
-- release 1.0: `make signoff` and then `make release` from an empty
-  `build/` at one commit; run 23 predates the flat timing change, the
-  regenerated tables and the bench's new checks
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
   per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
@@ -107,27 +108,28 @@ Open (`signoff/pending` holds the one own check that fails):
 
 ## Targets and results
 
-Figures name the run that made them: run 23 is the clean build of both
-levels at commit `f8330b4`, and bench figures are from its sign-off.
+Figures name the run that made them: run 25 is the clean build of both
+levels at the release commit `70a72bf` (its layouts and figures equal run
+23's, at `f8330b4`), and bench figures are from its sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +67.9 ps, top +91.1 ps (sign-off); flat +68.7 ps | run 23 |
-| hold, FF | slack at least 0 | slice +7.9 ps, top +6.0 ps (sign-off); flat +6.0 ps | run 23 |
-| stream beats per 1,000 cycles | at least 980 | 997 | run 23, bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 1,000 | run 23, bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +67.9 ps, top +91.1 ps (sign-off); flat +68.7 ps | run 25 |
+| hold, FF | slack at least 0 | slice +7.9 ps, top +6.0 ps (sign-off); flat +6.0 ps | run 25 |
+| stream beats per 1,000 cycles | at least 980 | 997 | run 25, bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 1,000 | run 25, bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
-| slice utilization | 53% | 54.06% routed, in the freeze outline | run 23 |
-| SLVT share | at most 28% | slice 8.6%, top 22.1%, block 10.2% (final) | run 23 |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 23 |
-| channels between slices | at most 12 um | 9.936 um | run 23 |
-| router violations | none | slice 0, top 0 | run 23 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 1.08% and 1.26% against 1.6% | run 23 |
-| power | | slice 28.7 mW (`test=slicepeak`), block 248.9 mW (`test=workload`) | run 23 |
-| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 25.9 ps, 239 to 265 ps; top 55.7 ps, 557 to 613 ps (open) | run 23 |
-| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 560,134 in the final netlists of the block, eight slices and the top | run 23, specification, section Size |
+| slice utilization | 53% | 54.06% routed, in the freeze outline | run 25 |
+| SLVT share | at most 28% | slice 8.6%, top 22.1%, block 10.2% (final) | run 25 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 25 |
+| channels between slices | at most 12 um | 9.936 um | run 25 |
+| router violations | none | slice 0, top 0 | run 25 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 1.08% and 1.26% against 1.6% | run 25 |
+| power | | slice 28.7 mW (`test=slicepeak`), block 248.9 mW (`test=workload`) | run 25 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 25.9 ps, 239 to 265 ps; top 55.7 ps, 557 to 613 ps (open) | run 25 |
+| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 560,134 in the final netlists of the block, eight slices and the top | run 25, specification, section Size |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 23 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 25 |
 
 ## Contents
 
@@ -149,7 +151,7 @@ levels at commit `f8330b4`, and bench figures are from its sign-off.
 ## Building
 
 The project needs the installed `signoff` command, which is its sign-off, and
-the tools that `tools/README.rst` lists, with the ASAP7 platform under
+the tools that the README in `tools/` lists, with the ASAP7 platform under
 `$FLOW_HOME`. Keep `build/` as a link to a folder outside the checkout.
 
 | Command | What it does |
@@ -159,11 +161,11 @@ the tools that `tools/README.rst` lists, with the ASAP7 platform under
 | `make place-slice place-top` | floorplan, grid, scan and placement of each level |
 | `make route-slice` | the slice's clock tree, routing, GDS and the views that the top reads |
 | `make route-top` | the top's clock tree, routing, ECO, GDS and picture |
-| `make handoff` | the views, netlists, parasitics and constraints of both levels for chip integration in `build/handoff/`, with the pin tables checked against `doc/pins/` (`doc/integration.rst`) |
+| `make handoff` | the views, netlists, parasitics and constraints of both levels for chip integration in `build/handoff/`, with the pin tables checked against `doc/pins/` (Integration notes chapter) |
 | `make bumps` | the supply bumps for the drop analysis, from the top's final DEF |
-| `make checks` | the project's own checks on the final products (`doc/checks.rst`) |
+| `make checks` | the project's own checks on the final products (Own checks chapter) |
 | `make model` | the protocol models, outside CI |
 | `make size` | the cell and flop tables of both levels by unit, from the synthesized netlists in `build/` and any sign-off reports there, written into the specification (section Size) |
 | `make review-cases` | the design review's cases and their mutants; a listed miss is reported and does not fail the step |
-| `make signoff` | a full rebuild of both levels from an empty `build/`, the whole sign-off of each with `--record`, the own checks and the hand-off views, outside CI (`scripts/signoff_build.sh`, about 2.5 hours) |
-| `make release` | the sign-off's release bars at each level, on the build of `make signoff` |
+| `make signoff` | a full rebuild of both levels from an empty `build/`, the whole sign-off of each with `--record`, the own checks and the hand-off views, outside CI (`scripts/signoff_build.sh`, 2 h 21 min in run 25) |
+| `make release` | the sign-off's release bars at both levels side by side, each in its own folder under `build/release/`, on the build of `make signoff` at the same commit (1 h 49 min in run 25) |
