@@ -80,7 +80,9 @@ Closed:
   equivalence of the placed slice with the RTL, early sign-off at both
   levels, placement checks); 8 of 8 passed in 1,035 s on a clean clone of
   `0bf9614` with the machine otherwise idle, each step timed (run 22), and
-  in 993 s on a clean clone of `5db8b99`, with the bench's new checks
+  in 993 s on a clean clone of `5db8b99`, with the bench's new checks,
+  and again 8 of 8 in 993 s on a clean clone of `2425b5f`, the commit of
+  release 1.0's run record
 
 Open (`signoff/pending` holds the one own check that fails):
 
