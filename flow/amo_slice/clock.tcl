@@ -45,8 +45,8 @@ if {$hook ne ""} {
 }
 
 # tree
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L {*}$clock_tree_options
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL {*}$clock_tree_options
 
 # Each SRAM clock pin is driven by a strong buffer beside it, fed through a
 # branch buffer of its own from the net one level above its nearest leaf
@@ -127,7 +127,7 @@ dict for {parent_name pins} $branches {
     [[through_input $parent] getNet] [$parent getLocation]]
   foreach pin $pins {
     lassign $pin iterm pin_x pin_y leaf
-    set buffer [new_clock_buffer $block BUFx8_ASAP7_75t_L sram_clock_$index [[$branch findITerm Y] getNet] \
+    set buffer [new_clock_buffer $block BUFx8_ASAP7_75t_SL sram_clock_$index [[$branch findITerm Y] getNet] \
       [list [expr {int($pin_x)}] [expr {int($pin_y)}]]]
     $iterm connect [[$buffer findITerm Y] getNet]
     lappend sram_buffers [list $buffer $iterm]
@@ -149,7 +149,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   }
 }
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set sram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 foreach entry $sram_buffers {
   lassign $entry buffer iterm
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -169,6 +169,20 @@ foreach entry $sram_buffers {
 }
 detailed_placement
 global_connect
+
+# Scan order follows the tree's leaves, so that most shift paths launch and
+# capture on one leaf and their clock derates cancel. The chains keep their
+# flops, pins and lengths.
+set moved 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  incr moved [reorder_chain_by_leaf $block "scan_in\[$chain\]"]
+}
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend chains [trace_chain $block $chain {}]
+}
+write_chain_report $build_dir/scan_chains.json $chains
+puts "scan: $moved flops take a new place in their chains"
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -30,8 +30,10 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_stage global_route_first
 
+  # Buffers stay, since setup repair otherwise took the port buffer off
+  # ar_hold, which the sign-off's port buffer check then failed.
   repair_design
-  repair_timing -setup
+  repair_timing -setup -skip_buffer_removal
   unset_dont_use {HB*_ASAP7*}
   repair_timing -hold -hold_margin 5
   set_dont_use {HB*_ASAP7*}

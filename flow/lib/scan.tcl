@@ -474,3 +474,174 @@ proc read_chain_report {file} {
   close $channel
   return $chains
 }
+
+# the clock tree cells above a flop, root first
+proc clock_ancestry {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "iterm"} {
+      break
+    }
+    set cell [$driver getInst]
+    set path [linsert $path 0 [$cell getName]]
+    set input [through_input $cell]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc nearest_first {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    lassign [$flop getLocation] x y
+  }
+  return $order
+}
+
+# Flops of one run in the order of the clock tree's leaves: leaves by their
+# path from the root, siblings from west to east, and within a leaf each flop
+# next to the one before.
+proc leaf_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    set path [clock_ancestry $flop]
+    dict lappend groups $path $flop
+  }
+  set keyed {}
+  dict for {path members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [inst_x $flop]
+    }
+    lappend keyed [list [join [lrange $path 0 end-1] /] [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  set x 0
+  set y 0
+  if {[llength $flops] > 0} {
+    lassign [[lindex $flops 0] getLocation] x y
+  }
+  foreach item [lsort -index 0 [lsort -integer -index 1 $keyed]] {
+    set members [nearest_first [lindex $item 2] $x $y]
+    lassign [[lindex $members end] getLocation] x y
+    set order [concat $order $members]
+  }
+  return $order
+}
+
+proc scan_output_net {block flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [scan_new_net $block "[$flop getName]_scan_qn"]
+    scan_connect $flop QN $net
+  }
+  return $net
+}
+
+# a buffer or inverter left without loads goes, with any behind it
+proc remove_idle_driver {net} {
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  lassign [net_driver $net] kind driver
+  if {$kind ne "iterm"} {
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set input [[through_input $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  remove_idle_driver $input
+}
+
+# Stitches the flops between two fixed elements of a chain (port, lockup
+# latch, block or scan_out gate) again in leaf order, so that a flop's scan
+# input comes from a neighbour on its own leaf, where the clock paths and
+# their derates are shared. Returns the flops moved.
+proc reorder_chain_by_leaf {block scan_in_port} {
+  set net [[$block findBTerm $scan_in_port] getNet]
+  set runs {}
+  set run {}
+  set run_input $net
+  set ends {}
+  while 1 {
+    set found [chain_next $net 0]
+    if {$found eq ""} {
+      error "scan: chain from $scan_in_port stops at net [$net getName]"
+    }
+    lassign $found kind iterm
+    set inst [$iterm getInst]
+    if {$kind eq "flop"} {
+      if {[llength $run] == 0} {
+        set run_input [$iterm getNet]
+      }
+      lappend run $inst
+      set net [output_net $inst QN]
+      continue
+    }
+    if {[llength $run] > 0} {
+      lappend runs [list $run_input $run $iterm $kind]
+    }
+    set run {}
+    if {$kind eq "lockup"} {
+      set net [output_net $inst Q]
+    } else {
+      break
+    }
+  }
+
+  set moved 0
+  foreach entry $runs {
+    lassign $entry input flops end_pin end_kind
+    set order [leaf_order $flops]
+    if {$end_kind eq "gate"} {
+      set order [move_sync_stage_from_end $order]
+    }
+    set previous $input
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      set old [$pin getNet]
+      if {$old ne $previous} {
+        $pin disconnect
+        $pin connect $previous
+        remove_idle_driver $old
+      }
+      set previous [scan_output_net $block $flop]
+    }
+    set old [$end_pin getNet]
+    if {$old ne $previous} {
+      $end_pin disconnect
+      $end_pin connect $previous
+      remove_idle_driver $old
+    }
+    foreach before $flops after $order {
+      if {$before ne $after} {
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
