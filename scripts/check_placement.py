@@ -20,6 +20,8 @@ CHANNEL_MAX_UM = 12.0
 SPINE_TRACK_SHARE = 0.60
 TRACK_PITCH_UM = {"M4": 0.048, "M6": 0.064}
 EDGE_UM = 0.5
+# the core clock enters within this distance of the notch's inner corner
+CLOCK_REACH_UM = 5.0
 
 LEVELS = {
     "amo_slice": {"chains": 8, "top_layer": "M6", "slices": []},
@@ -31,7 +33,7 @@ LEVELS = {
 }
 ROUTING_LAYERS = ["M%d" % index for index in range(1, 10)]
 SOUTH_PORTS = re.compile(r"^(reg_|scan_|test_mode$|tck$|tms$|tdi$|tdo$|tdo_en$|trst_n$)")
-WEST_PORTS = re.compile(r"^(msg_|cpl_|clk$|rst_n$)")
+WEST_PORTS = re.compile(r"^(msg_|cpl_|rst_n$)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
@@ -503,6 +505,9 @@ def check_top_macros(context):
     context["notch"] = notch
     context["spine"] = (boxes[long_arm[0]][3], boxes[short_arm[0]][1])
     covered = {kind for kind, box in design.blockages if contains(box, notch, 12.5)}
+    for kind, box in design.blockages:
+        if kind == "PLACEMENT" and contains(box, notch, 12.5):
+            context["notch_corner"] = (box[0], box[1])
     for kind in ["PLACEMENT"] + ROUTING_LAYERS:
         if kind not in covered:
             faults.append("the notch has no %s blockage" % kind.lower())
@@ -587,8 +592,13 @@ def check_top_pins(context):
     for pin in signal_pins(design):
         name = unescape(pin.name)
         side = edge_of(design, pin)
-        if name.startswith("axi_"):
-            good = (notch[0] <= pin.x <= notch[2] and notch[1] - 1.0 <= pin.box[3] <= notch[1])
+        on_notch_edge = notch[1] - 1.0 <= pin.box[3] <= notch[1]
+        if name == "clk":
+            corner = context.get("notch_corner", (notch[2], notch[1]))
+            good = on_notch_edge and corner[0] <= pin.x <= corner[0] + CLOCK_REACH_UM
+            where = "the west end of the notch's south edge"
+        elif name.startswith("axi_"):
+            good = on_notch_edge and notch[0] <= pin.x <= notch[2]
             where = "the notch's south edge"
         elif WEST_PORTS.match(name):
             good = side == "west" and spine_bottom <= pin.y <= spine_top

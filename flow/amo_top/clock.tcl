@@ -58,55 +58,32 @@ clock_tree_synthesis \
 # the pin is then sized to the drive that comes closest.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc pad_pin {pin goal} {
-  set count 0
-  set step 20.0
-  while {$goal - [late_arrival $pin] > $step / 2.0 && $count < 10} {
-    set before [late_arrival $pin]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] \
-      -buffer_name clk_slice_pad -net_name clk_slice_pad
-    estimate_parasitics -placement
-    set step [expr {[late_arrival $pin] - $before}]
-    incr count
-  }
-  return $count
-}
-
-proc trim_pad {pin goal} {
-  set driver [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] instance]
-  set name [get_name $driver]
-  if {![string match clk_slice_pad* $name]} {
-    return
-  }
-  set best {}
-  foreach master {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
-    replace_cell $name $master
-    estimate_parasitics -placement
-    set miss [expr {abs($goal - [late_arrival $pin])}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $master]
-    }
-  }
-  replace_cell $name [lindex $best 1]
-  estimate_parasitics -placement
-}
-
 set before [lmap name $slices {late_arrival $name/clk}]
-set latest [tcl::mathfunc::max {*}$before]
-set pads 0
-foreach name $slices {
-  incr pads [pad_pin $name/clk $latest]
-  trim_pad $name/clk $latest
-  set_dont_touch [get_name [get_nets -of_objects [get_pins $name/clk]]]
-}
+set pads [balance_block_pins $slices clk {estimate_parasitics -placement}]
 set after [lmap name $slices {late_arrival $name/clk}]
 puts [format "slice pins: %.1f to %.1f ps, %d pads, then %.1f to %.1f ps" \
-  [tcl::mathfunc::min {*}$before] $latest $pads [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $pads [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+report_clock_reach clk $slices
+
+# Scan order follows the tree's leaves between the lockup latches, so that
+# most shift paths launch and capture on one leaf and their clock derates
+# cancel. Each chain keeps its flops, ports and slice chain.
+set moved 0
+for {set chain 0} {$chain < 64} {incr chain} {
+  incr moved [reorder_chain_by_leaf $block "scan_in\[$chain\]"]
+}
+set slice_chains [read_chain_report $slice_dir/scan_chains.json]
+set blocks [dict create]
+foreach name $slices {
+  dict set blocks $name $slice_chains
+}
+set chains {}
+for {set chain 0} {$chain < 64} {incr chain} {
+  lappend chains [trace_chain $block $chain $blocks]
+}
+write_chain_report $build_dir/scan_chains.json $chains
+puts "scan: $moved top flops take a new place in their chains"
 
 # Port budgets now follow the mean arrival at the registers. The first named
 # mode takes the place of the one read with the ideal clocks. Shift is timed
@@ -116,6 +93,20 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The lockup latches at the slice entries sit on the free clock ahead of their
+# gates, and came 25 to 30 ps before the top's registers, the earliest sinks
+# of the clock tree check. Each is padded to the registers' mean arrival.
+set goal [mean_clock_arrival clk ss]
+set pads 0
+set latches 0
+foreach inst [$block getInsts] {
+  if {[string match scan_chain_*_lockup_* [$inst getName]] && [clock_root $inst] eq "clk"} {
+    incr pads [pad_clock_pin [$inst getName]/CLK $goal clk_lockup_pad {estimate_parasitics -placement}]
+    incr latches
+  }
+}
+puts [format "lockup latches: %d padded towards %.1f ps with %d pads" $latches $goal $pads]
 
 # In shift the tester drives clk and reg_clk in phase, so the paths between
 # them are timed for hold there. The reg_clk tree has 79 registers and is

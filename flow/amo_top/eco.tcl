@@ -83,6 +83,14 @@ if {$step eq "repair"} {
     set_mode func
   }
 
+  # slice pins balanced on the extracted trunk
+  set before [lmap name $slices {late_arrival $name/clk}]
+  set pads [balance_block_pins $slices clk {}]
+  set after [lmap name $slices {late_arrival $name/clk}]
+  puts [format "eco: slice pins %.1f to %.1f ps, %d pads, then %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $pads \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
   # every port gets a buffer of its own
   buffer_ports -inputs -outputs
   repair_slew 10

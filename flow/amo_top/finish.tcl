@@ -36,6 +36,7 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
 report_stage final
+report_clock_reach clk $slices
 set report $build_dir/reports/final_modes.rpt
 file delete $report
 foreach scene {ss ff shift_ss shift_ff} {

@@ -94,33 +94,42 @@ proc port_names {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
 
-# transport stream, completions and the core clock enter the spine from the west
-set west_pins [concat clk rst_n [port_names msg_*] [port_names cpl_*]]
+# transport stream and completions enter the spine from the west
+set west_pins [concat rst_n [port_names msg_*] [port_names cpl_*]]
 set_io_pin_constraint -pin_names $west_pins \
   -region left:[format %.3f [expr {$spine_bottom + 1.0}]]-[format %.3f [expr {$spine_top - 1.0}]]
 
-# AXI4 on the notch's south edge, just inside the spine, in channel order
-set axi_pins {}
-foreach group {ar r aw w b} {
-  set axi_pins [concat $axi_pins [port_names axi_${group}*]]
-}
-set axi_left [expr {$notch_left + 2.0}]
-set axi_right [expr {$die_width - $margin - 2.0}]
-set axi_step [expr {($axi_right - $axi_left) / ([llength $axi_pins] - 1)}]
-# These pins stand inside the die, where place_pins does not reach, so each
-# is drawn at its layer's width on the nearest track.
-set pin_length 0.4
-set index 0
-foreach port $axi_pins {
-  set layer [lindex {M5 M7} [expr {$index % 2}]]
+# The core clock enters at the notch's inner corner, the point of the notch's
+# edges nearest the far slices, and the AXI4 port follows it east in channel
+# order. Pins on the notch's edge lie inside the die's rectangle, where
+# place_pins does not reach, so each is drawn at its layer's width on the
+# nearest track. Their north ends stay 0.1 um short of the edge: touching
+# it, each pin met the notch's routing blockage, and the detailed route
+# ended with 2,446 shorts and end-of-line faults at the AXI4 pins (run 26).
+proc notch_pin {port layer x} {
+  global block db dbu spine_top
+  set pin_length 0.4
   set tech_layer [[$db getTech] findLayer $layer]
   set tracks [lrange [[$block findTrackGrid $tech_layer] getGridX] 0 1]
   set offset [expr {double([lindex $tracks 0]) / $dbu}]
   set track_pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
-  set x [expr {$offset + round(($axi_left + $index * $axi_step - $offset) / $track_pitch) * $track_pitch}]
+  set x [expr {$offset + round(($x - $offset) / $track_pitch) * $track_pitch}]
   set width [expr {double([$tech_layer getWidth]) / $dbu}]
   place_pin -pin_name $port -layer $layer -location [list $x [expr {$spine_top - $pin_length / 2.0 - 0.1}]] \
     -pin_size [list $width $pin_length]
+}
+notch_pin clk M7 [expr {$notch_left + 1.0}]
+
+set axi_pins {}
+foreach group {ar r aw w b} {
+  set axi_pins [concat $axi_pins [port_names axi_${group}*]]
+}
+set axi_left [expr {$notch_left + 3.0}]
+set axi_right [expr {$die_width - $margin - 2.0}]
+set axi_step [expr {($axi_right - $axi_left) / ([llength $axi_pins] - 1)}]
+set index 0
+foreach port $axi_pins {
+  notch_pin $port [lindex {M5 M7} [expr {$index % 2}]] [expr {$axi_left + $index * $axi_step}]
   incr index
 }
 

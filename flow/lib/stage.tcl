@@ -105,3 +105,111 @@ proc report_stage {stage} {
     tee -append -file $report $command
   }
 }
+
+# arrival of the clock at each block's clock pin against its distance from
+# the clock port, in ps per 100 um
+proc report_clock_reach {port blocks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach name $blocks {
+    set box [[[$block findInst $name] findITerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    set arrival [get_property [get_pins $name/$port] arrival_max_rise]
+    puts [format "clock reach: %s/%s %.1f um from the port, %.1f ps, %.1f ps per 100 um" \
+      $name $port $distance $arrival [expr {100.0 * $arrival / $distance}]]
+  }
+}
+
+# takes out the clock pad named prefix that drives a pin, if there is one
+proc remove_pad {iterm prefix} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $prefix* [[$other getInst] getName]]} {
+      set pad [$other getInst]
+      set input [[$pad findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+      $iterm connect $input
+      return 1
+    }
+  }
+  return 0
+}
+
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Pads a clock pin up to goal with BUFx2 cells named prefix, then sizes the
+# pad next to the pin to the drive that comes closest, or takes it out if it
+# overshoots by more than the pin was early. estimate renews the parasitics
+# after each change; with extracted wires it is empty. Returns the pads added.
+proc pad_clock_pin {pin goal prefix estimate} {
+  set block [ord::get_db_block]
+  set step 10.0
+  set count 0
+  set before [late_arrival $pin]
+  while {$goal - [late_arrival $pin] > $step / 2.0 && $count < 10} {
+    set before [late_arrival $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] \
+      -buffer_name $prefix -net_name $prefix
+    eval $estimate
+    set step [expr {[late_arrival $pin] - $before}]
+    incr count
+  }
+
+  set driver [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] instance]
+  set name [get_name $driver]
+  if {[string match $prefix* $name]} {
+    set best {}
+    foreach master {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+      replace_cell $name $master
+      eval $estimate
+      set miss [expr {abs($goal - [late_arrival $pin])}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    replace_cell $name [lindex $best 1]
+    eval $estimate
+
+    if {$count > 0 && [lindex $best 0] > abs($goal - $before)} {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      remove_pad [[$block findInst $inst_name] findITerm $pin_name] $prefix
+      eval $estimate
+      incr count -1
+    }
+  }
+  return $count
+}
+
+# Balances each block's clock pin to the latest of them. Pads that an earlier
+# call left are taken out first, and the pin nets are kept from repair.
+proc balance_block_pins {blocks port estimate} {
+  set pins [lmap name $blocks {string cat $name/$port}]
+  foreach pin $pins {
+    unset_dont_touch [get_nets -of_objects [get_pins $pin]]
+  }
+  set block [ord::get_db_block]
+  foreach name $blocks {
+    while {[remove_pad [[$block findInst $name] findITerm $port] clk_slice_pad]} {}
+  }
+  eval $estimate
+
+  set goal [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+  puts [format "balance: goal %.1f ps, without pads %s" $goal [lmap pin $pins {format %.1f [late_arrival $pin]}]]
+  set added 0
+  foreach pin $pins {
+    set count [pad_clock_pin $pin $goal clk_slice_pad $estimate]
+    incr added $count
+    puts [format "balance: %s %d pads, %.1f ps" $pin $count [late_arrival $pin]]
+    set_dont_touch [get_nets -of_objects [get_pins $pin]]
+  }
+  return $added
+}
