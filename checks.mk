@@ -23,11 +23,17 @@ TOP_SPEF_FF ?= $(SIGNOFF_OUT)/amo_top/parasitics/FF.spef
 SLICE_SPEF_SS ?= $(SIGNOFF_OUT)/amo_slice/parasitics/SS.spef
 SLICE_SPEF_FF ?= $(SIGNOFF_OUT)/amo_slice/parasitics/FF.spef
 
-# the checks that judge only the final netlists and layouts, and the one that
-# reads the sign-off's parasitics
+# the checks that judge only the final netlists and layouts, and those that
+# read the sign-off's parasitics
 CHECKS_LAYOUT = check-scan-shift check-bist-netlist check-xcheck check-vt-share check-chain-balance \
-	check-utilization check-channels check-clock-tree
-CHECKS = $(CHECKS_LAYOUT) check-flat-timing
+	check-utilization check-channels
+CHECKS = $(CHECKS_LAYOUT) check-clock-tree check-flat-timing
+
+# routed trees are judged on the sign-off's extracted wires at SS
+ifeq ($(CHECK_STAGE),final)
+SLICE_CLOCK_WIRES ?= --spef $(SLICE_SPEF_SS)
+TOP_CLOCK_WIRES ?= --spef $(TOP_SPEF_SS)
+endif
 
 .PHONY: checks checks-layout check-cases $(CHECKS)
 
@@ -80,9 +86,9 @@ check-channels:
 check-clock-tree:
 	@mkdir -p $(CHECK_OUT)/clock_tree
 	python3 scripts/clock_tree.py amo_slice $(SLICE_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
-	  --report $(CHECK_OUT)/clock_tree/amo_slice.json
+	  --report $(CHECK_OUT)/clock_tree/amo_slice.json $(SLICE_CLOCK_WIRES)
 	python3 scripts/clock_tree.py amo_top $(TOP_DB) --pnr "$(PNR)" --out $(CHECK_OUT)/clock_tree \
-	  --slice-report $(CHECK_OUT)/clock_tree/amo_slice.json
+	  --slice-report $(CHECK_OUT)/clock_tree/amo_slice.json $(TOP_CLOCK_WIRES)
 
 # the routed netlists only, since the parasitics come from sign-off; the
 # constraints are the top's as handed off, whose port budgets name the
@@ -93,6 +99,19 @@ check-flat-timing: $(HANDOFF_DIR)/amo_top/constraints.done
 	python3 scripts/flat_timing.py $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) --pnr "$(PNR)" --out $(CHECK_OUT)/flat_timing \
 	  --top-spef-ss $(TOP_SPEF_SS) --top-spef-ff $(TOP_SPEF_FF) --slice-spef-ss $(SLICE_SPEF_SS) \
 	  --slice-spef-ff $(SLICE_SPEF_FF) --sdc-dir $(TOP_HANDOFF_SDC)
+
+# hold buffers of each level by the class of path they protect
+HOLD_OUT = $(CHECK_OUT)/hold_buffers
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	@mkdir -p $(HOLD_OUT)
+	FLOW_BUILD_DIR=$(SLICE) HOLD_LEVEL=amo_slice HOLD_STAGE=$(CHECK_DB_STAGE) HOLD_REPORT=$(HOLD_OUT)/amo_slice.rpt \
+	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_OUT)/amo_slice.log
+	FLOW_BUILD_DIR=$(TOP) FLOW_SLICE_DIR=$(SLICE) HOLD_LEVEL=amo_top HOLD_STAGE=$(CHECK_DB_STAGE) \
+	  HOLD_REPORT=$(HOLD_OUT)/amo_top.rpt $(PNR) scripts/hold_buffers.tcl > $(HOLD_OUT)/amo_top.log
+	@cat $(HOLD_OUT)/amo_slice.rpt $(HOLD_OUT)/amo_top.rpt
 
 # cell counts by unit, written into the specification's size tables
 SIZE_REPORTS = $(wildcard $(SIGNOFF_OUT)/amo_slice/report.json $(SIGNOFF_OUT)/amo_top/report.json)
@@ -113,6 +132,7 @@ define must_fail
 endef
 
 check-cases:
+	$(call must_fail,hold_buffers,env FLOW_BUILD_DIR=$(SLICE) HOLD_STAGE=power $(PNR) scripts/hold_buffers.tcl)
 	$(call must_fail,scan_shift,python3 scripts/scan_shift.py amo_slice tests/cases/scan_shift_skipped_flop.v \
 	  tests/cases/scan_shift_skipped_flop.json --out $(CHECK_OUT)/cases/scan_shift --simulator "$(GATE_SIM)")
 	$(call must_fail,bist_netlist,python3 scripts/bist_netlist.py $(TOP_NETLIST) $(SLICE_NETLIST) \

@@ -5,8 +5,8 @@
 #   2. the slice's sign-off, beside the top's flow to GDS, the pictures and
 #      the own checks that judge only the final netlists and layouts;
 #   3. the top's sign-off alone (its DRC needs the memory), timed;
-#   4. the flat timing check (it reads the sign-off's parasitics) and the
-#      hand-off views.
+#   4. the clock tree and flat timing checks (they read the sign-off's
+#      parasitics) and the hand-off views.
 # A failing step is reported and the later steps still run where their inputs
 # exist; the script exits 1 if any step failed. Each step's log, exit status
 # and time go to build/signoff_build/.
@@ -52,7 +52,9 @@ wait
 step top_signoff /usr/bin/time -v signoff run signoff/amo_top.toml -j "$TOP_JOBS" --record
 
 # 4
+step check_clock_tree $MAKE check-clock-tree
 step check_flat_timing $MAKE check-flat-timing
+step hold_buffers $MAKE hold-buffers
 step handoff $MAKE handoff
 
 failed=0
