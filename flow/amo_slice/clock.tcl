@@ -177,9 +177,19 @@ set moved 0
 for {set chain 0} {$chain < 8} {incr chain} {
   incr moved [reorder_chain_by_leaf $block "scan_in\[$chain\]"]
 }
+# The tracer ends at the scan_out gate, and the port lies one buffer further on.
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  lappend chains [trace_chain $block $chain {}]
+  set found [trace_chain $block $chain {}]
+  set port "scan_out\[$chain\]"
+  lassign [net_driver [[$block findBTerm $port] getNet]] kind driver
+  set buffer [$driver getInst]
+  lassign [net_driver [[through_input $buffer] getNet]] kind gate_pin
+  if {![string match BUF* [[$buffer getMaster] getName]] || [[$gate_pin getInst] getName] ne "scan_out_gate_$chain"} {
+    error "scan: $port is not one buffer behind scan_out_gate_$chain"
+  }
+  dict set found scan_out $port
+  lappend chains $found
 }
 write_chain_report $build_dir/scan_chains.json $chains
 puts "scan: $moved flops take a new place in their chains"
