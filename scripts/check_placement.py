@@ -321,8 +321,10 @@ class Chain:
     error: str = ""
 
 
+# Repair can string 20 and more buffers on a long scan wire, as from a
+# scan_in port to a first flop that leaf order placed across the spine.
 def chain_next(netlist, net, depth=0):
-    if net is None or depth > 12:
+    if net is None or depth > 64:
         return None
     loads = netlist.loads(net)
     for inst, pin in loads:
