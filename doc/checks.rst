@@ -54,7 +54,8 @@ to one the netlist lacks.
      - top DEF and the slice's LEF abstract
    * - ``check-clock-tree``
      - ``scripts/clock_tree.py``
-     - database of each level
+     - database of each level, with the sign-off's SS parasitics of each
+       level on the final products
    * - ``check-flat-timing``
      - ``scripts/flat_timing.py``
      - final netlist of each level, each level's own parasitics from
@@ -158,7 +159,24 @@ The skew limit is 4% of the 1.25 ns period. The 5% early and late derates
 cost a path whose launch and capture clocks part at the root up to 10% of
 its insertion delay, so an insertion delay of 500 ps costs at most 50 ps,
 which is the skew limit again. The slice's own figures are written to
-``build/checks/clock_tree/amo_slice.json`` and read by the top's run.
+``build/checks/clock_tree/amo_slice.json`` and read by the top's run. On the
+final products the check reads each level's routed wires as the sign-off
+extracted them at SS, so it runs after both sign-off runs, beside the flat
+timing. On placed databases it estimates the wires from placement.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``make hold-buffers`` is a measurement and not a check. For each level,
+``scripts/hold_buffers.tcl`` finds every cell that hold repair put in (they
+are named ``hold`` and a number), traces it back through hold, port and
+repair buffers to the cell or port that launches the path and forward to
+the pins it protects, and counts it in one class: scan shift (a register or
+lockup latch to a scan input), an input port group, the SRAM inputs (slice)
+or the slice inputs (top), and other paths. It also counts the level's
+standard cells without fill and taps. It fails where a database is missing,
+holds no hold buffer, or has one that it cannot trace. ``make check-cases``
+runs it on the slice's database before placement, which must fail.
 
 Flat timing
 ~~~~~~~~~~~

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began,
 and again later from the requirements and the plan alone. A third review
 (rows T1 to T5) worked from the requirements and the specification, and its
-cases were run on the RTL as it stands by ``make review-cases``. Each
+cases were run on the RTL as it stands by ``make review-cases``. A fourth
+(rows C1 to C5) read the requirements, the Floorplan and Test chapters and
+the constraints after the clock pin moved to the notch and the chains were
+stitched in clock-leaf order. Each
 finding below was shown with a concrete failing case. The table gives the fix, or the
 reason for none, and the test or run that covers it. A row whose cover is
 not yet run says so.
@@ -259,3 +262,62 @@ not yet run says so.
        from ``age_base``, the tag after the last token that has left the
        slice (Specification, Slot order), and message 64 is read last.
      - Review case ``tag_wrap``; mutant ``age_query`` fails it.
+   * - C1
+     - The Test chapter puts the registers' mean clock arrival, from which
+       every shift budget counts, about 0.57 ns after the ``clk`` pin, the
+       figure of the west-edge pin. A tester that adds the 4 ns budget to
+       it drives the inputs about 100 ps later than the block is timed for.
+     - high
+     - Holds. The Test chapter and the Integration notes now give the mean
+       arrival of the clean build (run 27).
+     - Clock tree check of run 27, which reports the mean arrival of
+       ``clk`` at the top's registers.
+   * - C2
+     - The Test chapter said a shift input must be stable from the mean
+       arrival until 4 ns before the next one. The constraints allow it to
+       change up to 4 ns after the mean arrival and need it stable from
+       then until the next edge, so a tester that follows the text changes
+       the input while it is sampled.
+     - high
+     - Holds for the text; the constraints were right. The sentence now
+       says that an input may change only within 4 ns after the mean
+       arrival and must then stay stable until the next one.
+     - Shift-mode setup and hold of the sign-off (run 27), which times the
+       inputs with a maximum of 4 ns and a minimum of 0.
+   * - C3
+     - Every clock wire was estimated on M6 and M7 while only the trunk was
+       kept to those layers, so the top's registers, lagged 40 ps at the
+       clock stage, would move against the slices' registers once the
+       lower-layer leaf nets were routed.
+     - medium
+     - Holds for the flow as reviewed. The estimate and the trunk's layer
+       rule were withdrawn (run 26), so the flow keeps the platform's
+       clock wire values, and the clock tree check now reads the
+       sign-off's extracted wires of both levels.
+     - Clock tree check of run 27 on the sign-off's parasitics; it stays
+       open in ``signoff/pending`` where it fails.
+   * - C4
+     - Chains stitched in clock-leaf order no longer follow placement as
+       requirement 7 asks, and the spine's track rule, checked only at
+       placement, does not see the longer scan wires.
+     - medium
+     - Holds in part. The leaves are clusters of placement and each leaf
+       is stitched nearest-first, so the chains follow placement within a
+       leaf, and leaf order takes the shift paths off the clock derates
+       (6,880 scan-shift hold buffers at the top in run 25, 317 in run
+       26). The scan wires grew (top: 49.6 mm of shift-net
+       half perimeter at run 25's clock stage, 77.7 mm at run 26's). On
+       run 26's final DEF the spine rule passes with 1,878 nets across the
+       busiest slice column, 57.1% of the tracks against 60%.
+     - Spine figure of ``scripts/check_placement.py`` on the final DEF
+       (run 26); chain lengths and lockups by the chain balance and scan
+       shift checks of run 27.
+   * - C5
+     - The flow repairs hold in ``func`` only, so shift-only paths between
+       ``clk`` and ``reg_clk`` and from ``scan_in`` meet hold first at
+       sign-off.
+     - low
+     - Does not hold. The clock stage, global route and the ECO time
+       ``shift`` at SS and FF beside ``func`` (scenes ``shift_ss`` and
+       ``shift_ff``) and repair hold in both.
+     - Shift-mode hold of the sign-off at FF (run 27).

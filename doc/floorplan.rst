@@ -96,6 +96,57 @@ M6 straps (0.288 um, 5.4 um pitch). The M6 straps are the slice's supply
 pins. The SRAM supply pins are M4 bars, which the M5 straps reach through a
 macro grid.
 
+Clock tree
+~~~~~~~~~~
+
+The slice's 12,975 clock sinks spread over a core of 157 um. The tree
+builder keeps the slew at a register under 60 ps, which allows about 20
+sinks to a leaf buffer, so some 650 leaves are needed. With a fanout of 8
+to 16 a level, three levels of buffers stand above them, and most registers
+lie behind one of the 175 clock gates, which is followed by a buffer of its
+own. The longest path is therefore the port, four buffer stages, a clock
+gate and a leaf buffer. At SS a loaded buffer stage takes 35 to 64 ps in
+LVT and 25 to 55 ps in SLVT, so the tree needs about 265 ps in LVT and
+about 220 ps in SLVT.
+
+.. list-table:: Slowest register's clock path at the clock stage, ps
+   :header-rows: 1
+
+   * - Stage
+     - LVT tree (release 1.0)
+     - SLVT tree
+   * - port
+     - 11.4
+     - 15.9
+   * - root buffer
+     - 44.2 (BUFx12)
+     - 44.0 (BUFx16f)
+   * - second level
+     - 57.6
+     - 55.5
+   * - third level
+     - 53.2
+     - (none)
+   * - clock gate
+     - 33.0
+     - 30.8
+   * - buffer behind the gate
+     - (none)
+     - 25.0
+   * - leaf buffer
+     - 63.8
+     - 49.3
+   * - register pin
+     - 265.0
+     - 224.3
+
+The tree is built of SLVT buffers (BUFx4 to BUFx12, root BUFx16f). The
+registers lie at 186 to 213 ps at the clock stage, against 227 to 252 ps
+with LVT, with about 27 ps of skew in both. The 873 clock buffers are 1.4%
+of the slice's cells, which leaves the SLVT share well under its limit. The
+SRAM clock pins are driven by SLVT buffers too, sized to the mean register
+arrival. Every slice keeps its clock pin at the middle of its pin edge.
+
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
@@ -127,10 +178,10 @@ M1 to M9, with no grid in it.
      - Value
      - Derivation
    * - Slice
-     - 151.200 x 151.200 um
+     - 161.568 x 161.460 um
      - from the slice
    * - Slice pitch
-     - 161.136 um
+     - 171.504 um
      - slice width plus 10 um, on a 0.144 um grid
    * - Channel
      - 9.936 um
@@ -139,11 +190,11 @@ M1 to M9, with no grid in it.
      - 90.18 um
      - see below
    * - Die
-     - 800.064 x 396.900 um
+     - 851.904 x 417.420 um
      - five slices and four channels wide, two slices and the spine high,
        with a 2.16 um margin
    * - Notch
-     - from x = 485.568 um, y = 243.540 um
+     - from x = 516.672 um, y = 253.800 um
      - one channel east of ``u_slice_7``, above the spine
 
 The slice origins stay on the 0.144 um grid, the least common multiple of
@@ -180,13 +231,17 @@ Pins
    * - Ports
      - Edge
      - Place
-   * - ``msg_*``, ``cpl_*``, ``clk``, ``rst_n``
+   * - ``msg_*``, ``cpl_*``, ``rst_n``
      - west
      - the spine's height, on M4 and M6
+   * - ``clk``
+     - the notch's south edge
+     - 1 um east of the notch's inner corner, on M7 (section Clock
+       structure)
    * - ``axi_*``
      - the notch's south edge
-     - just inside the spine over ``u_slice_3`` and ``u_slice_4``, on M5
-       and M7, in the order AR, R, AW, W, B
+     - east of ``clk`` over ``u_slice_3`` and ``u_slice_4``, on M5 and M7,
+       in the order AR, R, AW, W, B
    * - ``scan_in``, ``scan_out``
      - south
      - the two channels west of the notch: for each chain, the nearer of
@@ -223,14 +278,23 @@ analysis.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The ``clk`` port is on the west edge at the spine's height, and the tree
-builder grows the whole tree from it. The tree reaches the 10,874 sinks of
-``clk``, most of them behind 84 clock gates, and balances each of the eight
-slice pins against the slice's own insertion delay, which the slice's timing
-view gives. The top's registers must therefore arrive as late as the
-slice's registers do, that is, at the slice pin's arrival plus 229 to 255 ps.
-The clock stage's estimates price the tree's long nets on the clock layers
-(M4 to M7).
+The ``clk`` port is on the notch's south edge, 0.98 um east of the notch's
+inner corner (516.672, 253.800), on M7. The slices' clock pins lie at x 83
+to 769 um on the two edges of the spine, and the farthest of them from any
+point of the notch's edges are those of ``u_slice_0`` and ``u_slice_5`` at
+the west end. Along the notch's south edge every micron east adds a micron
+to their paths, and along the notch's west edge every micron north adds a
+micron to the path of every slice, since all their pins lie at or below y
+253.8 um. The inner corner is therefore the point of the notch's edges
+nearest the farthest slice pin. The chip brings its clock to the pin from
+the notch, on M7 (Integration notes, section Clock pins).
+
+The tree builder grows the whole tree from the port. It reaches the 10,874
+sinks of ``clk``, most of them behind 84 clock gates, and balances each of
+the eight slice pins against the slice's own insertion delay, which the
+slice's timing view gives. The top's registers must therefore arrive as
+late as the slice's registers do, that is, at the slice pin's arrival plus
+the slice's own insertion.
 
 A stage of a repeated clock wire, a buffer and the wire of length L that it
 drives, delays the clock by
@@ -267,52 +331,54 @@ L = sqrt(2 (t0 + Rd Cin) / (r c)).
      - 41 ps
      - 39 ps at the pitch of 141 um, with the late derate of 5%
    * - Port to farthest slice pin
-     - 796 um
-     - from the port at y = 190.4 um to ``u_slice_4/clk`` at x = 769.0 um,
-       y = 163.6 um
+     - 524.7 um
+     - from the port at x = 517.6 um, y = 253.8 um to ``u_slice_0/clk``
    * - Arrival at that pin, at best
-     - 336 ps
-     - 796 um at 41 ps per 100 um, and 10 ps for the root buffer at the
-       port
+     - 225 ps
+     - 524.7 um at 41 ps per 100 um, and 10 ps for the root buffer
+   * - Slice's own insertion, slowest register
+     - 224 ps
+     - the slice's SLVT tree (Slice, section Clock tree)
    * - Insertion delay of ``clk``, at best
-     - 591 ps
-     - that arrival plus the slice's slowest own insertion, 255 ps
+     - 449 ps
+     - 51 ps (10%) under the 500 ps of the clock tree check
 
-The tree of run 15 comes close to this bound. Its trunk runs from the port
-along the spine in BUFx12f_ASAP7_75t_SL stages 97 um apart, at 38.6 ps per
-100 um where the formula gives 43 ps for that pitch, and it reaches the
-slice pins at 335 to 354 ps. The slices' registers then lie at 566 to 649
-ps and the top's at 546 to 592 ps. A trunk laid out from the floorplan, with
-repeaters 141 um apart and a chain of its own for each slice column, ran at
-34 to 39 ps per 100 um and reached ``u_slice_4`` at 351.4 ps, against 351.5
-ps (run 17).
+With the port on the west edge, as in release 1.0, every tree had to carry
+the clock 796 um to ``u_slice_4``, which gave 336 ps at best and, with the
+slice's LVT tree of 255 ps, an insertion delay of at least 591 ps. Runs 15,
+17 and 20 built trees within 10 to 25 ps of that bound, and none passed.
 
-The bound exceeds the 500 ps of the clock tree check (Checks chapter,
-section Clock tree) with the port on the west edge, whatever shape the tree
-takes, because every tree must carry the clock 796 um to ``u_slice_4``. Wide
-wires lower the delay per length. At 0.16 um on M6 the formula gives 27 ps
-per 100 um (r falls five times, and c is taken as 0.25 fF/um), so the
-farthest pin could be reached in about 225 ps, and the insertion delay would
-be about 480 ps. Such a trunk was priced at 23 to 25 ps per 100 um at the
-clock stage and at about 10 ps at global route, so a balance made at the
-clock stage did not hold there (run 17). With the slice's own 255 ps, wide
-trunk wires alone would bring the bound under the limit, if their balance
-held from the clock stage to the routed tree. A port on the notch's
-south edge beside the AXI pins would leave the farthest slice pin
-(``u_slice_0``) 495 um away, which gives 508 ps at 41 ps per 100 um and 439
-ps on wide wires.
+Run 26 tried three ways to make the clock stage's estimates hold through
+routing. Estimating every clock wire on M6 and M7 and keeping the trunk to
+those layers did not converge in detailed route, and neither did keeping
+the whole tree on M5 to M7 (168,012 violations after the first iteration,
+65,884 of them shorts on M6, where the tree's horizontal wires met the
+spine's buses). Balancing the slice pins again on the global routes cost
+about 100,000 detailed-route violations, because every pad change reroutes
+its nets with the congestion around them. The flow therefore keeps the
+platform's clock wire values and the layers M4 to M7, and balances the
+slice pins twice: at the clock stage on placement estimates, and in the
+ECO on the extracted wires. Each balance takes out the pads of the one
+before, pads every pin that lies more than half a pad step early to the
+latest pin with BUFx2 cells, and sizes the pad next to the pin to the drive
+that comes closest, or takes it out if it overshoots by more than the pin
+was early. The trunk's delay per 100 um at the three stages is in the run
+record.
 
 The check counts each slice's fastest and slowest register, so the top's
-skew is at least the slice's own (26.5 ps) plus the spread of the slice
-pins, and the top's registers must lie within 50 ps of both ends. The tree
-builder balances the top's registers against a slice pin plus about 197
-ps, while the slice's registers lie 229 to 255 ps behind it. The clock
-stage therefore asks the builder for the top's registers 40 ps later than
-that balance and pads the slice pins to the latest of them. The check then
-gives 45.2 ps, with the top's registers at 555 to 590 ps and the slices'
-at 565 to 600 ps, and setup into the slices holds at global route (run 20).
-The global routes lay the trunk's horizontal nets on M4 and price them up to
-twice as slow as the clock stage does, and read the same tree at 86.9 ps.
+skew is at least the slice's own plus the spread of the slice pins, and the
+top's registers must lie within 50 ps of both ends. The tree builder
+balances the top's registers against a slice pin plus less than the slice's
+mean insertion, so the clock stage asks the builder for the top's registers
+40 ps later than that balance.
+
+``reg_clk`` stays with the register port on the south edge. A chain of
+buffers at its root brings its 80 registers to the mean arrival of ``clk``,
+so that the two are in phase in shift. ``rst_n`` stays on the west edge: it
+reaches only the asynchronous inputs of the core reset synchronizer in the
+middle of the spine, whose output is timed as data, and its path is bounded
+without clock latency (Integration notes, section Resets), so its tree
+gains nothing from the new clock pin.
 
 Scan
 ----
@@ -322,7 +388,8 @@ on ``scan_en``. The TAP's registers (those clocked by ``tck``) and the
 registers with an asynchronous reset stay unscanned. SDFH has only a QN
 output, so every flop inverts the shift data. Each chain's inversion count
 is recorded with its flops in shift order in ``scan_chains.json`` beside the
-placed design.
+design. The clock stage writes it again after the chains are stitched in
+leaf order (below), and the placed design's record is replaced by it.
 
 The slice has eight chains, stitched after the first global placement. The
 flops are split by x into eight stripes of equal count. Each chain runs down
@@ -335,6 +402,19 @@ through a segment of top flops near ``u_slice_s``, a lockup latch, and chain
 to the nearest slice with room left, so each slice takes an equal share.
 Within a segment the flops are ordered by clock and then from far to near
 the slice pin.
+
+Once the clock tree stands, each level stitches its chains again in the
+order of the tree's leaves, before any timing repair. Every chain keeps its
+flops, its ports, its lockup latches and, at the top, its slice chain, so
+the lengths stay within 2%. Between two fixed elements (a port, a lockup
+latch, a slice or the ``scan_out`` gate) the flops are grouped by the
+buffer or clock gate that drives their clock pin. The groups follow each
+other in the order of their paths from the root, siblings from west to
+east, and within a group each flop follows the nearest one before it. Most
+shift paths then launch and capture on one leaf, where the clock path is
+shared and its 5% early and late derates cancel, and the next most between
+two leaves of one parent. No chain ends on the first stage of a
+synchronizer after this step either.
 
 A DLLx1 lockup latch is inserted wherever a chain changes clock and where it
 enters a slice. Every ``scan_out`` is an AND2 of the chain and

@@ -47,8 +47,22 @@ its supply mesh on M8 and M9, so no chip wire can cross it.
 
 Inside the outline a band of 2.16 um along every edge holds no standard
 cell, and beside each slice it is also kept free of wires on M1 to M7. The
-block's flow assumed no halo outside the outline, and none has been set or
-checked for the chip.
+only shapes of the block that reach the outline are its signal pins. The
+supply straps stop 1.25 um (M9) to 2.9 um (M7) inside it.
+
+The chip must keep a halo of 2.16 um outside the whole outline, the notch's
+two edges included: no standard cell, macro, tap, fill or supply strap of
+the chip in it, and no chip wire on M1 to M9 other than those that join the
+block's pins. Those enter the halo straight, on the pin's own layer and
+track. The halo is needed for three reasons. The pins lie on the outline,
+so a chip wire running along the edge on a pin's layer would short it or
+break its spacing, and the chip's router needs room in front of each pin to
+reach it. The drop analysis of the block assumes no chip metal beside its
+straps. With the block's own band the halo keeps the two sides' cells 4.32
+um apart, so wells, implants and tap reach need no check across the edge.
+The halo is bounded by these points, counter-clockwise, with the outline of
+the table above inside it: (-2.16, -2.16), (854.064, -2.16), (854.064,
+255.96), (518.832, 255.96), (518.832, 419.58), (-2.16, 419.58).
 
 Pins
 ----
@@ -56,18 +70,28 @@ Pins
 The coordinates and layers of every pin are tabled in ``doc/pins/``. The
 Floorplan chapter (section Pins) gives the edge of each interface:
 
-- the transport stream, completions, ``clk`` and ``rst_n`` on the west edge
-  across the spine's height, on M4 and M6;
+- the transport stream, completions and ``rst_n`` on the west edge across
+  the spine's height, on M4 and M6;
+- ``clk`` on the notch's south edge 0.98 um east of its inner corner, on
+  M7 at x 517.648 um;
 - the AXI4 port along the notch's south edge, on M5 and M7, in the order
-  AR, R, AW, W, B from x 518.7 to 847.8 um;
+  AR, R, AW, W, B from x 519.7 to 847.8 um;
 - the register port, the TAP and the scan pins on the south edge, in the
   two channels west of the notch: the register port, the TAP and 24 scan
   chains' pairs between ``u_slice_0`` and ``u_slice_1``, 40 pairs between
   ``u_slice_1`` and ``u_slice_2``.
 
-The AXI4 pins are 0.4 um long and stand 0.1 um inside the outline, at
-y 253.3 to 253.7 um, so the line cache's wires enter the block's outline
-by 0.1 um to reach them.
+The pins on the west and south edges touch the outline. Those on the
+notch's south edge (``clk`` and the AXI4 port) are 0.4 um long and stand
+0.1 um inside it, at y 253.3 to 253.7 um, so the chip's wires enter the
+block's outline by 0.1 um to reach them. No placer moved them there: the
+floorplan draws them so, because the notch's routing blockage, which keeps
+every layer of the block out of the notch, would otherwise touch each of
+them. Drawn on the edge, the pin placer warned of each such pin, and the
+detailed route ended with 2,446 shorts and end-of-line spacing faults
+between the AXI4 pins and the blockage on M5 and M7 (run 26). Putting them
+on the outline needs a blockage that stops a spacing short of the pins
+while the notch stays closed, which is open.
 
 Supply
 ------
@@ -361,7 +385,8 @@ Not checked
   clock tree check (open, ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock
   tree.
-- No halo or spacing to the chip's neighbouring blocks has been set.
+- The halo above is the block's statement; it has not been checked against
+  a chip floorplan.
 - The SRAMs have no layout, so the chip's DRC and LVS around them are
   untried.
 - The drop figures leave out the bumps, the package and the chip's supply

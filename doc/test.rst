@@ -130,9 +130,9 @@ Every minimum delay is 0.
      -
      - 9
 
-An input therefore has to be stable from the clock's mean arrival until
-4 ns before the next one, and ``scan_out`` is valid from 6 ns after the
-mean arrival until the next one. The block meets hold with an input that
+An input may therefore change only within 4 ns after the clock's mean
+arrival and must then stay stable until the next one, and ``scan_out`` is
+valid from 6 ns after the mean arrival until the next one. The block meets hold with an input that
 changes at the mean arrival itself. Paths between ``tck`` and the tester's
 clock are bounded to 1.25 ns and not timed for hold. Setup and hold in
 ``shift`` pass at SS and FF in the top's sign-off of run 23 and in the flat
@@ -144,16 +144,18 @@ Scan chains
 Chain ``8s + k`` runs from ``scan_in[8s+k]`` through a segment of top
 registers placed near ``u_slice_s``, a lockup latch, and chain ``k`` of that
 slice, to ``scan_out[8s+k]``. The Floorplan chapter (section Scan) gives how
-the chains are ordered and stitched. The 64 chains hold 114,568 flops: the
+the chains are ordered and stitched. Since the clock stage stitches them
+again in the order of the clock tree's leaves, a chain's flops follow the
+tree and not their place, and the shift order of a chain changes with every
+new tree. The 64 chains hold 114,568 flops: the
 10,872 of the top and the 12,962 of each slice. The top leaves off the
 chains the 298 registers on ``tck``, the first stage of each of its three
 synchronizers in ``clk`` and ``reg_clk`` (``u_mbist.u_request_sync``,
 ``u_regs.u_req_sync``, ``u_regs.u_ack_sync``) and the four stages of the
 reset synchronizers, which reset asynchronously.
 
-The table is traced through the final netlists of runs 18 (slice) and 21
-(top) and compared with the chain records that the flow wrote at
-placement. Clocks are listed in shift order, and so are the places of the
+The table is traced through the final netlists of run 27 and compared
+with the chain records that the flow wrote at the clock stage. Clocks are listed in shift order, and so are the places of the
 lockup latches. After a new route, ``python3 scripts/chain_table.py
 --update doc/test.rst`` writes it again, and ``--check doc/test.rst`` fails
 if it no longer matches the netlists.
