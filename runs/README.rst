@@ -262,3 +262,31 @@ standard-cell area in um2 without macros.
      - 70 gcell edges
      - 0
      - 218,820 with slices
+   * - 26_clock_entry
+     - ``amo_top``
+     - development of the notch clock entry: detailed route stalled in ten placements until global route took 40% off the band beside the slice pin edges; the notch pins on the edge shorted with the notch's blockage; no sign-off
+     - +0.026 (flow)
+     - 0
+     - +0.006 (flow)
+     - 2 gcell edges
+     - 2,446
+     - 217,582 with slices
+   * - 27_clean_build
+     - ``amo_slice``
+     - ``make signoff`` from an empty build at ``ddd5c4c``: SLVT tree, leaf-order scan, SIGNOFF PASS
+     - +0.033
+     - 0
+     - +0.010
+     - 0 gcell edges
+     - 0
+     - 9,599
+   * - 27_clean_build
+     - ``amo_top``
+     - ``make signoff`` from an empty build at ``ddd5c4c``: clock at the notch, sign-off stopped after DRC, LVS and slew failed where the ECO's touch-ups rerouted the band beside the slice pins; setup and hold met; own clock tree check fails on skew (60.0 ps)
+     - +0.025
+     - 0
+     - +0.006
+     - 2 gcell edges
+     - 9,322
+     - 217,566 with slices
+
