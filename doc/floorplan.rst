@@ -347,6 +347,10 @@ With the port on the west edge, as in release 1.0, every tree had to carry
 the clock 796 um to ``u_slice_4``, which gave 336 ps at best and, with the
 slice's LVT tree of 255 ps, an insertion delay of at least 591 ps. Runs 15,
 17 and 20 built trees within 10 to 25 ps of that bound, and none passed.
+From the notch the clean build of run 27 reaches the slice pins at 236 to
+252 ps and every register at 414 to 474 ps, on the sign-off's parasitics at
+SS, 26 ps under the limit. Its skew of 60.0 ps fails the limit of 50 ps
+(run 27's record gives the cause).
 
 Run 26 tried three ways to make the clock stage's estimates hold through
 routing. Estimating every clock wire on M6 and M7 and keeping the trunk to

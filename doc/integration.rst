@@ -4,11 +4,12 @@ Integration notes
 ``amo_top`` is an L-shaped hard block. The NIC's line cache sits in its
 north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
-scan chains and TAP in the Test chapter. Figures here come from run 23,
-the clean build of both levels at commit ``f8330b4``, unless another run is
-named. Run 25, the clean build of release 1.0 at commit ``70a72bf``,
-reproduced run 23's layouts bit for bit and every figure here. They will
-change with the next route of either level.
+scan chains and TAP in the Test chapter. The outline, the pins, the halo
+and the clock figures come from run 27, the clean build at commit
+``ddd5c4c``, in which ``clk`` moved to the notch. Every other figure comes
+from run 23, the clean build of release 1.0's layouts at commit
+``f8330b4`` (run 25 reproduced them bit for bit), unless another run is
+named, and has not been measured again on run 27's layouts.
 
 Outline
 -------
@@ -143,12 +144,18 @@ the package and anything above M9 are outside these figures.
 Clock pins
 ----------
 
+``clk`` enters on M7 at x 517.648 um on the notch's south edge, 0.98 um
+east of the notch's inner corner, and its pin shape reaches from y 253.3
+to 253.7 um. The chip's clock must therefore come from the notch side,
+where the line cache sits, and reach that point on M7 or through it. Its
+driver should stand in the notch near the corner, so that the chip's own
+wire to the pin stays short.
+
 The chip's clock tree must balance each clock pin against the block's own
 insertion delay. These figures come from the own clock tree check on the
-final database at SS, with propagated clocks, wires estimated by the
-layout tool and each slice's registers counted at the arrival at its clock
-pin plus the slice's own 239 to 265 ps. They will be
-replaced by figures from extracted parasitics.
+final database at SS, with propagated clocks, the sign-off's extracted
+wires of each level and each slice's registers counted at the arrival at
+its clock pin plus the slice's own 187 to 222 ps (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -158,28 +165,28 @@ replaced by figures from extracted parasitics.
      - Greatest (ps)
      - Skew (ps)
    * - ``clk``
-     - 557.5
-     - 613.2
-     - 55.7
+     - 413.6
+     - 473.6
+     - 60.0
    * - ``reg_clk``
-     - 591.8
-     - 602.2
-     - 10.3
+     - 474.9
+     - 477.7
+     - 2.8
    * - ``tck``
-     - 235.9
-     - 247.8
-     - 11.9
+     - 213.9
+     - 223.1
+     - 9.2
 
-The top's own registers on ``clk`` are reached after 557.5 to 599.2 ps, and
-the slices' clock pins after 335.1 to 348.5 ps, to which each slice adds its
-own insertion delay. The register of ``tdo_en``, on the inverted ``tck``, is
-reached 247 ps after the falling edge. ``clk`` fails the project's own
-limits of 50 ps of skew and 500 ps of insertion delay, and ``reg_clk`` the
-limit of insertion delay (Own checks chapter; the Floorplan chapter derives
-why 500 ps is out of reach with the clock pin on the west edge). ``reg_clk`` is delayed in the block to the mean arrival of
-``clk``, so that the two are in phase at the registers in scan shift; the
-chip must therefore bring ``clk`` and ``reg_clk`` to their pins in phase
-when it shifts.
+The top's own registers on ``clk`` are reached after 413.6 to 447.7 ps
+(mean 435.5 ps), and the slices' clock pins after 236.4 to 251.5 ps, to
+which each slice adds its own insertion delay. The register of ``tdo_en``,
+on the inverted ``tck``, is reached 228 ps after the falling edge. ``clk``
+meets the project's own limit of 500 ps of insertion delay and fails its
+limit of 50 ps of skew (Own checks chapter; open, ``signoff/pending``).
+``reg_clk`` is delayed in the block to the mean arrival of ``clk``, so that
+the two are in phase at the registers in scan shift; the chip must
+therefore bring ``clk`` and ``reg_clk`` to their pins in phase when it
+shifts.
 
 Resets
 ------
@@ -381,8 +388,8 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The clock figures come from estimated wires, and the top fails the own
-  clock tree check (open, ``signoff/pending``).
+- The top fails the own clock tree check on skew (open,
+  ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock
   tree.
 - The halo above is the block's statement; it has not been checked against

@@ -86,8 +86,9 @@ Pin timing in shift
 
 The constraints of the ``shift`` mode (``constraints/amo_top.sdc``) give
 each pin a delay outside the block, from and to the mean arrival of its
-clock at the block's registers. That arrival is about 0.57 ns after the
-edge at the ``clk`` pin (section Clock pins of the Integration notes).
+clock at the block's registers. That arrival is about 0.44 ns after the
+edge at the ``clk`` pin, 435.5 ps at SS on the sign-off's parasitics of run
+27 (section Clock pins of the Integration notes).
 Every minimum delay is 0.
 
 .. list-table::

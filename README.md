@@ -9,39 +9,46 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices (run 25, release 1.0)](runs/25_top_route.png)
+![Routed top with its eight slices (run 27)](runs/27_top_route.png)
 
 ## Status
 
-Release 1.0 is commit `70a72bf`. From an empty `build/` at that commit,
-`make signoff` rebuilt both levels, signed each off whole with `--record`,
-ran the own checks and wrote the hand-off views (run 25, 2 h 21 min, no
-step failed), and `make release` then passed the sign-off's release bars
-at both levels on that build (both SIGNOFF PASS with the record check, 1 h 49 min side by side). The commits after
-`70a72bf` add the run record and the status lines of this README and of
-the Integration notes, and change no RTL, bench, constraint, flow or
-script.
+Release 1.0 (commit `70a72bf`, run 25) stays the latest release. Main now
+holds the flow towards release 1.1, in which the core clock enters at the
+notch's inner corner, the slice's clock tree is SLVT, and both levels
+stitch their scan chains in the order of the clock tree's leaves. From an
+empty `build/` at commit `ddd5c4c`, `make signoff` rebuilt both levels and
+signed each off (run 27). The slice ends in SIGNOFF PASS. The top does
+not: its sign-off failed DRC (spacing on M4 to M7 and V4 to V6), LVS (357
+shorts) and the slew limit (25 pins at SS, worst 492 ps against 320 ps),
+all in the rows beside the pin edges of `u_slice_2` to `u_slice_4`. There
+the ECO's touch-up rounds routed nets again without the capacity cut that
+global route now takes in that band, and each round left 5,443 to 9,322
+router violations. Setup (+25.1 ps at SS) and hold (+5.5 ps at FF) are met
+in every mode, and the power item passes. The top's sign-off was stopped
+after 3,472 s, before its remaining checks (constraints, drop, routing and
+the goals), so no release 1.1 has been made and `make release` has not
+been run. The commits after `ddd5c4c` add run 27's record, the
+pictures and the status lines of this README, the Test chapter and the
+Integration notes, and change no RTL, bench, constraint, flow or script
+that the build runs.
 
-Release 1.0 is **not signed off**, because one own check stays open: the
-top's clock tree (insertion 557 to 613 ps and skew 55.7 ps against the own
-limits of 500 ps and 50 ps), which stands in `signoff/pending` after three
-attempts. Both levels end their whole sign-off in SIGNOFF PASS, and `make
-checks` gives 8 passed, 1 open, 0 failed.
+The own clock tree check of the top still fails on skew: `clk` reaches
+every register within 414 to 474 ps, under the 500 ps limit, but its skew
+is 60.0 ps against 50 ps (run 27, on the sign-off's parasitics).
 
-Run 25's layouts are run 23's bit for bit (the final DEF and netlist of
-each level have the same checksums), since no RTL, constraint or flow
-script changed between them and the flow runs at fixed thread counts; its
-sign-off figures equal run 23's, and `runs/signoff.csv` is unchanged. The
-top's sign-off ran alone on twelve jobs in 1 h 42 min, 20.7 GB in its
-largest process.
+What changed since release 1.0 (`70a72bf`, runs 25 and 27):
 
-**RTL freeze.** The RTL was frozen at commit `a229fce`. It changed after
-it at `e32b8fc` for the failing goals check and at `c950be3` and `6264fcf`
-for the failing review cases, each with its reason in the commit. An RTL
-change needs a reason from a sign-off report, a review or a failing test,
-named in its commit. The slice's outline (a core of 157.248 x 157.140 um)
-was derived from the RTL of `e32b8fc` and is kept (Floorplan chapter,
-section Outline).
+| Figure | Release 1.0 | Run 27 |
+|---|---|---|
+| `clk` pin | west edge, y 192.4 um | notch's south edge, x 517.6 um |
+| `clk` insertion, skew (SS) | 557 to 613 ps, 55.7 ps (placement estimates) | 414 to 474 ps, 60.0 ps (sign-off parasitics) |
+| slice insertion, skew (SS) | 239 to 265 ps, 25.9 ps | 187 to 222 ps, 35.2 ps |
+| hold buffers, slice | 6,338 (4,378 on scan shift) | 3,249 (32 on scan shift) |
+| hold buffers, top | 12,693 (6,880 on scan shift) | 5,945 (144 on scan shift) |
+| cells, slice and top | 61,694 and 66,582 | 59,137 and 53,600 |
+| cells, block | 560,134 | 526,696 |
+| power, slice and block | 28.7 mW and 248.9 mW | 28.7 mW and 246.6 mW (top's own cells 17.0 mW, summed from the sign-off's power item) |
 
 Closed:
 
@@ -51,49 +58,62 @@ Closed:
   (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
   unit from synthesis, with the function of its registers, in the
-  specification (section Size, `make size`, from run 23, whose netlists run 25 repeats): the block is
-  402,948 synthesized cells and 560,134 in its final netlists, against the
-  requirement's estimate of about 214,000 as placed; the 64 line slots and
-  the 32-entry ingress queue of each slice and the top's AXI4 buffers hold
-  most of the difference
-- both levels signed off whole from one clean build at the release commit (run 25): slice setup
-  +67.9 ps and hold +7.9 ps, top setup +91.1 ps and hold +6.0 ps, drop
-  0.38% in the slice and 1.08% and 1.26% in the top, DRC, LVS, routing,
-  electrical limits, power, crossings and constraints
+  specification (section Size, `make size`, from run 23); the RTL has not
+  changed since release 1.0
+- the slice signed off whole at `ddd5c4c` (run 27): setup +33.0 ps, hold
+  +10.2 ps, drop 0.48%, 28.7 mW
+- the clock entry at the notch's inner corner, the point of the notch's
+  edges nearest the farthest slice pin (524.7 um against 796 um from the
+  west edge), with the slice pins balanced at the clock stage and again on
+  the extracted wires in the ECO (Floorplan chapter, section Clock
+  structure)
+- hold buffers counted by the path they protect at both levels (`make
+  hold-buffers`), on release 1.0's layouts (run 26) and on run 27's, which
+  equal bit for bit those of the first start at `9a515e9`, where it ran
+- the first detailed route of the top, which stalled in every new
+  placement beside the pin edges of `u_slice_2` to `u_slice_4` until
+  global route took 40% of the capacity there (runs 26 and 27: 19,180,
+  54, then 0 violations)
+- the halo that chip integration must keep (2.16 um round the L) and the
+  pin tables of the new layout (Integration notes)
+- the fourth design review (rows C1 to C5): C1 and C2 fixed in the Test
+  chapter, C3 answered by withdrawing the estimate and judging the clock
+  tree on the sign-off's parasitics, C4 measured, C5 does not hold (its
+  cover, the top's shift-mode hold at FF, passes in run 27 at +5.5 ps)
 - the throughput goals in the sign-off bench: 997 and 1,000 against 980
+  (run 27)
 - the testbench and the design review's cases (`make review-cases`): the
   cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass, each
   with a mutant that it catches
-- the own checks on run 25's final products: scan shift through all 64
-  chains, BIST through the TAP, the reset check, SLVT share, chain
-  balance, utilization, channels, the slice's clock tree and flat timing
-- the slew gap between the flow's extraction and sign-off's, measured net
-  by net, and the ECO judging each pin with it (run 16)
-- hand-off views of both levels by `make handoff` (GDS, abstracts, Liberty
-  at three corners, netlists, SPEF, SDC of each mode) and the pin tables in
-  `doc/pins/`, checked against the layouts
-- the mutant survivors, each traced to its outputs (run 24): slice 14 and
-  24 now fail a bench run, and the other seven change no output in the
-  block's specified use or only a rate that the specification does not fix
-- CI: `make ci`, in three lanes side by side (bench, coverage and mutants
-  at both levels, the review cases, the slice through placement,
-  equivalence of the placed slice with the RTL, early sign-off at both
-  levels, placement checks); 8 of 8 passed in 1,035 s on a clean clone of
-  `0bf9614` with the machine otherwise idle, each step timed (run 22), and
-  in 993 s on a clean clone of `5db8b99`, with the bench's new checks,
-  and again 8 of 8 in 993 s on a clean clone of `2425b5f`, the commit of
-  release 1.0's run record
+- the own checks on run 27's final products that need no sign-off
+  parasitics: scan shift through all 64 chains, BIST through the TAP, the
+  reset check, SLVT share, chain balance, utilization and channels (7
+  passed); the slice's clock tree on its sign-off parasitics
+- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,371 s on a
+  clean clone of `ddd5c4c`, with run 27 running beside it on the same
+  machine (993 s on `2425b5f` with the machine otherwise idle)
 
 Open (`signoff/pending` holds the one own check that fails):
 
-- the own clock tree check of the top: insertion 557 to 613 ps against
-  500 ps, and skew 55.7 ps against 50 ps (runs 23 and 25). With the clock pin on
-  the west edge, as the plan has it, a repeated clock wire of 41 ps per
-  100 um reaches the far slice pin at about 336 ps at best, and the
-  slice's tree adds 265 ps (Floorplan chapter, the top's clock
-  structure). Three attempts have not closed it: the single tree builder
-  call (run 15), a trunk laid out from the floorplan (run 17) and the
-  top's registers balanced into the slice's spread (run 20)
+- the top's sign-off at `ddd5c4c`: DRC, LVS and slew fail where the ECO's
+  touch-up rounds rerouted nets in the band beside the pin edges of
+  `u_slice_2` to `u_slice_4`; the ECO's incremental routes need the same
+  capacity cut as global route, or fewer touch-ups (run 27)
+- flat timing and the hand-off views of run 27's layouts, which come after
+  the top's sign-off and were not run
+
+- the own clock tree check of the top: skew 60.0 ps against 50 ps at SS
+  (run 27). Its ends are the 64 slice-entry lockup latches, which the clock
+  stage found within 5 ps of the registers' mean but which came 9 to 22 ps
+  early on the extracted wires, and the slices' slowest registers; the
+  slice pins also spread over 15 ps on the sign-off's wires. This is the
+  first attempt from the new entry; padding the latches on the extracted
+  wires in the ECO, as the slice pins are, is the next
+- `make release`, once the top signs off
+- the notch's pins (`clk` and the AXI4 port) stand 0.1 um inside the
+  outline: drawn on it they short with the notch's routing blockage in
+  detailed route (run 26), and a blockage that stops short of them is not
+  yet written (Integration notes, section Pins)
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
   per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
@@ -105,33 +125,32 @@ Open (`signoff/pending` holds the one own check that fails):
   burst merges by cycle `7 + j` (design review, row T3)
 - slice mutant 99 changes the retire ring's rate, which the specification
   does not fix, so no bench check holds it (run 24)
-- no halo is set, and the AXI4 pins stand 0.1 um inside the outline
-  (Integration notes)
+- the Integration notes' supply, port budget and hand-off figures are run
+  23's and have not been measured again on run 27's layouts
 
 ## Targets and results
 
-Figures name the run that made them: run 25 is the clean build of both
-levels at the release commit `70a72bf` (its layouts and figures equal run
-23's, at `f8330b4`), and bench figures are from its sign-off.
+Figures name the run that made them: run 27 is the clean build of both
+levels at commit `ddd5c4c`, and bench figures are from its sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +67.9 ps, top +91.1 ps (sign-off); flat +68.7 ps | run 25 |
-| hold, FF | slack at least 0 | slice +7.9 ps, top +6.0 ps (sign-off); flat +6.0 ps | run 25 |
-| stream beats per 1,000 cycles | at least 980 | 997 | run 25, bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 1,000 | run 25, bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +33.0 ps, top +25.1 ps (sign-off); flat not run | run 27 |
+| hold, FF | slack at least 0 | slice +10.2 ps, top +5.5 ps (sign-off); flat not run | run 27 |
+| stream beats per 1,000 cycles | at least 980 | 997 | run 27, bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 1,000 | run 27, bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
-| slice utilization | 53% | 54.06% routed, in the freeze outline | run 25 |
-| SLVT share | at most 28% | slice 8.6%, top 22.1%, block 10.2% (final) | run 25 |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 25 |
-| channels between slices | at most 12 um | 9.936 um | run 25 |
-| router violations | none | slice 0, top 0 | run 25 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38% and 0.38%; top 1.08% and 1.26% against 1.6% | run 25 |
-| power | | slice 28.7 mW (`test=slicepeak`), block 248.9 mW (`test=workload`) | run 25 |
-| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 25.9 ps, 239 to 265 ps; top 55.7 ps, 557 to 613 ps (open) | run 25 |
-| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 560,134 in the final netlists of the block, eight slices and the top | run 25, specification, section Size |
+| slice utilization | 53% | 53.28% routed, in the freeze outline | run 27 |
+| SLVT share | at most 28% | slice 7.0%, top 20.9%, block 8.4% (final) | run 27 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 27 |
+| channels between slices | at most 12 um | 9.936 um | run 27 |
+| router violations | none | slice 0; top 0 after the ECO's repair, 9,322 after its last touch-up (fails) | run 27 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.48%; top not reached | run 27 |
+| power | | slice 28.7 mW (`test=slicepeak`), block 246.6 mW (`test=workload`, summed from the sign-off's instance table and eight slices) | run 27 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 35.2 ps, 187 to 222 ps; top 60.0 ps (open), 414 to 474 ps | run 27, sign-off parasitics |
+| cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 526,696 in the final netlists of the block, eight slices and the top | run 27 |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 25 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 27 |
 
 ## Contents
 
