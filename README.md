@@ -91,7 +91,8 @@ Closed:
   passed); the slice's clock tree on its sign-off parasitics
 - CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,371 s on a
   clean clone of `ddd5c4c`, with run 27 running beside it on the same
-  machine (993 s on `2425b5f` with the machine otherwise idle)
+  machine, and in 1,036 s on a clean clone of `2abd05e`, the commit of run
+  27's record, with the machine otherwise idle
 
 Open (`signoff/pending` holds the one own check that fails):
 
