@@ -103,7 +103,9 @@ the last element in the final beats are ignored.
 While the parser waits for a header, a beat with ``msg_first`` low is taken
 and discarded, and ``DROP_COUNT`` counts it. Within a message ``msg_first`` is
 not examined: framing follows the count. The parser takes a header only when
-fewer than 64 messages are open.
+fewer than 64 messages are open. A message is open from the handshake of its
+header to the handshake of its completion. While 64 are open the parser takes
+no beat, also none with ``msg_first`` low.
 
 Completions
 -----------
@@ -135,7 +137,7 @@ Completions
    * - ``cpl_errors``
      - out
      - 5
-     - number of rejected elements (the count for status 2)
+     - number of rejected elements (the element count N for status 2)
 
 Each message gets exactly one completion, in the order in which the headers
 were taken. A completion is sent only after the write response of every line
@@ -237,9 +239,11 @@ The register port runs on ``reg_clk``. The host raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until the cycle in
 which ``reg_ack`` is high. ``reg_ack`` is high for one cycle; in that cycle
 ``reg_rdata`` holds the read data (zero for a write). The host lowers
-``reg_req`` in the next cycle. A new request is taken no earlier than two
-cycles after the previous ``reg_ack``. Every access crosses into ``clk``, so
-an access takes about eight ``reg_clk`` cycles.
+``reg_req`` in the next cycle. The host may raise ``reg_req`` again in the
+cycle after the one in which it lowered it; the port takes the new request no
+earlier than two cycles after the previous ``reg_ack``. Every access crosses
+into ``clk``. With ``clk`` at 800 MHz, ``reg_ack`` comes 4 or 5 ``reg_clk``
+cycles after ``reg_req`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +294,8 @@ an access takes about eight ``reg_clk`` cycles.
      - ``CTRL``
      - RW
      - 0x0000_0010
-     - bits 7:0 ``CLOSE_AGE``, cycles a combining entry stays open (0 acts
-       as 1); other bits read 0
+     - bits 7:0 ``CLOSE_AGE``, cycles a combining entry stays open; values
+       below 4 act as 4. Other bits read 0.
    * - 0x08
      - ``STATUS``
      - RO
@@ -326,7 +330,7 @@ an access takes about eight ``reg_clk`` cycles.
      - ``KEY_BASE_HI``
      - RW
      - 0
-     - bits 9:0, base line address bits 41:32
+     - bits 9:0, base line address bits 41:32. Other bits read 0.
    * - 0x28
      - ``KEY_LIMIT_LO``
      - RW
@@ -336,12 +340,12 @@ an access takes about eight ``reg_clk`` cycles.
      - ``KEY_LIMIT_HI``
      - RW
      - 0
-     - bits 9:0, limit line address bits 41:32
+     - bits 9:0, limit line address bits 41:32. Other bits read 0.
    * - 0x30
      - ``KEY_TAG``
      - RW
      - 0
-     - bits 7:0 tag, bit 8 valid
+     - bits 7:0 tag, bit 8 valid. Other bits read 0.
    * - 0x34
      - ``KEY_WRITE``
      - WO
@@ -433,7 +437,8 @@ Ordering and meeting requests
    * - Register access while ``rst_n`` is asserted
      - The access is not acknowledged until ``rst_n`` has been released and
        the access has been carried out.
-   * - Register access when ``reg_rst_n`` is asserted during it
+   * - Register access when ``reg_rst_n`` is asserted during it, before
+       its ``reg_ack`` rises
      - The access is abandoned without ``reg_ack``. A write may or may not
        have taken effect. Each register then holds either its old or its new
        value.
@@ -459,10 +464,16 @@ Reset of one domain alone
        ended. The first beat offered in the first cycle after that is taken
        when ``msg_ready`` is high, and is parsed as a header if
        ``msg_first`` is high. The register port and the TAP go on; a BIST
-       run in progress is abandoned and reports not done.
+       run in progress is abandoned and reports not done. ``MBIST_STATUS``
+       then reads done as 0, also after a completed run, so the result is
+       read before the reset. An access whose ``reg_ack`` rose before
+       ``rst_n`` was asserted was carried out before the reset, which may
+       undo it.
    * - ``reg_rst_n``
-     - The register port's handshake returns to idle, and ``reg_ack`` stays
-       low during reset. Traffic and the TAP go on. The register state in
+     - The register port's handshake returns to idle. ``reg_ack`` is low
+       from the first ``reg_clk`` edge after the assertion until the reset
+       ends; an acknowledge that rose before the assertion can still be seen
+       at that edge. Traffic and the TAP go on. The register state in
        ``clk`` is kept.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, with ``IDCODE`` in the

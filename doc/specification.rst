@@ -84,7 +84,8 @@ synchronized and uses it synchronously.
      - ``el_group`` marks a group in this cycle, shown to every slice.
        ``el_valid`` is this slice's lane mask. Lane ``i`` uses
        ``el_line[42i+41:42i]``, ``el_word[3i+2:3i]``, ``el_bad[i]`` and
-       ``el_operand[64i+63:64i]``.
+       ``el_operand[64i+63:64i]``. ``el_key`` is the header's bits 20:8,
+       ``{key_tag, key_index}``.
    * - credit out
      - ``el_credit``
      - high for one cycle for each element that leaves the ingress queue
@@ -133,7 +134,8 @@ nothing. The chain's first stage has its inputs tied off.
 
 Each slice counts the cycles in which the chain's ``hold`` is low, modulo 16,
 and all counts are equal because reset and ``hold`` reach every slice in the
-same cycle. A request that enters at chain position ``p`` (0 for
+same cycle. The count is 0 in the first cycle after reset. A request that
+enters at chain position ``p`` (0 for
 ``u_slice_5`` to 7 for ``u_slice_4``) when the count is ``t`` travels in wave
 ``(t - p) mod 16``. Every wave has an owner position:
 
@@ -157,13 +159,14 @@ it has just taken does not keep it from its own wave.
 
 One of the two waves of every owner is reserved, namely the wave whose bits
 0 and 3 differ (waves 1, 3, 5, 7, 8, 10, 12 and 14). A slice whose last own
-request entered the chain 16 or more cycles before may also take an empty
-wave of a position behind it, as long as that wave is not reserved. Reserved
+request entered the chain 16 or more clock cycles before, whether or not
+``hold`` was low, may also take an empty wave of a position behind it, as
+long as that wave is not reserved. Reserved
 waves never follow each other at a position that may not take them, so
 while ``hold`` is low a lone request waits at most one cycle for a wave,
 and the read of a lone line enters the chain in the cycle in which its slot
 is picked or in the next. The read of a lone line therefore follows
-``CLOSE_AGE`` to within one cycle, no longer exactly.
+``CLOSE_AGE``, from 4 up, to within one cycle.
 
 No slice ahead of a position can take its reserved wave, and a slice with
 requests waiting takes nothing but its own waves and leftovers. A full
@@ -196,17 +199,23 @@ of its own, review case ``busy_slice`` measures these rates:
      - 166
    * - 4
      - ``u_slice_7``
-     - 196
+     - 190
    * - 5 to 7
      - ``u_slice_2``, ``u_slice_3``, ``u_slice_4``
      - 205 to 208
 
+Each figure holds to within 2 lines per 1,000 cycles at read and write
+latencies from 2 to 30 cycles and for messages of 1 to 16 elements.
+
 Position 1 gets no more than position 0 on the write chain, because its
 leftover waves follow its own waves directly and the write register takes
 two cycles to load again. Under uniform traffic each slice needs two waves
-in 16, which every position owns, and the block keeps at least 980 line
-writes per 1,000 cycles at every read latency from 2 to 32 cycles (review
-case ``uniform``).
+in 16, which every position owns. With lines at random, the block keeps at
+least 980 line writes per 1,000 cycles, as a rate over 100,000 cycles or
+more, at every read latency from 2 to 32 cycles (review case ``uniform``).
+Over 16,000 cycles it can fall to about 950, because a slice at positions 0
+and 1 takes no more than its own two waves in 16 and a group waits until
+every slice it names has credit.
 
 ``axi_port`` raises ``ar_hold`` and ``wr_hold`` from registers, when its
 queue for that channel has room for no more than the one request that may
@@ -314,8 +323,8 @@ Open slots are kept in allocation order. The oldest closes when it has been
 open for ``CLOSE_AGE`` cycles, or at once when an element is waiting for a
 slot. Once the oldest slot is due to close it takes no more merges, and later
 elements of its line allocate a slot behind it, so that a stream of merges
-cannot hold it open. A slot does not close while an element that merged into
-it is between its lookup and its staging write.
+cannot hold it open. A slot does not close while one of its elements, the
+allocating one included, is between its lookup and its staging write.
 
 Staging loop
 ~~~~~~~~~~~~
@@ -371,8 +380,13 @@ line, one cycle more than its passes (3 with four lanes). This keeps read
 data for one slice close to the rate at which its engine takes it, because a
 burst of beats for one slice would fill the read buffer of ``axi_port`` and
 stop read data for all. The slice keeps an allowance of two reads, which
-refills by one read every ``READ_GAP`` cycles, so two reads may enter back to
-back. Their beats fit the slice's own read buffer. A slot's wait is cleared when its predecessor's write
+refills by one read every ``READ_GAP`` clock cycles, whether or not
+``ar_hold`` is high, so two reads may enter back to back. Their beats fit
+the slice's own read buffer. A slice therefore retires at most one line in
+three cycles at four lanes, not the one in two of requirement 2, and alone
+no more than its chain position allows (Request chains). The eight slices
+together still exceed the port's one line a cycle. A slot's wait is cleared
+when its predecessor's write
 response arrives, and the pointer is not looked at again, because the
 predecessor's slot can be reused at once. When read data is
 taken from the buffer it reads the slot's staged line from both banks, and
