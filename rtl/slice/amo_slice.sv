@@ -303,6 +303,8 @@ module amo_slice #(
     .engine_we         (engine_we),
     .engine_stores     (engine_stores),
     .engine_slot       (engine_slot),
+    .park_slot         (park_slot),
+    .head_slot         (view_slot),
     .engine_wdata      (engine_wdata),
     .engine_grant      (engine_grant),
     .bank0_ce          (bank0_ce),
