@@ -182,30 +182,56 @@ A slice reads the line of its read pick through a slot read port of its
 own, so the RMW engine never keeps a read from its wave.
 
 When it alone has work, a slice gets the rate that its own waves and the
-leftovers of the positions ahead of it allow. With every element on a line
-of its own, review case ``busy_slice`` measures these rates:
+leftovers of the positions ahead of it allow. Review case ``busy_slice``
+puts every element on a line of its own and sends 640 lines to one slice at
+a time, in 16-element messages with read and write latencies of 6 cycles.
+The sweep column gives the range of the same measurement over read and write
+latencies from 2 to 30 cycles, equal and unequal, messages of 1 to 16
+elements, and runs of 640 and 1,280 lines.
 
-.. list-table::
+.. list-table:: Lines per 1,000 cycles of a slice that alone has work
    :header-rows: 1
 
    * - Position
      - Slice
-     - Lines per 1,000 cycles
-   * - 0, 1
-     - ``u_slice_5``, ``u_slice_0``
+     - Review case
+     - Sweep
+   * - 0
+     - ``u_slice_5``
      - 125
-   * - 2, 3
-     - ``u_slice_6``, ``u_slice_1``
+     - 125
+   * - 1
+     - ``u_slice_0``
+     - 125
+     - 125
+   * - 2
+     - ``u_slice_6``
      - 166
+     - 149 to 187
+   * - 3
+     - ``u_slice_1``
+     - 170
+     - 160 to 250
    * - 4
      - ``u_slice_7``
-     - 190
-   * - 5 to 7
-     - ``u_slice_2``, ``u_slice_3``, ``u_slice_4``
-     - 205 to 208
+     - 217
+     - 187 to 250
+   * - 5
+     - ``u_slice_2``
+     - 222
+     - 208 to 250
+   * - 6
+     - ``u_slice_3``
+     - 225
+     - 223 to 250
+   * - 7
+     - ``u_slice_4``
+     - 230
+     - 220 to 250
 
-Each figure holds to within 2 lines per 1,000 cycles at read and write
-latencies from 2 to 30 cycles and for messages of 1 to 16 elements.
+From position 2 on, the rate depends strongly on the latencies and the
+message size, by as much as 90 lines per 1,000 cycles at position 3 (160 to
+250).
 
 Position 1 gets no more than position 0 on the write chain, because its
 leftover waves follow its own waves directly and the write register takes
@@ -330,44 +356,65 @@ Staging loop
 ~~~~~~~~~~~~
 
 ``staging_merge`` reads the element's half-line from its bank in the read
-stage, merges the operand into the word in the merge stage, and writes the
-half-line back in the write stage. If the word's mask bit was clear before
+stage, merges the operand into the word in the merge stage, and stores the
+half-line in the write stage. If the word's mask bit was clear before
 this element, the merged word is the operand. Otherwise it is the operation
 applied to the staged word and the operand, where swap keeps the operand.
 
-When the element in the write stage is for the same slot and bank as the
-element in the merge stage, the merge stage takes the half-line from the
-write stage instead of from the bank. An element for the same slot and bank
-as the element in the merge stage therefore makes no bank read. It moves on
-in the next cycle and takes that element's result from the write stage, so a
-stream of elements on one half-line is merged at one element a cycle. The
-write stage then drops its own write, because the merge stage writes the
-same half-line with both updates in the next cycle. Every other element
-reads its bank only in a cycle in which that bank is not written, so that no
-other forwarding is needed.
+Each bank has a held copy, a register with the last half-line stored for
+that bank, its slot, a valid bit and a dirty bit. The write stage loads its
+half-line into the held copy of its bank. It also writes the half-line into
+the bank when no staging read or engine access needs that bank in the cycle,
+and the copy is then clean. Otherwise the copy stays dirty and is written
+into the bank in a later cycle in which neither needs the bank, unless the
+write stage replaces it first. When the write stage stores a half-line for
+another slot of a bank whose copy is dirty, the old copy is written into the
+bank in that cycle and the new one stays dirty.
+
+An element makes no bank read when the element in the merge stage, the
+element in the write stage or the held copy of its bank is for its slot and
+bank, and it then takes the newest of these in the merge stage. A held copy
+does not count in a cycle in which the write stage stores into its bank. A
+stream of elements on one half-line of each bank is therefore merged at one
+element a cycle, in any order. When the element in the merge stage takes the
+half-line from the write stage, the write stage stores nothing, because that
+element stores the same half-line with both updates in the next cycle. Every
+other element reads its bank in a cycle in which neither the engine nor the
+write-back of a replaced held copy needs it.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank is single-port. In each cycle the order of priority is: the
-staging write; an access of the RMW engine, which uses both banks at once;
-the staging read. The RMW engine is granted a cycle only when no staging
-write falls into it. A result that goes straight to the write register, and
-the read-out of a parked slot, use the banks in the grant cycle alone. A
-result that will be parked writes them in its passes, so its grant also needs
-the merge and write stages empty.
+Each bank is single-port. In each cycle it goes, in order of priority, to:
+
+#. the write-back of a dirty held copy that the write stage replaces with a
+   half-line of another slot,
+#. an access of the RMW engine, which uses both banks at once,
+#. the staging read,
+#. the write of the write stage or of a dirty held copy.
+
+The RMW engine is granted a cycle only when the write stage replaces no
+dirty held copy in it, and when no held copy is dirty for either slot that
+the engine may take next, the parked slot that it would read out or the slot
+at the head of its read buffer. Both slots are compared because the choice
+between them is made late in the cycle. A result that goes straight to the
+write register, and the read-out of a parked slot, use the banks in the grant
+cycle alone. A result that will be parked writes them in its passes, so its
+grant also needs the merge and write stages empty.
 While the engine is waiting no element leaves the read stage, not even one
 that makes no bank read, so it waits at most two cycles.
 
-While the engine is busy, an element may leave the read stage if its bank is
-neither accessed by the engine in that cycle nor read by a later pass. With
-two passes this allows bank 0 in the first pass of a result that goes
+While the engine is busy, an element that makes no bank read may leave the
+read stage in any pass. An element that reads its bank may leave if the bank
+is neither accessed by the engine in that cycle nor read by a later pass.
+With two passes this allows bank 0 in the first pass of a result that goes
 straight to the write register, either bank in its last pass, and bank 0 in
 the last pass of a parked result. The read data appears only after the edge,
 so the pass in progress still sees the staged line, and the element's
 staging write falls after the engine's last pass. In a pass, no element
-leaves the read stage while a second beat waits in the engine's buffer,
-because its staging write would hold off the grant for that beat.
+that reads its bank leaves the read stage while a second beat waits in the
+engine's buffer, because its staging write could hold off the grant for
+that beat.
 
 RMW engine
 ~~~~~~~~~~
@@ -482,7 +529,7 @@ Pipeline and latency
    * - 6
      - merged word
    * - 7
-     - staging write-back
+     - staging write, into the held copy and the bank
 
 An element is accepted in the cycle in which the parser issues it (cycle 0
 above). A lone element that meets an empty queue and a free bank is merged
@@ -593,13 +640,13 @@ top's power.
 
 One slice can be busier than the average. Its ingress releases one element
 a cycle, and when the other slices are idle its RMW rate is set by its
-chain position, from 125 lines per 1,000 cycles at positions 0 and 1 to
-208 at positions 5 to 7 (Request chains). The engine's own bound is one
-line in ``READ_GAP`` cycles, 333 per 1,000 with four lanes. The slice's
+chain position, from 125 lines per 1,000 cycles at positions 0 and 1 to as
+many as 250 at positions 3 to 7 (Request chains). The engine's own bound is
+one line in ``READ_GAP`` cycles, 333 per 1,000 with four lanes. The slice's
 power comes from the run ``test=slicepeak``, which merges elements into
 ``u_slice_0`` (position 1) at the highest rate it accepts, one element a
 cycle with every word of every line updated and random operands, so its
-lines run at 125 per 1,000 cycles. A slice at positions 5 to 7 can retire
+lines run at 125 per 1,000 cycles. A slice at positions 2 to 7 can retire
 lines faster when each carries fewer elements. Which of the two loads draws
 more power has not been measured. The top counts every slice copy at the
 slice's power, so the drop at the top above any slice is bounded as far as
@@ -759,7 +806,8 @@ Generated by ``scripts/unit_size.py`` from ``build/amo_slice/synth.v``.
        running count and the retire token's input and read stages
    * - ``u_staging``
      - the read, merge and write stages of the staging loop, with the operand
-       and the merged half-line (256 bits)
+       and the merged half-line (256 bits), and a held copy of 256 bits per
+       bank with its slot, valid and dirty bits
    * - ``u_key``
      - the key stage's element register and the 32 key valid bits
    * - ``u_mbist``
