@@ -63,7 +63,7 @@ reason = "the register port addresses 32-bit words and ignores the byte offset (
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "outside resets, asserted asynchronously and released through reset_sync in their own clock"
+reason = "outside resets, asserted asynchronously and released through reset_sync in their own clock. rst_n is also released through a reset_sync in reg_clk (u_regs.u_core_sync), which holds back the register port's acknowledge and its next request during a core reset"
 
 # handshakes
 [[crossing]]
@@ -84,7 +84,7 @@ reason = "held by clk from the access until the request falls, and read in reg_c
 [[crossing]]
 scheme = "other"
 from = ["u_mbist.chain"]
-reason = "the result register, stable from BIST done onwards; MBIST_STATUS shows the synchronized done in bit 0, and the host takes the result only once done reads 1"
+reason = "the result register, which no reset clears and which changes only while a run shifts, more than 600 clk cycles after its start has cleared done. A run is started by Update-DR of MBIST_START, at least eleven TCK edges before the TAP can capture MBIST_STATUS, which shows the synchronized done in bit 0, so a capture that reads done 1 reads a result that has not changed since done was set. Until a run has finished since trst_n the TAP shows zeros in its place"
 
 # scan chains
 [[crossing]]

@@ -359,6 +359,8 @@ module amo_top (
   reg_block u_regs (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .core_arst_n (rst_n),
+    .test_mode   (test_mode),
     .reg_clk     (reg_clk),
     .reg_rst_n   (port_rst_n),
     .reg_req     (reg_req),

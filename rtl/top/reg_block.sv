@@ -1,6 +1,8 @@
 module reg_block (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_arst_n,
+  input  logic        test_mode,
 
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -45,14 +47,27 @@ module reg_block (
   logic        req_level;
   logic        ack_level;
   logic        ack_sync;
+  logic        core_ready;
   logic        hold_we;
   logic [5:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic [31:0] rdata_hold;
   logic        start;
+  logic        take;
   logic [1:0]  unused_byte_offset;
 
   assign unused_byte_offset = reg_addr[1:0];
+
+  // The core reset clears ack_level but not the synchronizer behind it, so
+  // this copy of it in reg_clk ignores the acknowledge until two reg_clk edges
+  // after rst_n rises. By then ack_level can only come from the access
+  // carried out after the release.
+  reset_sync u_core_sync (
+    .clk       (reg_clk),
+    .arst_n    (core_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_ready)
+  );
 
   sync_2ff u_ack_sync (
     .clk (reg_clk),
@@ -61,7 +76,8 @@ module reg_block (
   );
 
   // a new access waits for the previous acknowledge to fall
-  assign start = ~req_level & reg_req & ~ack_sync;
+  assign start = ~req_level & reg_req & ~ack_sync & core_ready;
+  assign take = req_level & ack_sync & core_ready;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -69,11 +85,11 @@ module reg_block (
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= req_level & ack_sync;
-      reg_rdata <= (req_level & ack_sync) ? rdata_hold : '0;
+      reg_ack <= take;
+      reg_rdata <= take ? rdata_hold : '0;
       if (start) begin
         req_level <= 1'b1;
-      end else if (ack_sync) begin
+      end else if (take) begin
         req_level <= 1'b0;
       end
     end
