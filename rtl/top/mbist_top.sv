@@ -87,9 +87,11 @@ module mbist_top (
 
   logic [CHAIN_BITS-1:0] chain;
 
+  // The chain has no reset. The TAP takes done through a synchronizer and the
+  // result directly, so it can still read the old done for two TCK edges after
+  // a core reset, and the result beside it must still be that run's.
   always_ff @(posedge clk) begin
-    if (!rst_n)              chain <= '0;
-    else if (state == SHIFT) chain <= {chain[CHAIN_BITS-2:0], bist_sout};
+    if (state == SHIFT) chain <= {chain[CHAIN_BITS-2:0], bist_sout};
   end
 
   assign result = {chain[CHAIN_BITS-1:HOP_BIT+1], chain[HOP_BIT-1:0]};

@@ -95,13 +95,22 @@ module tap_ctrl (
     .q   (done_sync)
   );
 
+  // The BIST result register has no reset, so MBIST_STATUS shows zeros in
+  // its place until a run has finished since trst_n.
+  logic result_seen;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)        result_seen <= 1'b0;
+    else if (done_sync) result_seen <= 1'b1;
+  end
+
   // All data registers share one shift register, so bypass and MBIST_START
   // use bit 0 and IDCODE bits 31:0.
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE:       dr[31:0] <= IDCODE_VALUE;
-        IR_MBIST_STATUS: dr <= {mbist_result, done_sync};
+        IR_MBIST_STATUS: dr <= {(result_seen | done_sync) ? mbist_result : 280'd0, done_sync};
         default:         dr[0] <= 1'b0;
       endcase
     end else if (state == SHIFT_DR) begin
