@@ -380,7 +380,8 @@ mean insertion, so the clock stage asks the builder for the top's registers
 buffers at its root brings its 80 registers to the mean arrival of ``clk``,
 so that the two are in phase in shift. ``rst_n`` stays on the west edge: it
 reaches only the asynchronous inputs of the core reset synchronizer in the
-middle of the spine, whose output is timed as data, and its path is bounded
+middle of the spine and of the register port's copy (``u_regs.u_core_sync``),
+whose outputs are timed as data, and its path is bounded
 without clock latency (Integration notes, section Resets), so its tree
 gains nothing from the new clock pin.
 

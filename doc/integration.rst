@@ -192,9 +192,10 @@ Resets
 ------
 
 The block has three resets, each active low and asserted asynchronously.
-``rst_n`` and ``reg_rst_n`` are released through two-stage synchronizers in
-``clk`` and ``reg_clk``, so their clocks must run for a release to take
-effect. ``trst_n`` acts on the TAP directly. The Interface chapter gives
+``rst_n`` is released through two-stage synchronizers in ``clk`` and, for
+the register port, in ``reg_clk``, and ``reg_rst_n`` through one in
+``reg_clk``, so both clocks must run for a release of ``rst_n`` to take
+effect at the register port. ``trst_n`` acts on the TAP directly. The Interface chapter gives
 what each does alone (section Reset of one domain alone).
 
 No order between the three is required, since each may be asserted alone.

@@ -21,7 +21,9 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
-       synchronizer in ``clk``. The transport source and the line cache's
+       synchronizer in ``clk``, and for the register port through one in
+       ``reg_clk``. It must be held low for at least one ``clk`` cycle. The
+       transport source and the line cache's
        AXI4 slave must be reset with it.
    * - ``reg_clk``
      - in
@@ -463,12 +465,15 @@ Reset of one domain alone
        valid and ready outputs stay low until the synchronized reset has
        ended. The first beat offered in the first cycle after that is taken
        when ``msg_ready`` is high, and is parsed as a header if
-       ``msg_first`` is high. The register port and the TAP go on; a BIST
-       run in progress is abandoned and reports not done. ``MBIST_STATUS``
-       then reads done as 0, also after a completed run, so the result is
-       read before the reset. An access whose ``reg_ack`` rose before
-       ``rst_n`` was asserted was carried out before the reset, which may
-       undo it.
+       ``msg_first`` is high. The TAP goes on, and a BIST run in progress is
+       abandoned and reports not done. ``MBIST_STATUS`` then reads done as
+       0, also after a completed run, so the result is read before the
+       reset. The register port raises no ``reg_ack`` and takes no new
+       request from the assertion of ``rst_n`` until two ``reg_clk`` cycles
+       after its release. An access whose ``reg_ack`` rose before ``rst_n``
+       was asserted was carried out before the reset, which may undo it.
+       Any other access in progress is carried out again after the release
+       and acknowledged once.
    * - ``reg_rst_n``
      - The register port's handshake returns to idle. ``reg_ack`` is low
        from the first ``reg_clk`` edge after the assertion until the reset

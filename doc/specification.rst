@@ -557,9 +557,13 @@ Register port
 The ``reg_clk`` side holds address, direction and data stable and raises a
 request level; ``clk`` synchronizes it, performs the access, holds the read
 data in a register and raises an acknowledge level, which ``reg_clk``
-synchronizes. Both sides then lower their levels. A core reset in the middle
-drops the acknowledge, so the access is carried out again after the reset,
-which is harmless because every access is idempotent. A key write is
+synchronizes. Both sides then lower their levels. A core reset clears the
+acknowledge level. A copy of ``rst_n`` in ``reg_clk`` (``u_core_sync``), set
+at once and released two ``reg_clk`` edges after ``rst_n``, keeps the
+``reg_clk`` side from taking an acknowledge or starting a request until
+then. An access that the reset interrupts before its ``reg_ack`` is
+therefore carried out again after the release and acknowledged once, which
+is harmless because every access is idempotent. A key write is
 broadcast to the slices as one ``key_valid`` cycle.
 
 TAP and memory BIST
@@ -585,8 +589,11 @@ west end is about 600 um, too long for one cycle behind the slice's clock to
 ``bist_sout``, so a register of the top shifts with the slices between them.
 The chain is therefore 281 bits long, and ``mbist_top`` drops the bit that
 this register holds when shifting starts. The TAP
-captures that register after synchronizing done into ``tck``. Its contents
-are stable from done onwards.
+captures done through a synchronizer in ``tck`` and the result register
+directly. The register has no reset and changes only while a run shifts, so
+a capture that reads done as 1 reads that run's result, also in the two
+``tck`` edges after a core reset has cleared done. Until a run has finished
+since ``trst_n``, the TAP captures zeros in place of the result.
 
 Clocks, resets and modes
 ------------------------
@@ -620,7 +627,8 @@ The clocks are asynchronous to each other in ``func`` and ``mbist``. In
 them together, and lockup latches carry the chains between them.
 
 ``rst_n`` and ``reg_rst_n`` are released through a two-stage synchronizer in
-their own clock, bypassed by ``test_mode``. Every scanned register has a
+their own clock, and ``rst_n`` also through one in ``reg_clk`` for the
+register port, each bypassed by ``test_mode``. Every scanned register has a
 synchronous reset or none. The TAP's state, instruction register and
 ``tdo_en`` are reset asynchronously by ``trst_n`` and are not scanned.
 

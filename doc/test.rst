@@ -858,6 +858,8 @@ Result register
 ~~~~~~~~~~~~~~~
 
 ``MBIST_STATUS`` is listed in shift order: bit 0 leaves ``tdo`` first.
+Until a run has finished since ``trst_n``, bits 280:1 read 0. After a core
+reset they keep the last run's result, with done 0.
 
 .. list-table::
    :header-rows: 1
