@@ -80,4 +80,4 @@ $(TOP_DIR)/routed.png: $(TOP_DIR)/final.def
 
 # supply bumps for the sign-off's drop analysis, from the final M9 straps
 bumps: $(TOP_DIR)/final.def
-	$(PYTHON_EXE) scripts/bumps.py $< -o signoff/amo_top.bumps.toml
+	$(PYTHON_EXE) scripts/bumps.py $< -o signoff/amo_top.bumps.toml --map doc/pins/amo_top_bumps.csv
