@@ -64,6 +64,7 @@ if {$step eq "repair"} {
   # The repair times the nets it does not touch on the extracted SPEF; only
   # nets whose pins change are routed again. Timed on global routes instead,
   # hold read some 5 ps worse, and one near miss took 1,988 hold buffers.
+  cut_pin_band
   global_route -start_incremental
 
   # Case analysis holds test_mode in every mode, and repair passes by the nets
@@ -108,6 +109,7 @@ if {$step eq "repair"} {
   }
 } else {
   # touch-up
+  cut_pin_band
   global_route -start_incremental
 
   # After the repair the final extraction still showed a few pins over the
@@ -195,11 +197,18 @@ if {$step eq "repair"} {
   puts "eco: [llength $over] pins over the slew limit, $in_gap of them with the gap to sign-off"
   set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   set upsized [dict create]
+  set split [dict create]
+  set halve [dict create]
   foreach pin $over {
     set net [get_nets -of_objects [get_pins $pin]]
+    set net_name [get_full_name $net]
     set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0 && [llength [get_ports -quiet -of_objects $net]] == 1} {
+      dict set split $net_name [list $net port]
+      continue
+    }
     if {[llength $driver] != 1} {
-      puts "eco: $pin is over the slew limit on a net driven from a port or without one driver, left to repair"
+      puts "eco: $pin is over the slew limit on a net without one driver, left to repair"
       continue
     }
     set cell [get_cells -of_objects $driver]
@@ -209,19 +218,65 @@ if {$step eq "repair"} {
     }
     set master [get_property $cell ref_name]
     if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavor]} {
-      puts "eco: $pin is over the slew limit behind $master, left to repair"
+      dict set split $net_name [list $net $master]
       continue
     }
     set next [lsearch -exact $sizes $size]
     if {$next < 0 || $next + 2 >= [llength $sizes]} {
-      puts "eco: $pin is over the slew limit behind $master, left to repair"
+      dict set halve $pin [get_full_name $driver]
       continue
     }
     replace_cell $cell [lindex $sizes [expr {$next + 2}]]$flavor
     dict set upsized $name $master
   }
   puts "eco: [dict size $upsized] drivers sized up for slew on the extracted wires"
-  if {[dict size $upsized] == 0 && $hold >= $hold_goal} {
+
+  # A slice's outputs leave it through a BUFx2, and a logic cell can't be
+  # sized up here either. Such a net gets a buffer next to its driver, which
+  # then drives only the short stub to it (14 pins over the limit at
+  # sign-off on run 27's layout with the capacity cut, up to 494 ps). A port
+  # in a channel between slices has no free row before the slices' north
+  # edge, 170 um away, so a buffer can't come nearer: its net is routed again
+  # at twice the width and spacing instead.
+  set block [ord::get_db_block]
+  dict for {net_name entry} $split {
+    lassign $entry net driver
+    if {$driver eq "port"} {
+      if {[$block findNonDefaultRule port_wide] eq "NULL"} {
+        create_ndr -name port_wide -width *2 -spacing *2
+      }
+      assign_ndr -ndr port_wide -net $net_name
+      set wire [[$block findNet $net_name] getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: $net_name from its port routed wide"
+      continue
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -buffer_name slew_split -net_name slew_split
+    puts "eco: $net_name behind $driver split"
+  }
+  puts "eco: [dict size $split] nets split for slew on the extracted wires"
+
+  # A driver that is already the largest buffer has too long a wire: a
+  # buffer halfway along it takes the far pin.
+  proc pin_position {block pin_name} {
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    lassign [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getAvgXY] found x y
+    return [list $x $y]
+  }
+  dict for {pin driver} $halve {
+    lassign [pin_position $block $driver] from_x from_y
+    lassign [pin_position $block $pin] to_x to_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name slew_half -net_name slew_half
+    set new_driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $new_driver]]]
+    $inst setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+    puts "eco: $pin behind $driver gets [$inst getName] halfway"
+  }
+  puts "eco: [dict size $halve] wires halved for slew on the extracted wires"
+  if {[dict size $upsized] == 0 && [dict size $split] == 0 && [dict size $halve] == 0 && $hold >= $hold_goal} {
     puts "eco: nothing to touch up"
     exit
   }

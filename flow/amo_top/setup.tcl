@@ -23,3 +23,23 @@ set extra_layer_rc {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# The read data and operand buses enter u_slice_2 to u_slice_4 through the
+# rows beside their pin edges. Global route filled that band, and in ten
+# placements since the slice's tree was rebuilt, with the clock pin on
+# either edge, the detailed route stalled at 7,000 to 100,000 faults, most
+# of them there (x 400 to 750 um, y 160 to 190 um). With 40% of the band's
+# capacity taken off on M2 to M6 it converged (run 26). Every global route,
+# the ECO's incremental ones included, must take the same cut: the ECO's
+# touch-ups routed without it and left 5,443 to 9,322 faults there (run 27).
+proc cut_pin_band {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slice_box [[$block findInst u_slice_2] getBBox]
+  set pin_edge [expr {double([$slice_box yMax]) / $dbu}]
+  set band [list [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $dbu}] [expr {$pin_edge - 3.6}] \
+    [expr {double([[$block getDieArea] xMax]) / $dbu}] [expr {$pin_edge + 26.4}]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $band -layer $layer -adjustment 0.4
+  }
+}
