@@ -37,6 +37,15 @@ if {$step eq "global"} {
   unset_dont_use {HB*_ASAP7*}
   repair_timing -hold -hold_margin 5
   set_dont_use {HB*_ASAP7*}
+
+  # Every hold cell drives like a x0.67 buffer, and two of them, left far
+  # from the key macro's write data pins, reached 516 ps at sign-off against
+  # 320 (run 28). Their nets get a buffer here, which adds delay on paths
+  # that hold repair has just padded.
+  repair_design -slew_margin 20
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin 5
+  set_dont_use {HB*_ASAP7*}
   detailed_placement
   global_route -end_incremental -guide_file $build_dir/route.guide \
     -congestion_report_file $build_dir/reports/congestion.rpt
