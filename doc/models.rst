@@ -107,10 +107,15 @@ from the values at the start of the cycle.
        stage
    * - merge
      - element and the half-line read from its bank, or no half-line when
-       the element follows one on the same slot and takes its result from
-       the write stage
+       the element takes it from the write stage or the held copy in this
+       cycle
    * - write
-     - element and merged half-line, written into the bank in this cycle
+     - element and merged half-line, stored in this cycle unless the element
+       in the merge stage has taken it
+   * - held copy
+     - the last half-line stored, with its slot and a valid and a dirty bit
+   * - last beats
+     - slots of the last two beats to enter the read buffer
    * - read buffer
      - two beats of read data
    * - RMW result
@@ -118,6 +123,10 @@ from the values at the start of the cycle.
        was free at the staged read, or to be written into its slot
    * - write register
      - result or parked slot read out for the write chain, with its data
+   * - read-out capture
+     - set in the cycle after the read-out of a parked slot, in which the
+       line is captured into the write register and the RMW engine makes no
+       request
    * - read pick, park pick
      - oldest closed slot that waits for no predecessor, and oldest parked
        slot, chosen from the state at the start of the previous cycle
@@ -128,8 +137,11 @@ oldest open slot reaches its close age, which reading slot gets its read
 data, which writing slot gets its write response, and whether each request
 chain takes the slice's request. Every combination is explored.
 
-The model has three line slots, two lines, and words 0 and 1, which are both
-in bank 0. The open limit and the reading limit are two. ``ALU_LANES`` is 8,
+The model has four line slots, two lines, and words 0 and 1, which are both
+in bank 0. The open limit is three and the reading limit two. In earlier
+runs with an open limit of two, at three and at four slots, the RMW engine
+was never held off by an eviction, and the wait of finding 4 needs three
+open entries of one line behind a reading one. ``ALU_LANES`` is 8,
 so the ALU takes one cycle. A free run takes five elements from add 1 to
 word 0 or word 1 of line 0, min 2 to word 0 of line 0 and add 1 to word 0 of
 line 1. The review cases are runs of their own.
@@ -150,32 +162,42 @@ The picks follow the allocation order, which the ghost relation records,
 because elements reach a slice in message order and a slot's oldest element
 is the one that allocated it. The RTL compares tags against the tag of the
 last retire token instead. Both give the same order within one slice, and
-the retire ring is not modelled. A staging write is dropped when the merge
-stage holds an element for the same slot, and the staged read of a result
-that will be parked waits for the merge and write stages to empty. A parked
-slot becomes writing when it is read out, also in the cycle in which the
-write register enters the chain.
+the retire ring is not modelled. The write stage stores its half-line into
+the held copy, and also into the bank in a cycle in which no staging read or
+engine access needs the bank. A dirty copy is written into the bank in the
+next such cycle, or at once when a half-line of another slot replaces it. An
+element on the slot of the merge stage, the write stage or the held copy
+makes no bank read and takes the newest of these. The RMW engine waits while
+the held copy is dirty for its parked slot or the head of the read buffer.
+As in the RTL, these slot numbers are compared even when they name no entry,
+and they are then the highest slot and the slot of the beat before last
+(finding 4). The staged read of a result that will be parked also waits for
+the merge and write stages to empty. A parked slot becomes writing when it
+is read out, also in the cycle in which the write register enters the
+chain.
 
 The pipeline model leaves out the ingress queue, the key check and key
-writes, so an element reaches the key register at most once a cycle with
-no further stall. Bank 1, and a staging write in one bank next to a staging
-read in the other, are not modelled. ``ALU_LANES`` below 8, retire, the
-pending table, RRESP and BRESP errors and reset during traffic are left out.
-The request chains are free to hold the slice's request for any number of
-cycles, so fairness between slices is not checked. With two lines no more
-than two slots can read at once, so the reading limit never stalls here and
-is covered by the message model instead.
+writes, so an element reaches the key register at most once a cycle with no
+further stall. Bank 1 and its held copy are not modelled, so neither is a
+write-back in one bank next to a staging read in the other. ``ALU_LANES``
+below 8, retire, the pending table, RRESP and BRESP errors and reset during
+traffic are left out. The request chains are free to hold the slice's
+request for any number of cycles, so fairness between slices is not checked.
+With two lines no more than two slots can read at once, so the reading limit
+never stalls here and is covered by the message model instead.
 
-The RMW engine is modelled as holding both banks for its whole access. The
-RTL lets a staging read start during an ALU pass on a bank that the engine
-neither uses in that cycle nor reads in a later pass, and it limits a
-slice's own read requests to an allowance of two that refills by one every
-three cycles, and inserts them and its writes only in the waves of the
-chains' frame that its position may take. Neither is in the pipeline model.
-The allowance and the frame only delay issue, which the model's free choice
-of admission to the chains already covers. The staging reads during a
-pass are covered by the testbench and the slice tests of the findings, not
-by this model.
+With one pass, the RMW engine holds the bank in the pass of a parked result,
+and in the pass of any result while another beat waits, as in the RTL. An
+element that makes no bank read leaves the read stage in any pass. In the
+cycle after the read-out of a parked slot, in which the line is captured,
+the engine makes no request. The RTL also limits a slice's own read requests
+to an allowance of two that refills by one every three cycles, and inserts
+them and its writes only in the waves of the chains' frame that its position
+may take. Neither is in the pipeline model. The allowance and the frame only
+delay issue, which the model's free choice of admission to the chains
+already covers. The staging reads in the two passes of four ALU lanes are
+covered by the testbench and the slice tests of the findings, not by this
+model.
 
 Decisions
 ---------
@@ -286,10 +308,23 @@ of live slots, which was allocated first.
      - limits
      - both
      - no more open or reading slots than the limits
-   * - rmw engine waits at most two cycles
+   * - dirty held copy belongs to a slot not yet read by the rmw engine
+     - ownership
+     - pipeline
+     - a dirty held copy is valid, belongs to an open, closed or reading
+       slot, and is not of the slot whose result the RMW engine is writing
+   * - rmw engine waits at most three cycles
      - arbitration
      - pipeline
-     - the bound claimed in the Specification (Bank arbitration)
+     - A request of the RMW engine is refused in at most three cycles in a
+       row. The bound is that of the RTL (finding 4), and the counter that
+       the model keeps can reach four.
+   * - two accesses of the bank in one cycle
+     - arbitration
+     - pipeline
+     - An assertion checks in every cycle that at most one of a write of the
+       held copy or the write stage, an access of the RMW engine and a
+       staging read uses the bank.
    * - no entry passes an older entry of its line
      - order
      - both
@@ -301,6 +336,25 @@ of live slots, which was allocated first.
      - An assertion checks that the RMW engine never reads the staged
        words of a slot that has an element between lookup and staging
        write.
+   * - line read for the rmw engine while its held copy is dirty, parked
+       line read out while its held copy is dirty
+     - order
+     - pipeline
+     - Assertions check that the bank holds the newest half-line when the
+       RMW engine reads the staged words of a slot or reads out a parked
+       slot.
+   * - rmw result parked under a dirty held copy
+     - order
+     - pipeline
+     - An assertion checks that a later write-back of the held copy cannot
+       overwrite a parked result.
+   * - held copy compared with a read buffer entry never written
+     - arbitration
+     - pipeline
+     - An assertion checks that a request of the RMW engine with an empty
+       read buffer and a dirty held copy never meets a buffer entry that no
+       beat has written since reset. The RTL does not reset the slot field
+       of the buffer, so such a compare would be unknown in simulation.
    * - memory equals stream order once a line is idle
      - data
      - both
@@ -322,24 +376,98 @@ state that stutters. The stream is bounded, so a run whose slots wait on each
 other ends in such a state once its elements are used up. Livelock, a cycle
 of distinct states that never drains, is not checked.
 
-Cover properties check that the interesting states are reached: the two
-review situations, two lines live at once, a read held by the reading limit
-(message model), and in the pipeline model a merge forwarded from the write
-stage, an element that makes no bank read because it follows one on the same
-slot, a staging read held off by the RMW engine, the RMW engine held off by
-a staging write, a result sent straight to the write register and one
-parked behind a full write register, an element waiting for a slot, a
-full read buffer, a dropped staging write, a parked slot read out while the
-write register enters the chain, and an older closed slot picked ahead of a
-lower one.
+Cover properties check that the interesting states are reached. In the
+message model they are the two review situations, two lines live at once
+and a read held by the reading limit. The pipeline model's covers are
+listed below with the number of states that reached each in the run of Run
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cover
+     - States
+   * - second add allocates behind a reading entry
+     - 30
+   * - second add closed while the first is outstanding
+     - 6
+   * - add and min entries open together
+     - 8
+   * - min entry closed behind a writing add entry
+     - 2
+   * - merge forwarded from the write stage
+     - 234,950
+   * - merge forwarded from the held copy
+     - 368,709
+   * - element forwarded without a bank read
+     - 211,889
+   * - element takes the half-line stored in the same cycle
+     - 220,117
+   * - element forwarded from the held copy during a pass
+     - 9,968
+   * - staging read held off by the rmw engine
+     - 835,599
+   * - rmw engine held off by an eviction
+     - 12,898
+   * - rmw engine held off by a held copy of a slot that it does not take
+     - 43,996
+   * - rmw engine waits two cycles
+     - 91,133
+   * - rmw engine waits three cycles
+     - 10,617
+   * - half-line carried by the next element
+     - 234,950
+   * - held copy left dirty
+     - 219,788
+   * - dirty held copy written in a quiet cycle
+     - 82,394
+   * - held copy written over by the rmw engine
+     - 949,274
+   * - slot allocated again while the held copy names it
+     - 302,651
+   * - element takes a held copy of an earlier allocation
+     - 89,914
+   * - element takes a held copy written over by the rmw engine
+     - 15,550
+   * - parked line read out as the write register leaves
+     - 238,930
+   * - older closed entry picked ahead of a lower slot
+     - 40,663
+   * - rmw result sent straight to the write register
+     - 1,730,798
+   * - rmw result parked behind a full write register
+     - 360,164
+   * - element waits for a slot
+     - 278,821
+   * - read buffer full
+     - 96
+
+At this size the read buffer fills only because the flush on a stale slot
+number (finding 4) holds off the engine. With the flush qualified by the
+valid bits it never fills.
+
+The flush for a dirty held copy of the slot that the engine is about to
+read is not covered, and the model has no cover for it. The slot's first
+request comes at least eight cycles after its last staging write, because
+the slot closes, is picked, issues its read and waits for the read latency.
+The copy stays dirty only if each cycle in between is taken by an engine
+access or a staging read of another slot, and each such read evicts the
+copy two cycles later. Engine accesses alone would need beats of other
+lines and parked results on further lines, which two reading slots and two
+lines cannot supply, so the case is out of reach at this size. It is not
+unreachable in the RTL, whose 16 reading slots can keep the engine busy
+that long. The three assertions on a dirty held copy of the line that the
+engine reads therefore never see that case (Seeded faults). Whether the
+testbench reaches it has not been checked.
 
 Findings
 --------
 
-The three findings below are counterexamples to a literal reading of the
+Findings 1 to 3 are counterexamples to a literal reading of the
 Specification. The committed models take the reading in Decisions, under
 which every check passes. The testbench cases that reproduce them are in
-Model counterexamples.
+Model counterexamples. Finding 4 is a bound of the RTL that is looser than
+the Specification states, and the model checks the RTL's bound.
 
 1. Predecessor slot reused
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,6 +524,44 @@ accesses for a line whose data returned just before.
 
 The models count an element as in the staging loop from the cycle of its
 hazard lookup until its staging write. The Specification should say so.
+
+4. RMW engine waits three cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Specification (Bank arbitration) bounds the engine's wait for a grant at
+two cycles, one for each staging write that can evict a dirty held copy
+after the engine has started to ask. In the RTL the flush compares the
+dirty held copies with ``park_slot`` and ``head_slot`` without their valid
+bits, ``park_ready`` and the read buffer's valid bit. With nothing parked,
+``park_slot`` is the highest slot (63 in the RTL), and the head of an empty
+read buffer is the entry that the next beat overwrites, which holds the
+beat before last. A dirty held copy of an open slot with such a number
+holds off the grant for one more cycle after the two evictions.
+
+The checker found a wait of three cycles at 190,148 states, with the chains
+never holding, on one line and four slots:
+
+#. Slot 0 takes add 1 on words 0 and 1, closes and issues its read.
+#. Add 1, min 2 and add 1 on word 0 allocate slots 1, 2 and 3, each
+   behind the one before. Slot 1's staging write falls in the cycle of slot
+   2's bank read, so its held copy stays dirty.
+#. Slot 0's beat enters the read buffer. In the next cycle the engine asks
+   for its staged read and waits while the write stage stores slot 2, which
+   evicts slot 1's copy, then slot 3, which evicts slot 2's.
+#. In the third cycle the stages are empty, nothing is parked, and the
+   dirty copy of slot 3 matches the park pick, which reads as slot 3. The
+   copy is drained and the engine is granted a cycle later.
+
+No data check fails, and the cost is one cycle of the engine. The RTL is
+kept as it is. The model compares the same slot numbers, and its invariant
+states three cycles. The full run of Run figures reaches three (cover
+"rmw engine waits three cycles") and never four. Runs with the flush
+qualified by the valid bits, and with only the idle park value left out,
+each found no wait of three cycles in 16,815,993 states, so the idle park
+value is the cause. Three cycles is the bound to state in the
+Specification. A testbench case for the RTL, in which slots 61 to 63 are
+allocated behind a reading slot so that slot 63 matches the idle park
+value, has not been run.
 
 Reading limit
 ~~~~~~~~~~~~~
@@ -502,10 +668,21 @@ in case 2) the run reports 21 failures and exits non-zero.
 Seeded faults
 -------------
 
-Every check was seen to fail. Each model was run once with a rule broken
-on purpose, and with the checks that would have fired first taken out where
-a later check was to be shown. These edits are not committed. States is the
-count at which the checker stopped.
+Each model was run once with a rule broken on purpose, and with the checks
+that would have fired first taken out where a later check was to be shown.
+These edits are not committed. States is the count at which the checker
+stopped, which varies a little from run to run on four threads. The message
+model has not changed since its rows were measured. The pipeline model's
+rows were measured on the committed model, with four slots and an open
+limit of three.
+
+Every check was seen to fail except the assertions on a dirty held copy of
+the line that the RMW engine reads (line read for the rmw engine while its
+held copy is dirty, parked line read out while its held copy is dirty, rmw
+result parked under a dirty held copy). They guard the case that is out of
+reach at this size (Invariants), so none of them was seen to fire, and with
+the flush taken out no invariant or assertion fails over the full state
+space.
 
 .. list-table:: Message model
    :header-rows: 1
@@ -574,74 +751,92 @@ count at which the checker stopped.
    * - Change
      - First check to fail
      - States
-   * - predecessor tested by slot state (finding 1), predecessor invariant
-       taken out
-     - deadlock
-     - 5,286
-   * - no bypass for a predecessor freed during lookup (finding 2)
-     - predecessor is the next older entry of the line
-     - 474
-   * - as above, that invariant taken out
-     - deadlock
-     - 600
-   * - close allowed in the cycle of a merge (finding 3)
-     - staging elements belong to open slots of their operation
-     - 216
-   * - as above, that invariant taken out
-     - line read for the rmw engine while it is staging
-     - 8,518
-   * - as above, that assertion taken out
-     - memory equals stream order once a line is idle
-     - 127,965
-   * - only the read, merge and write stages counted in the staging loop
-       (finding 3), ownership invariant taken out
-     - line read for the rmw engine while it is staging
-     - 17,426
-   * - close ignores the staging loop
-     - staging elements belong to open slots of their operation
-     - 28
-   * - duplicate read data accepted
-     - buffer, rmw and write register hold their own slots
-     - 313
-   * - open limit ignored
-     - open and reading limits
-     - 335
-   * - staging read given priority over a waiting RMW engine
-     - rmw engine waits at most two cycles
-     - 17,263
-   * - predecessor wait dropped
-     - assertion at read issue
-     - 172
-   * - as above, assertion taken out
-     - no entry passes an older entry of its line
-     - 166
-   * - as above, tail and order invariants taken out
-     - memory equals stream order once a line is idle
-     - 936
-   * - as above, data invariant taken out
-     - add then min reaches 7
-     - 1,524
-   * - as above, that check taken out
-     - review case reaches 18
-     - 1,383
-   * - merge leaves the mask bit clear
-     - memory equals stream order once a line is idle
-     - 801
+   * - held copy forwarded in the cycle in which the write stage stores
+     - read of an undefined value in the merge stage
+     - 1,712
+   * - held copy or write stage taken ahead of the merge stage
+     - read of an undefined value in the merge stage
+     - 34,310
    * - no forwarding from the write stage
      - read of an undefined value in the merge stage
-     - 79
-   * - bank read skipped behind an element on another slot
-     - read of an undefined value in the merge stage
-     - 1,581
+     - 42
+   * - staging write stored in the bank in a cycle that is not quiet
+     - two accesses of the bank in one cycle
+     - 141
+   * - staging read not held off by an eviction
+     - two accesses of the bank in one cycle
+     - 824
+   * - grant not held off by an eviction
+     - two accesses of the bank in one cycle
+     - 49,894
+   * - staging read given priority over a waiting RMW engine
+     - two accesses of the bank in one cycle
+     - 427
+   * - flush also on a clean held copy
+     - rmw engine waits at most three cycles
+     - 666
+   * - slot of the beat before last not recorded
+     - held copy compared with a read buffer entry never written
+     - 966,464
+   * - close ignores the staging loop
+     - staging elements belong to open slots of their operation
+     - 37
+   * - close allowed in the cycle of a merge (finding 3)
+     - staging elements belong to open slots of their operation
+     - 49
+   * - as above, that invariant taken out
+     - line read for the rmw engine while it is staging
+     - 2,038,018
+   * - as above, that assertion taken out
+     - dirty held copy belongs to a slot not yet read by the rmw engine
+     - 1,577,026
+   * - no bypass for a predecessor freed during lookup (finding 2)
+     - predecessor is the next older entry of the line
+     - 631
+   * - old tail keeps its flag when a slot is allocated behind it
+     - one tail per live line
+     - 37
+   * - park pick may name the slot just read out
+     - picks hold entries in their state
+     - 3,725
+   * - open limit ignored
+     - open and reading limits
+     - 715
+   * - duplicate read data accepted
+     - buffer, rmw and write register hold their own slots
+     - 568
+   * - predecessor wait dropped
+     - assertion at read issue
+     - 225
+   * - as above, assertion taken out
+     - no entry passes an older entry of its line
+     - 486
+   * - as above, tail and order invariants taken out
+     - memory equals stream order once a line is idle
+     - 1,885
+   * - as above, data invariant taken out
+     - add then min reaches 7
+     - 1,374
+   * - as above, that check taken out
+     - review case reaches 18
+     - 1,475
+   * - merge leaves the mask bit clear
+     - memory equals stream order once a line is idle
+     - 856
    * - result sent to the write register while it is full
      - read of an undefined value at the write response
-     - 1,935
-   * - release on write response dropped, predecessor invariant taken out
+     - 2,582
+   * - release on write response dropped, predecessor invariant taken
+       out
      - deadlock
-     - 548
+     - 790
+   * - flush taken out
+     - none, only the covers of the stale flush, the wait of three cycles
+       and the full read buffer are missed
+     - 16,815,993, all
 
-To turn the findings into testbench timing, the pipeline model was also
-run with ``CLOSE_AGE`` fixed at 16, with the chains never holding, and with
+To turn the findings into testbench timing, the pipeline model with three
+slots and an open limit of two, before the held copies, was also run with ``CLOSE_AGE`` fixed at 16, with the chains never holding, and with
 no close forced by a waiting element, which the open limit of two would
 cause far more often than the real limit of 16. Finding 1 was found again
 at 153,632 states, finding 2 at 1,225, the merge in the closing cycle at
@@ -652,9 +847,10 @@ it holds) made the message model fail after its full 6,328,971 states.
 Run figures
 -----------
 
-Each checker ran on four threads of the shared build machine. The figures
-are from ``make -C murphi model``, with peak memory from a second run of the
-same checker.
+Each checker ran on four threads of the shared build machine, which other
+jobs were also using. The figures are from ``make -C murphi model`` in a
+clean build folder. The message model's peak memory is from an earlier run
+of the same checker.
 
 .. list-table::
    :header-rows: 1
@@ -667,18 +863,15 @@ same checker.
    * - message
      - 6,328,971
      - 15,209,946
-     - 51 s
+     - 50 s
      - 0.6 GB
    * - pipeline
-     - 5,249,796
-     - 16,841,550
-     - 206 s
-     - not measured
+     - 16,769,990
+     - 53,191,530
+     - 859 s
+     - 1.7 GB
 
 Both checkers report no error, and every cover property is reached. The
-pipeline model was checked again after the staging bypass and the direct
-load of the write register were added, and the message model, which
-neither changes, gave the same count of states. The pipeline figures are
-from the model with the dropped staging write, the ordered picks and the
-read-out in the cycle of the write. Its peak memory was not measured
-again.
+whole target, with generation and compilation of both checkers, took 15 min
+42 s. A separate run of the same pipeline checker, for finding 4, gave the
+same counts in 877 s.

@@ -402,7 +402,11 @@ write register, and the read-out of a parked slot, use the banks in the grant
 cycle alone. A result that will be parked writes them in its passes, so its
 grant also needs the merge and write stages empty.
 While the engine is waiting no element leaves the read stage, not even one
-that makes no bank read, so it waits at most two cycles.
+that makes no bank read, so it waits at most three cycles. Two of them come
+from staging writes already past the read stage that replace dirty held
+copies. The third comes when a dirty held copy names the slot that the idle
+park pick or the head of an empty read buffer shows, because the grant
+compares those slots without their valid bits.
 
 While the engine is busy, an element that makes no bank read may leave the
 read stage in any pass. An element that reads its bank may leave if the bank

@@ -1,9 +1,9 @@
 -- sizes
 const
-  SLOTS: 3;
+  SLOTS: 4;
   LINES: 2;
   WORDS: 2;
-  OPEN_MAX: 2;
+  OPEN_MAX: 3;
   READ_MAX: 2;
   BUFFER_DEPTH: 2;
   FREE_ELEMENTS: 5;
@@ -34,6 +34,7 @@ type
   op_t: enum { ADD, MIN };
   state_t: enum { FREE, OPEN, CLOSED, READING, PARKED, WRITING };
   rmw_access_t: enum { NONE, RESULT_WRITE, STAGED_READ, WRITE_OUT };
+  source_t: enum { BANK, FROM_WRITE, FROM_HELD };
 
   -- scenario 0 is a free stream, 1 and 2 are the review cases
   scenario_t: 0..2;
@@ -56,7 +57,20 @@ type
     op: op_t;
     operand: value_t;
     first: boolean;
+    source: source_t;
     half: line_data_t;
+  end;
+
+  -- overwritten and reused are ghosts, set when the rmw engine writes the
+  -- bank of the held slot or the held slot is freed. the half-line is then
+  -- left undefined, so a use of the stale copy is reported
+  held_r: record
+    valid: boolean;
+    dirty: boolean;
+    slot: slot_t;
+    half: line_data_t;
+    overwritten: boolean;
+    reused: boolean;
   end;
 
   slot_r: record
@@ -98,10 +112,16 @@ type
     lookup: stage_r;
     merge: stage_r;
     write: stage_r;
+    held: held_r;
     buffer: array [buffer_t] of buffer_entry_r;
     buffered: fill_t;
+    beat_last: slot_or_none_t;
+    beat_before: slot_or_none_t;
     rmw: rmw_r;
-    rmw_wait: 0..3;
+    -- one above the bound, so that a longer wait fails the invariant and
+    -- not the range check
+    rmw_wait: 0..4;
+    capture: boolean;
     write_register: write_register_r;
     read_pick: slot_or_none_t;
     park_pick: slot_or_none_t;
@@ -250,38 +270,139 @@ end;
 -- rmw engine accesses in order of priority
 -- a parked line is read out ahead of a new line's staged read, also in the
 -- cycle in which the write register enters the write chain, so that read
--- data cannot keep a parked slot waiting
+-- data cannot keep a parked slot waiting. the engine asks for nothing in the
+-- cycle after a read-out, in which it captures the line
 function rmw_access(write_admitted: boolean): rmw_access_t;
 begin
   if now.rmw.busy then return RESULT_WRITE; end;
+  if now.capture then return NONE; end;
   if (!now.write_register.valid | write_admitted) & now.park_pick != SLOTS then return WRITE_OUT; end;
   if now.buffered > 0 then return STAGED_READ; end;
   return NONE;
 end;
 
--- a staging write whose half-line the next element takes in the merge stage
--- is dropped, because that element writes it back a cycle later
-function supersedes(): boolean;
+-- the result write follows its grant without asking again
+function engine_request(write_admitted: boolean): boolean;
+var access: rmw_access_t;
 begin
-  return now.write.valid & now.merge.valid & now.merge.slot = now.write.slot;
+  access := rmw_access(write_admitted);
+  return access = STAGED_READ | access = WRITE_OUT;
+end;
+
+-- with nothing parked the park pick is the highest slot, and the head of an
+-- empty read buffer is the entry that the next beat overwrites, which holds
+-- the beat before last. the engine compares both with the held copy all the
+-- same
+function park_slot(): slot_t;
+begin
+  if now.park_pick != SLOTS then return now.park_pick; end;
+  return SLOTS - 1;
+end;
+
+function head_slot(): slot_or_none_t;
+begin
+  if now.buffered > 0 then return now.buffer[0].slot; end;
+  return now.beat_before;
+end;
+
+-- staging write
+-- a half-line that the next element took from the write stage is stored
+-- with that element a cycle later
+function carried(): boolean;
+begin
+  return now.write.valid & now.merge.valid & now.merge.source = FROM_WRITE;
 end;
 
 function stores(): boolean;
 begin
-  return now.write.valid & !supersedes();
+  return now.write.valid & !carried();
 end;
 
--- an element on the slot of the element just ahead of it reads no bank, and
--- takes that element's result from the write stage in the next cycle
-function forwards(): boolean;
+function evicts(): boolean;
+begin
+  return stores() & now.held.dirty & now.held.slot != now.write.slot;
+end;
+
+function flushes(): boolean;
+begin
+  return now.held.dirty & (now.held.slot = park_slot() | now.held.slot = head_slot());
+end;
+
+function engine_reads_held(): boolean;
+begin
+  switch rmw_access(false)
+    case WRITE_OUT: return now.held.slot = now.park_pick;
+    case STAGED_READ: return now.held.slot = now.buffer[0].slot;
+    else return false;
+  end;
+end;
+
+function granted(write_admitted: boolean): boolean;
+begin
+  return engine_request(write_admitted) & !evicts() & !flushes() &
+         !(rmw_access(write_admitted) = STAGED_READ & now.write_register.valid &
+           (now.merge.valid | now.write.valid));
+end;
+
+-- the bank is kept over the pass of a parked result, and of any result
+-- while another beat waits
+function engine_holds(): boolean;
+begin
+  return now.rmw.busy & (!now.rmw.direct | now.buffered > 0);
+end;
+
+-- forwarding, newest first
+function after_merge(): boolean;
 begin
   return now.lookup.valid & now.merge.valid & now.merge.slot = now.lookup.slot;
 end;
 
+function after_write(): boolean;
+begin
+  return now.lookup.valid & stores() & now.write.slot = now.lookup.slot;
+end;
+
+function from_held(): boolean;
+begin
+  return now.lookup.valid & now.held.valid & now.held.slot = now.lookup.slot & !stores();
+end;
+
+function forwards(): boolean;
+begin
+  return after_merge() | after_write() | from_held();
+end;
+
+function enters_read(write_admitted: boolean): boolean;
+begin
+  return now.lookup.valid & !engine_request(write_admitted) &
+         (forwards() | (!engine_holds() & !evicts()));
+end;
+
+function fetches(write_admitted: boolean): boolean;
+begin
+  return enters_read(write_admitted) & !forwards();
+end;
+
+-- a cycle in which the held copy may go to the bank
+function quiet(write_admitted: boolean): boolean;
+begin
+  return !(now.lookup.valid & !forwards() & !engine_request(write_admitted)) &
+         !granted(write_admitted) & !engine_holds();
+end;
+
+function stores_direct(write_admitted: boolean): boolean;
+begin
+  return stores() & !evicts() & quiet(write_admitted);
+end;
+
+function drains(write_admitted: boolean): boolean;
+begin
+  return !stores() & now.held.dirty & quiet(write_admitted);
+end;
+
 function lookup_advances(write_admitted: boolean): boolean;
 begin
-  return !now.lookup.valid |
-         (!stores() | forwards()) & rmw_access(write_admitted) = NONE;
+  return !now.lookup.valid | enters_read(write_admitted);
 end;
 
 function merges(): boolean;
@@ -333,6 +454,7 @@ begin
   undefine st.op;
   undefine st.operand;
   undefine st.first;
+  undefine st.source;
   undefine st.half;
 end;
 
@@ -349,6 +471,10 @@ begin
   undefine n.slot[s].returned;
   undefine n.slot[s].sent;
   undefine n.bank[s];
+  if n.held.valid & n.held.slot = s then
+    undefine n.held.half;
+    n.held.reused := true;
+  end;
   for t: slot_t do
     n.older[s][t] := false;
     n.older[t][s] := false;
@@ -357,6 +483,12 @@ end;
 
 procedure restart();
 begin
+  now.held.valid := false;
+  now.held.dirty := false;
+  undefine now.held.slot;
+  undefine now.held.half;
+  now.held.overwritten := false;
+  now.held.reused := false;
   for s: slot_t do clear_slot(now, s); end;
   now.key.valid := false;
   undefine now.key.line;
@@ -368,9 +500,12 @@ begin
   clear_stage(now.write);
   undefine now.buffer;
   now.buffered := 0;
+  now.beat_last := SLOTS;
+  now.beat_before := SLOTS;
   now.rmw.busy := false;
   now.rmw.direct := false;
   now.rmw_wait := 0;
+  now.capture := false;
   undefine now.rmw.slot;
   undefine now.rmw.result;
   now.write_register.valid := false;
@@ -398,9 +533,9 @@ procedure cycle(code: code_t; aged: boolean; returned: slot_or_none_t;
 var
   n: slice_r;
   access: rmw_access_t;
-  granted: boolean;
-  enters_read: boolean;
+  grant: boolean;
   half: line_data_t;
+  users: 0..3;
   t: slot_or_none_t;
   a: slot_or_none_t;
   c: slot_or_none_t;
@@ -412,29 +547,48 @@ begin
   parked_out := SLOTS;
 
   -- bank arbitration
-  -- a result that will be parked writes the banks in its passes, so its
-  -- staged read also waits for the merge and write stages to empty
   access := rmw_access(write_admitted);
-  granted := access != NONE & !stores() &
-             !(access = STAGED_READ & now.write_register.valid & (now.merge.valid | now.write.valid));
-  enters_read := now.lookup.valid & (!stores() | forwards()) & access = NONE;
-  if access != NONE & !granted then
+  grant := granted(write_admitted);
+  n.capture := grant & access = WRITE_OUT;
+  if engine_request(write_admitted) & !grant then
     n.rmw_wait := now.rmw_wait + 1;
   else
     n.rmw_wait := 0;
   end;
+  assert !(engine_request(write_admitted) & now.held.dirty & now.buffered = 0 &
+           now.beat_before = SLOTS)
+    "held copy compared with a read buffer entry never written";
 
-  -- staging write
-  if stores() then
+  users := 0;
+  if evicts() | stores_direct(write_admitted) | drains(write_admitted) then users := users + 1; end;
+  if grant | now.rmw.busy & !now.rmw.direct then users := users + 1; end;
+  if fetches(write_admitted) then users := users + 1; end;
+  assert users <= 1 "two accesses of the bank in one cycle";
+
+  -- held copy and staging write
+  if evicts() | drains(write_admitted) then
+    n.bank[now.held.slot] := now.held.half;
+  end;
+  if stores_direct(write_admitted) then
     n.bank[now.write.slot] := now.write.half;
   end;
+  if stores() then
+    n.held.valid := true;
+    n.held.dirty := !stores_direct(write_admitted);
+    n.held.slot := now.write.slot;
+    n.held.half := now.write.half;
+    n.held.overwritten := false;
+    n.held.reused := false;
+  elsif drains(write_admitted) then
+    n.held.dirty := false;
+  end;
 
-  -- staging merge, forwarded from the write stage for the same slot
+  -- staging merge
   if now.merge.valid then
-    if now.write.valid & now.write.slot = now.merge.slot then
-      half := now.write.half;
-    else
-      half := now.merge.half;
+    switch now.merge.source
+      case FROM_WRITE: half := now.write.half;
+      case FROM_HELD: half := now.held.half;
+      else half := now.merge.half;
     end;
     if now.merge.first then
       half[now.merge.word] := now.merge.operand;
@@ -442,17 +596,22 @@ begin
       half[now.merge.word] := apply(now.merge.op, half[now.merge.word], now.merge.operand);
     end;
     n.write := now.merge;
+    undefine n.write.source;
     n.write.half := half;
   else
     clear_stage(n.write);
   end;
 
   -- staging read
-  if enters_read then
+  if enters_read(write_admitted) then
     n.merge := now.lookup;
-    if forwards() then
-      undefine n.merge.half;
+    undefine n.merge.half;
+    if after_merge() then
+      n.merge.source := FROM_WRITE;
+    elsif after_write() | from_held() then
+      n.merge.source := FROM_HELD;
     else
+      n.merge.source := BANK;
       n.merge.half := now.bank[now.lookup.slot];
     end;
     clear_stage(n.lookup);
@@ -469,29 +628,37 @@ begin
   end;
 
   -- rmw engine
-  if granted then
+  if now.rmw.busy then
+    -- a result whose write register was free at the staged read goes there
+    -- and is written, the others are parked in the banks
+    if now.rmw.direct then
+      n.write_register.valid := true;
+      n.write_register.slot := now.rmw.slot;
+      n.write_register.data := now.rmw.result;
+      n.slot[now.rmw.slot].state := WRITING;
+    else
+      assert !(now.held.dirty & now.held.slot = now.rmw.slot)
+        "rmw result parked under a dirty held copy";
+      n.bank[now.rmw.slot] := now.rmw.result;
+      n.slot[now.rmw.slot].state := PARKED;
+      if !stores() & now.held.valid & now.held.slot = now.rmw.slot then
+        undefine n.held.half;
+        n.held.overwritten := true;
+      end;
+    end;
+    n.rmw.direct := false;
+    undefine n.slot[now.rmw.slot].countdown;
+    undefine n.slot[now.rmw.slot].returned;
+    n.rmw.busy := false;
+    undefine n.rmw.slot;
+    undefine n.rmw.result;
+  elsif grant then
     switch access
-      case RESULT_WRITE:
-        -- a result whose write register was free at the staged read goes
-        -- there and is written, the others are parked in the banks
-        if now.rmw.direct then
-          n.write_register.valid := true;
-          n.write_register.slot := now.rmw.slot;
-          n.write_register.data := now.rmw.result;
-          n.slot[now.rmw.slot].state := WRITING;
-        else
-          n.bank[now.rmw.slot] := now.rmw.result;
-          n.slot[now.rmw.slot].state := PARKED;
-        end;
-        n.rmw.direct := false;
-        undefine n.slot[now.rmw.slot].countdown;
-        undefine n.slot[now.rmw.slot].returned;
-        n.rmw.busy := false;
-        undefine n.rmw.slot;
-        undefine n.rmw.result;
       case STAGED_READ:
         h := now.buffer[0].slot;
         assert !in_staging(h) "line read for the rmw engine while it is staging";
+        assert !(now.held.dirty & now.held.slot = h)
+          "line read for the rmw engine while its held copy is dirty";
         n.rmw.busy := true;
         n.rmw.direct := !now.write_register.valid;
         n.rmw.slot := h;
@@ -509,6 +676,8 @@ begin
         n.buffered := now.buffered - 1;
       case WRITE_OUT:
         -- the slot is writing from here on, so no later pick takes it again
+        assert !(now.held.dirty & now.held.slot = now.park_pick)
+          "parked line read out while its held copy is dirty";
         parked_out := now.park_pick;
         n.write_register.valid := true;
         n.write_register.slot := now.park_pick;
@@ -528,6 +697,8 @@ begin
     n.buffer[n.buffered].data := now.memory[now.slot[returned].line];
     n.buffered := n.buffered + 1;
     n.slot[returned].returned := true;
+    n.beat_before := now.beat_last;
+    n.beat_last := returned;
   end;
 
   -- write response frees the slot and releases its successor
@@ -648,7 +819,8 @@ ruleset code: code_t; aged: boolean; returned: slot_or_none_t;
     (returned != SLOTS ->
       (now.slot[returned].state = READING & !now.slot[returned].returned &
        now.slot[returned].countdown = 0 &
-       now.buffered - (rmw_access(write_admitted) = STAGED_READ & !stores() ? 1 : 0) < BUFFER_DEPTH)) &
+       now.buffered - (rmw_access(write_admitted) = STAGED_READ & granted(write_admitted) ? 1 : 0)
+         < BUFFER_DEPTH)) &
     (!read_admitted -> read_candidate() != SLOTS) &
     (aged -> (closable(write_admitted) != SLOTS & !waiting())) &
     arrival_allowed(code, write_admitted) &
@@ -701,8 +873,15 @@ invariant "picks hold entries in their state"
   (now.read_pick != SLOTS -> (now.slot[now.read_pick].state = CLOSED & !now.slot[now.read_pick].waits)) &
   (now.park_pick != SLOTS -> now.slot[now.park_pick].state = PARKED);
 
-invariant "rmw engine waits at most two cycles"
-  now.rmw_wait <= 2;
+invariant "dirty held copy belongs to a slot not yet read by the rmw engine"
+  now.held.dirty ->
+    (now.held.valid &
+     (now.slot[now.held.slot].state = OPEN | now.slot[now.held.slot].state = CLOSED |
+      now.slot[now.held.slot].state = READING) &
+     !(now.rmw.busy & now.rmw.slot = now.held.slot));
+
+invariant "rmw engine waits at most three cycles"
+  now.rmw_wait <= 3;
 
 invariant "open and reading limits"
   count_in(OPEN) <= OPEN_MAX & count_in(READING) <= READ_MAX;
@@ -752,19 +931,55 @@ cover "min entry closed behind a writing add entry"
   end end;
 
 cover "merge forwarded from the write stage"
-  now.merge.valid & now.write.valid & now.merge.slot = now.write.slot;
+  now.merge.valid & now.merge.source = FROM_WRITE;
+
+cover "merge forwarded from the held copy"
+  now.merge.valid & now.merge.source = FROM_HELD;
 
 cover "element forwarded without a bank read"
-  forwards() & now.write.valid & rmw_access(false) = NONE;
+  after_merge() & !engine_request(false);
+
+cover "element takes the half-line stored in the same cycle"
+  after_write() & !engine_request(false);
+
+cover "element forwarded from the held copy during a pass"
+  from_held() & now.rmw.busy & !now.rmw.direct;
 
 cover "staging read held off by the rmw engine"
   now.lookup.valid & !now.write.valid & rmw_access(false) != NONE;
 
-cover "rmw engine held off by a staging write"
-  stores() & rmw_access(false) != NONE;
+cover "rmw engine held off by an eviction"
+  evicts() & engine_request(false);
 
-cover "superseded staging write dropped"
-  supersedes();
+cover "rmw engine held off by a held copy of a slot that it does not take"
+  flushes() & engine_request(false) & !engine_reads_held();
+
+cover "rmw engine waits two cycles"
+  now.rmw_wait = 2;
+
+cover "rmw engine waits three cycles"
+  now.rmw_wait = 3;
+
+cover "half-line carried by the next element"
+  carried();
+
+cover "held copy left dirty"
+  now.held.dirty & now.write.valid;
+
+cover "dirty held copy written in a quiet cycle"
+  drains(false) & now.lookup.valid;
+
+cover "held copy written over by the rmw engine"
+  now.held.valid & now.held.overwritten;
+
+cover "slot allocated again while the held copy names it"
+  now.held.valid & now.held.reused & now.slot[now.held.slot].state = OPEN;
+
+cover "element takes a held copy of an earlier allocation"
+  now.merge.valid & now.merge.source = FROM_HELD & now.held.reused;
+
+cover "element takes a held copy written over by the rmw engine"
+  now.merge.valid & now.merge.source = FROM_HELD & now.held.overwritten;
 
 cover "parked line read out as the write register leaves"
   now.write_register.valid & now.park_pick != SLOTS;
