@@ -65,6 +65,17 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "outside resets, asserted asynchronously and released through reset_sync in their own clock. rst_n is also released through a reset_sync in reg_clk (u_regs.u_core_sync), which holds back the register port's acknowledge and its next request during a core reset"
 
+# In shift test_mode bypasses the register port's copy of the core reset,
+# so rst_n, a tester input on clk, reaches the reg_clk registers of the
+# port through plain muxes; the tester drives clk and reg_clk in phase and
+# the SDC times the two together there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_regs.u_core_sync.stage", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we", "u_regs.reg_ack", "u_regs.reg_rdata", "u_regs.req_level"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses u_regs.u_core_sync, and rst_n, a tester input timed on clk, reaches the register port's reg_clk registers through the bypass; the tester drives clk and reg_clk in phase and the SDC times them together in this mode"
+
 # handshakes
 [[crossing]]
 scheme = "synchroniser"
