@@ -148,14 +148,14 @@ slice, to ``scan_out[8s+k]``. The Floorplan chapter (section Scan) gives how
 the chains are ordered and stitched. Since the clock stage stitches them
 again in the order of the clock tree's leaves, a chain's flops follow the
 tree and not their place, and the shift order of a chain changes with every
-new tree. The 64 chains hold 114,568 flops: the
-10,872 of the top and the 12,962 of each slice. The top leaves off the
-chains the 298 registers on ``tck``, the first stage of each of its three
+new tree. The 64 chains hold 118,888 flops: the
+10,872 of the top and the 13,502 of each slice. The top leaves off the
+chains the 299 registers on ``tck``, the first stage of each of its three
 synchronizers in ``clk`` and ``reg_clk`` (``u_mbist.u_request_sync``,
-``u_regs.u_req_sync``, ``u_regs.u_ack_sync``) and the four stages of the
+``u_regs.u_req_sync``, ``u_regs.u_ack_sync``) and the six stages of the
 reset synchronizers, which reset asynchronously.
 
-The table is traced through the final netlists of run 27 and compared
+The table is traced through the final netlists of run 28 and compared
 with the chain records that the flow wrote at the clock stage. Clocks are listed in shift order, and so are the places of the
 lockup latches. After a new route, ``python3 scripts/chain_table.py
 --update doc/test.rst`` writes it again, and ``--check doc/test.rst`` fails
@@ -176,576 +176,576 @@ if it no longer matches the netlists.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_0`` 0 (1,621)
+     - ``u_slice_0`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_0`` 1 (1,621)
+     - ``u_slice_0`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_0`` 2 (1,621)
+     - ``u_slice_0`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_0`` 3 (1,622)
+     - ``u_slice_0`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_0`` 4 (1,621)
+     - ``u_slice_0`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_0`` 5 (1,621)
+     - ``u_slice_0`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_0`` 6 (1,621)
+     - ``u_slice_0`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_0`` 7 (1,622)
+     - ``u_slice_0`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_1`` 0 (1,621)
+     - ``u_slice_1`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_1`` 1 (1,621)
+     - ``u_slice_1`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_1`` 2 (1,621)
+     - ``u_slice_1`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_1`` 3 (1,622)
+     - ``u_slice_1`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_1`` 4 (1,621)
+     - ``u_slice_1`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_1`` 5 (1,621)
+     - ``u_slice_1`` 5 (1,688)
      - ``clk``, ``reg_clk``, ``clk``
      - 2: clk to reg_clk, slice entry
-     - yes
+     - no
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_1`` 6 (1,621)
+     - ``u_slice_1`` 6 (1,688)
      - ``clk``, ``reg_clk``, ``clk``
      - 2: clk to reg_clk, slice entry
-     - yes
+     - no
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_1`` 7 (1,622)
+     - ``u_slice_1`` 7 (1,688)
      - ``clk``, ``reg_clk``, ``clk``
      - 2: clk to reg_clk, slice entry
      - no
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_2`` 0 (1,621)
+     - ``u_slice_2`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_2`` 1 (1,621)
+     - ``u_slice_2`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_2`` 2 (1,621)
+     - ``u_slice_2`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 19
      - ``scan_in[19]``
      - ``scan_out[19]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_2`` 3 (1,622)
+     - ``u_slice_2`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 20
      - ``scan_in[20]``
      - ``scan_out[20]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_2`` 4 (1,621)
+     - ``u_slice_2`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 21
      - ``scan_in[21]``
      - ``scan_out[21]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_2`` 5 (1,621)
+     - ``u_slice_2`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 22
      - ``scan_in[22]``
      - ``scan_out[22]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_2`` 6 (1,621)
+     - ``u_slice_2`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 23
      - ``scan_in[23]``
      - ``scan_out[23]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_2`` 7 (1,622)
+     - ``u_slice_2`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 24
      - ``scan_in[24]``
      - ``scan_out[24]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_3`` 0 (1,621)
+     - ``u_slice_3`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 25
      - ``scan_in[25]``
      - ``scan_out[25]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_3`` 1 (1,621)
+     - ``u_slice_3`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 26
      - ``scan_in[26]``
      - ``scan_out[26]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_3`` 2 (1,621)
+     - ``u_slice_3`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 27
      - ``scan_in[27]``
      - ``scan_out[27]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_3`` 3 (1,622)
+     - ``u_slice_3`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 28
      - ``scan_in[28]``
      - ``scan_out[28]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_3`` 4 (1,621)
+     - ``u_slice_3`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 29
      - ``scan_in[29]``
      - ``scan_out[29]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_3`` 5 (1,621)
+     - ``u_slice_3`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 30
      - ``scan_in[30]``
      - ``scan_out[30]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_3`` 6 (1,621)
+     - ``u_slice_3`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 31
      - ``scan_in[31]``
      - ``scan_out[31]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_3`` 7 (1,622)
+     - ``u_slice_3`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 32
      - ``scan_in[32]``
      - ``scan_out[32]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_4`` 0 (1,621)
+     - ``u_slice_4`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 33
      - ``scan_in[33]``
      - ``scan_out[33]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_4`` 1 (1,621)
+     - ``u_slice_4`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 34
      - ``scan_in[34]``
      - ``scan_out[34]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_4`` 2 (1,621)
+     - ``u_slice_4`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 35
      - ``scan_in[35]``
      - ``scan_out[35]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_4`` 3 (1,622)
+     - ``u_slice_4`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 36
      - ``scan_in[36]``
      - ``scan_out[36]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_4`` 4 (1,621)
+     - ``u_slice_4`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 37
      - ``scan_in[37]``
      - ``scan_out[37]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_4`` 5 (1,621)
+     - ``u_slice_4`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 38
      - ``scan_in[38]``
      - ``scan_out[38]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_4`` 6 (1,621)
+     - ``u_slice_4`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 39
      - ``scan_in[39]``
      - ``scan_out[39]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_4`` 7 (1,622)
+     - ``u_slice_4`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 40
      - ``scan_in[40]``
      - ``scan_out[40]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_5`` 0 (1,621)
+     - ``u_slice_5`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 41
      - ``scan_in[41]``
      - ``scan_out[41]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_5`` 1 (1,621)
+     - ``u_slice_5`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 42
      - ``scan_in[42]``
      - ``scan_out[42]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_5`` 2 (1,621)
+     - ``u_slice_5`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 43
      - ``scan_in[43]``
      - ``scan_out[43]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_5`` 3 (1,622)
+     - ``u_slice_5`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 44
      - ``scan_in[44]``
      - ``scan_out[44]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_5`` 4 (1,621)
+     - ``u_slice_5`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 45
      - ``scan_in[45]``
      - ``scan_out[45]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_5`` 5 (1,621)
+     - ``u_slice_5`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 46
      - ``scan_in[46]``
      - ``scan_out[46]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_5`` 6 (1,621)
+     - ``u_slice_5`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 47
      - ``scan_in[47]``
      - ``scan_out[47]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_5`` 7 (1,622)
+     - ``u_slice_5`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 48
      - ``scan_in[48]``
      - ``scan_out[48]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_6`` 0 (1,621)
+     - ``u_slice_6`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 49
      - ``scan_in[49]``
      - ``scan_out[49]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_6`` 1 (1,621)
+     - ``u_slice_6`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 50
      - ``scan_in[50]``
      - ``scan_out[50]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_6`` 2 (1,621)
+     - ``u_slice_6`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 51
      - ``scan_in[51]``
      - ``scan_out[51]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_6`` 3 (1,622)
+     - ``u_slice_6`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 52
      - ``scan_in[52]``
      - ``scan_out[52]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_6`` 4 (1,621)
+     - ``u_slice_6`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 53
      - ``scan_in[53]``
      - ``scan_out[53]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_6`` 5 (1,621)
+     - ``u_slice_6`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 54
      - ``scan_in[54]``
      - ``scan_out[54]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_6`` 6 (1,621)
+     - ``u_slice_6`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 55
      - ``scan_in[55]``
      - ``scan_out[55]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_6`` 7 (1,622)
+     - ``u_slice_6`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 56
      - ``scan_in[56]``
      - ``scan_out[56]``
-     - 1,790
+     - 1,856
      - 169
-     - ``u_slice_7`` 0 (1,621)
+     - ``u_slice_7`` 0 (1,687)
      - ``clk``
      - 1: slice entry
      - no
    * - 57
      - ``scan_in[57]``
      - ``scan_out[57]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_7`` 1 (1,621)
+     - ``u_slice_7`` 1 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 58
      - ``scan_in[58]``
      - ``scan_out[58]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_7`` 2 (1,621)
+     - ``u_slice_7`` 2 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 59
      - ``scan_in[59]``
      - ``scan_out[59]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_7`` 3 (1,622)
+     - ``u_slice_7`` 3 (1,688)
      - ``clk``
      - 1: slice entry
      - no
    * - 60
      - ``scan_in[60]``
      - ``scan_out[60]``
-     - 1,791
+     - 1,857
      - 170
-     - ``u_slice_7`` 4 (1,621)
+     - ``u_slice_7`` 4 (1,687)
      - ``clk``
      - 1: slice entry
      - yes
    * - 61
      - ``scan_in[61]``
      - ``scan_out[61]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_7`` 5 (1,621)
+     - ``u_slice_7`` 5 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 62
      - ``scan_in[62]``
      - ``scan_out[62]``
-     - 1,791
+     - 1,858
      - 170
-     - ``u_slice_7`` 6 (1,621)
+     - ``u_slice_7`` 6 (1,688)
      - ``clk``
      - 1: slice entry
-     - yes
+     - no
    * - 63
      - ``scan_in[63]``
      - ``scan_out[63]``
-     - 1,792
+     - 1,858
      - 170
-     - ``u_slice_7`` 7 (1,622)
+     - ``u_slice_7`` 7 (1,688)
      - ``clk``
      - 1: slice entry
      - no
