@@ -99,11 +99,18 @@ Supply
 
 M8 and M9 form a mesh of 1.8 um straps, 5.6 um apart for each net, over the
 whole L. The M9 straps are the block's supply pins. The drop analysis feeds
-the block from flip-chip bumps on a 50 um pitch for each rail, VDD from
-(25, 25) um and VSS offset by half a pitch in both directions. Each bump is
-a 16 um pad that lands on two or three M9 straps of its rail, and no bump
-lies in the notch. ``scripts/bumps.py`` writes these bumps from the final
-DEF into ``signoff/amo_top.bumps.toml``.
+the block from flip-chip bumps on one array of sites with a 50 um pitch,
+the first at (25, 25) um, which the two rails share in a checkerboard: the
+site in column ``i`` and row ``j`` (both from 0) carries VDD where ``i + j``
+is even and VSS where it is odd. Each rail therefore has one bump per
+5,000 um2, and the nearest bump of the other rail is 50 um away. Each bump
+is a 16 um pad that lands on two or three M9 straps of its rail. A site
+whose pad would not lie wholly on straps of its rail, in the notch or over
+its edge, carries no bump, which leaves 58 VDD and 57 VSS bumps.
+``scripts/bumps.py`` writes them from the final DEF into
+``signoff/amo_top.bumps.toml``, and the map of the sites into
+``doc/pins/amo_top_bumps.csv`` (x and y of each pad's centre in um, and its
+rail).
 
 The limit of 3% static drop for each rail holds at 1.25 times peak power.
 The two levels' drops add, so the block's share of that 3% is their sum,
@@ -118,23 +125,23 @@ scaled linearly to 1.25 times the power of the analysis:
      - Own limit
      - Source
    * - top, bumps to slice pins
-     - 1.08%
-     - 1.26%
+     - 1.30%
+     - 1.42%
      - 1.6%
-     - top sign-off, each slice at its own 28.7 mW
+     - top sign-off of run 28, each slice at its own 28.7 mW
    * - slice, its pins to its cells
      - 0.38%
      - 0.38%
      - 0.8%
-     - slice sign-off
+     - slice sign-off of run 28
    * - block at peak power
-     - 1.46%
-     - 1.64%
+     - 1.68%
+     - 1.80%
      - 2.4%
      -
    * - block at 1.25 times peak
-     - 1.83%
-     - 2.05%
+     - 2.10%
+     - 2.25%
      - 3%
      -
 

@@ -290,3 +290,21 @@ standard-cell area in um2 without macros.
      - 9,322
      - 217,566 with slices
 
+   * - 28_repair_run
+     - ``amo_slice``
+     - ``make signoff`` from an empty build at ``c9a1a50``: held-copy staging loop, slew repair after hold, SIGNOFF PASS
+     - +0.042
+     - 0
+     - +0.007
+     - 0 gcell edges
+     - 0
+     - 9,917
+   * - 28_repair_run
+     - ``amo_top``
+     - ``make signoff`` from an empty build at ``c9a1a50``: register port and BIST status under a core reset, ECO with the capacity cut and slew touch-up, bumps on one 50 um array; every check passed, crossings only on a re-run after its shift-mode entry; own clock tree check fails on skew (58.2 ps)
+     - +0.024
+     - 0
+     - +0.006
+     - 
+     - 0
+     - 8,782 without slices

@@ -14,30 +14,37 @@ eight copies of the hardened slice `amo_slice`.
 ## Status
 
 Release 1.0 (commit `70a72bf`, run 25) stays the latest release. Main now
-holds the flow towards release 1.1, in which the core clock enters at the
-notch's inner corner, the slice's clock tree is SLVT, and both levels
-stitch their scan chains in the order of the clock tree's leaves. From an
-empty `build/` at commit `ddd5c4c`, `make signoff` rebuilt both levels and
-signed each off (run 27). The slice ends in SIGNOFF PASS. The top does
-not: its sign-off failed DRC (spacing on M4 to M7 and V4 to V6), LVS (357
-shorts) and the slew limit (25 pins at SS, worst 492 ps against 320 ps),
-all in the rows beside the pin edges of `u_slice_2` to `u_slice_4`. There
-the ECO's touch-up rounds routed nets again without the capacity cut that
-global route now takes in that band, and each round left 5,443 to 9,322
-router violations. Setup (+25.1 ps at SS) and hold (+5.5 ps at FF) are met
-in every mode, and the power item passes. The top's sign-off was stopped
-after 3,472 s, before its remaining checks (constraints, drop, routing and
-the goals), so no release 1.1 has been made and `make release` has not
-been run. The commits after `ddd5c4c` add run 27's record, the
-pictures and the status lines of this README, the Test chapter and the
-Integration notes, and change no RTL, bench, constraint, flow or script
-that the build runs.
+holds the flow towards release 1.1. Since run 27 the register port takes
+no acknowledge or request during a core reset and carries an interrupted
+access out once after it, the BIST result register keeps the run's result
+through a core reset, and the staging loop keeps a held copy of each
+bank's last half-line so that reads go first, which holds the stream at
+996 beats per 1,000 cycles with each message's elements in random order.
+The top's drop analysis takes its bumps from one 50 um array shared by
+both rails. The figures below come from run 28: `make signoff` from an
+empty `build/` at commit `c9a1a50`, in a clean clone.
+
+The slice ends in SIGNOFF PASS (setup +41.5 ps, hold +7.3 ps, drop 0.38%,
+28.7 mW). The top passed 28 checks and failed one, crossings, on 75
+shift-mode crossings of `rst_n` into the register port's new reset copy,
+which had no entry; with the entry (commit `a82721b`) the crossing check
+passes alone on the same build (13 of 13), so every check of the top has
+passed, but not in a single run, and no SIGNOFF PASS of the top exists for
+this layout. The top's setup is +23.7 ps, hold +5.6 ps, drop 1.30% (VDD)
+and 1.42% (VSS) against its 1.6% share, and the block draws 254.3 mW.
+Flat timing passes (worst hold 5.578 ps at FF) and the hand-off views were
+written. `make release` has not been run, so no release 1.1 exists. The
+commits after `c9a1a50` add the crossing entry, two bench checks, the
+pipeline model of the new staging loop with its proof of a three-cycle
+engine wait, the
+tables that run 28 generated, its record and the status lines of the
+documents; they change no RTL, constraint or flow script.
 
 The own clock tree check of the top still fails on skew: `clk` reaches
-every register within 414 to 474 ps, under the 500 ps limit, but its skew
-is 60.0 ps against 50 ps (run 27, on the sign-off's parasitics).
+every register within 420 to 478 ps, under the 500 ps limit, but its skew
+is 58.2 ps against 50 ps (run 28, on the sign-off's parasitics).
 
-What changed since release 1.0 (`70a72bf`, runs 25 and 27):
+What changed since release 1.0 (`70a72bf`, runs 25 and 27; run 28 in its record, `runs/28_repair_run.rst`):
 
 | Figure | Release 1.0 | Run 27 |
 |---|---|---|
@@ -96,20 +103,22 @@ Closed:
 
 Open (`signoff/pending` holds the one own check that fails):
 
-- the top's sign-off at `ddd5c4c`: DRC, LVS and slew fail where the ECO's
-  touch-up rounds rerouted nets in the band beside the pin edges of
-  `u_slice_2` to `u_slice_4`; the ECO's incremental routes need the same
-  capacity cut as global route, or fewer touch-ups (run 27)
-- flat timing and the hand-off views of run 27's layouts, which come after
-  the top's sign-off and were not run
-
-- the own clock tree check of the top: skew 60.0 ps against 50 ps at SS
-  (run 27). Its ends are the 64 slice-entry lockup latches, which the clock
-  stage found within 5 ps of the registers' mean but which came 9 to 22 ps
-  early on the extracted wires, and the slices' slowest registers; the
-  slice pins also spread over 15 ps on the sign-off's wires. This is the
-  first attempt from the new entry; padding the latches on the extracted
-  wires in the ECO, as the slice pins are, is the next
+- a single top sign-off run that ends in SIGNOFF PASS: run 28 failed only
+  the crossing check, on an entry missing from the configuration, and the
+  check passed alone after it was added; the whole top sign-off has not
+  been run again at `a82721b`
+- the own clock tree check of the top: skew 58.2 ps against 50 ps at SS
+  (run 28), between a register behind `u_slice_6`'s pin and
+  `u_axi.r_ready_q` at 476.3 ps; padding the slice-entry lockup latches on
+  the extracted wires in the ECO, as the slice pins are, has not been tried
+- the RMW engine can wait three cycles for a grant, not two, because the
+  grant compares the idle park pick and an empty read buffer's head with
+  the dirty held copies without their valid bits (protocol models,
+  finding 4); the Specification states the bound of three, and the RTL
+  was not changed
+- the top's mutants 7, 22 and 108 survive, as in run 13 (slice BIST
+  `running`, `bist_hop`, a constant in `hazard_lookup`), and the slice's
+  13, 100 and 106
 - `make release`, once the top signs off
 - the notch's pins (`clk` and the AXI4 port) stand 0.1 um inside the
   outline: drawn on it they short with the notch's routing blockage in
@@ -117,7 +126,7 @@ Open (`signoff/pending` holds the one own check that fails):
   yet written (Integration notes, section Pins)
 - review case `busy_slice`, listed as a miss in `tests/review/cases.txt`
   (design review, row T1): a slice that alone has work retires 125 lines
-  per 1,000 cycles at chain positions 0 and 1 against 208 at position 5;
+  per 1,000 cycles at chain positions 0 and 1 against 222 at position 5;
   a fix needs a signal from the port to the slices, and whether
   `test=slicepeak` on `u_slice_0` holds a slice's peak power is not
   measured
@@ -126,32 +135,32 @@ Open (`signoff/pending` holds the one own check that fails):
   burst merges by cycle `7 + j` (design review, row T3)
 - slice mutant 99 changes the retire ring's rate, which the specification
   does not fix, so no bench check holds it (run 24)
-- the Integration notes' supply, port budget and hand-off figures are run
-  23's and have not been measured again on run 27's layouts
+- the Integration notes' drop figures are run 28's; their port budget and
+  hand-off figures are run 23's and have not been measured again
 
 ## Targets and results
 
-Figures name the run that made them: run 27 is the clean build of both
-levels at commit `ddd5c4c`, and bench figures are from its sign-off.
+Figures name the run that made them: run 28 is the clean build of both
+levels at commit `c9a1a50`, and bench figures are from its sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +33.0 ps, top +25.1 ps (sign-off); flat not run | run 27 |
-| hold, FF | slack at least 0 | slice +10.2 ps, top +5.5 ps (sign-off); flat not run | run 27 |
-| stream beats per 1,000 cycles | at least 980 | 997 | run 27, bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 1,000 | run 27, bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +41.5 ps, top +23.7 ps (sign-off); flat passes | run 28 |
+| hold, FF | slack at least 0 | slice +7.3 ps, top +5.6 ps (sign-off); flat 5.578 ps | run 28 |
+| stream beats per 1,000 cycles | at least 980 | 996, each message's elements in random order | run 28, bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 999 | run 28, bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
-| slice utilization | 53% | 53.28% routed, in the freeze outline | run 27 |
-| SLVT share | at most 28% | slice 7.0%, top 20.9%, block 8.4% (final) | run 27 |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 27 |
-| channels between slices | at most 12 um | 9.936 um | run 27 |
-| router violations | none | slice 0; top 0 after the ECO's repair, 9,322 after its last touch-up (fails) | run 27 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.48%; top not reached | run 27 |
-| power | | slice 28.7 mW (`test=slicepeak`), block 246.6 mW (`test=workload`, summed from the sign-off's instance table and eight slices) | run 27 |
-| clock skew, insertion (own limits) | 50 ps, 500 ps | slice 35.2 ps, 187 to 222 ps; top 60.0 ps (open), 414 to 474 ps | run 27, sign-off parasitics |
+| slice utilization | 53% | 54.57% routed, in the freeze outline | run 28 |
+| SLVT share | at most 28% | slice 7.0%, top 20.7%, block 8.5% (final) | run 28 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 28 |
+| channels between slices | at most 12 um | 9.936 um | run 28 |
+| router violations | none | slice 0; top 0 after the ECO's repair and each touch-up | run 28 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38%; top 1.30% and 1.42% (share 1.6%), block 2.10% and 2.25% at 1.25 times peak | run 28 |
+| power | | slice 28.7 mW (`test=slicepeak`), block 254.3 mW (`test=workload`) | run 28 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | top 58.2 ps (open), 420 to 478 ps | run 28, sign-off parasitics |
 | cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 526,696 in the final netlists of the block, eight slices and the top | run 27 |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 27 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 28 |
 
 ## Contents
 
