@@ -9,7 +9,7 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices (run 27)](runs/27_top_route.png)
+![Routed top with its eight slices (run 28)](runs/28_top_route.png)
 
 ## Status
 
@@ -42,7 +42,8 @@ documents; they change no RTL, constraint or flow script.
 
 The own clock tree check of the top still fails on skew: `clk` reaches
 every register within 420 to 478 ps, under the 500 ps limit, but its skew
-is 58.2 ps against 50 ps (run 28, on the sign-off's parasitics).
+is 58.2 ps against 50 ps, and `reg_clk` reaches its registers at 510 to
+515 ps, over the 500 ps limit (run 28, on the sign-off's parasitics).
 
 What changed since release 1.0 (`70a72bf`, runs 25 and 27; run 28 in its record, `runs/28_repair_run.rst`):
 
@@ -96,10 +97,8 @@ Closed:
   parasitics: scan shift through all 64 chains, BIST through the TAP, the
   reset check, SLVT share, chain balance, utilization and channels (7
   passed); the slice's clock tree on its sign-off parasitics
-- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,371 s on a
-  clean clone of `ddd5c4c`, with run 27 running beside it on the same
-  machine, and in 1,036 s on a clean clone of `2abd05e`, the commit of run
-  27's record, with the machine otherwise idle
+- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 997 s on a
+  clean clone of `8eb3909`, with run 28's build beside it on the machine
 
 Open (`signoff/pending` holds the one own check that fails):
 
@@ -109,7 +108,8 @@ Open (`signoff/pending` holds the one own check that fails):
   been run again at `a82721b`
 - the own clock tree check of the top: skew 58.2 ps against 50 ps at SS
   (run 28), between a register behind `u_slice_6`'s pin and
-  `u_axi.r_ready_q` at 476.3 ps; padding the slice-entry lockup latches on
+  `u_axi.r_ready_q` at 476.3 ps, and `reg_clk`, balanced to `clk`'s mean
+  arrival for shift, reaches 510 to 515 ps against the 500 ps limit; padding the slice-entry lockup latches on
   the extracted wires in the ECO, as the slice pins are, has not been tried
 - the RMW engine can wait three cycles for a grant, not two, because the
   grant compares the idle park pick and an empty read buffer's head with
