@@ -66,10 +66,13 @@ Closed:
   (`tests/model_cases/`)
 - RTL of both levels at full size, with `ALU_LANES` at 4; the size of each
   unit from synthesis, with the function of its registers, in the
-  specification (section Size, `make size`, from run 23); the RTL has not
-  changed since release 1.0
-- the slice signed off whole at `ddd5c4c` (run 27): setup +33.0 ps, hold
-  +10.2 ps, drop 0.48%, 28.7 mW
+  specification (section Size, `make size`, from run 23, not yet
+  regenerated for the staging loop's held copies, which add about 3,300
+  cells to each slice); since release 1.0 the RTL changed in the register
+  port, the BIST result register, the TAP and the staging loop, each with
+  a bench check that fails on the RTL before the change
+- the slice signed off whole at `c9a1a50` (run 28): setup +41.5 ps, hold
+  +7.3 ps, drop 0.38%, 28.7 mW
 - the clock entry at the notch's inner corner, the point of the notch's
   edges nearest the farthest slice pin (524.7 um against 796 um from the
   west edge), with the slice pins balanced at the clock stage and again on
