@@ -111,19 +111,40 @@ puts [format "lockup latches: %d padded towards %.1f ps with %d pads" $latches $
 # In shift the tester drives clk and reg_clk in phase, so the paths between
 # them are timed for hold there. The reg_clk tree has 79 registers and is
 # ready some 250 ps before the clk tree. A chain of buffers at its root
-# brings its registers to the mean arrival of clk, because hold buffers on
-# every crossing would break the 1250 ps bound on those paths in func.
+# brings its registers towards the mean arrival of clk, because hold buffers
+# on every crossing would break the 1250 ps bound on those paths in func.
+# The chain stops short of the 500 ps insertion limit: in run 28 it reached
+# clk's mean on estimates, and the extracted wires then put the registers at
+# 510 to 515 ps, 18 ps later than the estimate of their latest one. No buffer
+# is added that would bring that latest register past 470 ps; the lockup
+# what is left is timed in shift and repaired for hold there.
+set reg_clk_cap 470.0
+set reg_clk_pins {}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+  if {"reg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend reg_clk_pins $pin
+  }
+}
+proc latest_of {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
 set root [get_name [get_nets -of_objects [get_ports reg_clk]]]
 set lag [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival reg_clk ss]}]
 set start $lag
+set latest [latest_of $reg_clk_pins]
+set step 0.0
 set count 0
-while {$lag > 12.0 && $count < 40} {
+while {$lag > 12.0 && $count < 40 && $latest + $step <= $reg_clk_cap} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root -buffer_name reg_clk_balance -net_name reg_clk_balance
   estimate_parasitics -placement
   set lag [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival reg_clk ss]}]
+  set before $latest
+  set latest [latest_of $reg_clk_pins]
+  set step [expr {$latest - $before}]
   incr count
 }
-puts [format "reg_clk balance: %.1f ps behind clk, %d buffers, %.1f ps left" $start $count $lag]
+puts [format "reg_clk balance: %.1f ps behind clk, %d buffers on %d registers, %.1f ps left, latest %.1f ps" \
+  $start $count [llength $reg_clk_pins] $lag $latest]
 set ::env(SIGNOFF_MODE) shift
 read_sdc -mode shift $sdc
 unset ::env(SIGNOFF_MODE)
