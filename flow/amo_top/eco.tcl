@@ -84,9 +84,17 @@ if {$step eq "repair"} {
     set_mode func
   }
 
-  # slice pins balanced on the extracted trunk
+  # Slice pins balanced on the extracted trunk. A pad adds at least some
+  # 15 ps, so a pin less early than that could not be brought to the latest
+  # one: in run 28 the pins came 230.7 to 241.3 ps, three took a pad and
+  # ended 246.8 to 249.4 ps, and the other five stayed, 16 ps apart in all.
+  # The clock tree check counts that spread on top of the slice's own skew.
+  # The goal lies 12 ps past the latest pin, so that every pin takes a pad:
+  # on the same routed database the pins then came 249.7 to 258.8 ps on the
+  # flow's extraction, and the paths into the slices gained what the pins
+  # lost (final setup slack +38.4 ps in place of +3.6 ps).
   set before [lmap name $slices {late_arrival $name/clk}]
-  set pads [balance_block_pins $slices clk {}]
+  set pads [balance_block_pins $slices clk {} 12.0]
   set after [lmap name $slices {late_arrival $name/clk}]
   puts [format "eco: slice pins %.1f to %.1f ps, %d pads, then %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $pads \

@@ -189,9 +189,10 @@ proc pad_clock_pin {pin goal prefix estimate} {
   return $count
 }
 
-# Balances each block's clock pin to the latest of them. Pads that an earlier
-# call left are taken out first, and the pin nets are kept from repair.
-proc balance_block_pins {blocks port estimate} {
+# Balances each block's clock pin to the latest of them, or lead ps past it.
+# Pads that an earlier call left are taken out first, and the pin nets are
+# kept from repair.
+proc balance_block_pins {blocks port estimate {lead 0.0}} {
   set pins [lmap name $blocks {string cat $name/$port}]
   foreach pin $pins {
     unset_dont_touch [get_nets -of_objects [get_pins $pin]]
@@ -202,7 +203,7 @@ proc balance_block_pins {blocks port estimate} {
   }
   eval $estimate
 
-  set goal [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+  set goal [expr {[tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]] + $lead}]
   puts [format "balance: goal %.1f ps, without pads %s" $goal [lmap pin $pins {format %.1f [late_arrival $pin]}]]
   set added 0
   foreach pin $pins {
