@@ -363,11 +363,14 @@ its nets with the congestion around them. The flow therefore keeps the
 platform's clock wire values and the layers M4 to M7, and balances the
 slice pins twice: at the clock stage on placement estimates, and in the
 ECO on the extracted wires. Each balance takes out the pads of the one
-before, pads every pin that lies more than half a pad step early to the
-latest pin with BUFx2 cells, and sizes the pad next to the pin to the drive
-that comes closest, or takes it out if it overshoots by more than the pin
-was early. The trunk's delay per 100 um at the three stages is in the run
-record.
+before, pads every pin that lies more than half a pad step early to a goal
+with BUFx2 cells, and sizes the pad next to the pin to the drive that comes
+closest, or takes it out if it overshoots by more than the pin was early.
+At the clock stage the goal is the latest pin. In the ECO it lies 12 ps
+past the latest pin, so that every pin takes a pad: a pad adds at least
+about 15 ps, and a pin less early than that would otherwise stay where it
+is, as five of eight did in run 28 (233.6 to 250.1 ps). The trunk's delay
+per 100 um at the three stages is in the run record of run 27.
 
 The check counts each slice's fastest and slowest register, so the top's
 skew is at least the slice's own plus the spread of the slice pins, and the
@@ -377,8 +380,12 @@ mean insertion, so the clock stage asks the builder for the top's registers
 40 ps later than that balance.
 
 ``reg_clk`` stays with the register port on the south edge. A chain of
-buffers at its root brings its 80 registers to the mean arrival of ``clk``,
-so that the two are in phase in shift. ``rst_n`` stays on the west edge: it
+buffers at its root brings its 82 registers towards the mean arrival of
+``clk``, so that the two are nearly in phase in shift, but adds no buffer
+that would bring the latest of them past 470 ps on the placement
+estimates: in run 28 the chain reached the mean, and the extracted wires
+put the registers at 510 to 515 ps, over the 500 ps limit. What is left
+between the two clocks is timed in shift and repaired for hold. ``rst_n`` stays on the west edge: it
 reaches only the asynchronous inputs of the core reset synchronizer in the
 middle of the spine and of the register port's copy (``u_regs.u_core_sync``),
 whose outputs are timed as data, and its path is bounded
