@@ -80,7 +80,7 @@ reason = "in shift test_mode bypasses u_regs.u_core_sync, and rst_n, a tester in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_level", "u_regs.ack_level", "u_tap.mbist_request", "u_mbist.done"]
-reason = "register port request and acknowledge levels, the BIST start toggle and BIST done, each into a sync_2ff"
+reason = "register port request and acknowledge levels and the BIST start toggle, each into a sync_2ff, and BIST done into the TAP's two tck stages that trst_n clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -89,11 +89,18 @@ module tap_ctrl (
   end
 
   // data registers
-  sync_2ff u_done_sync (
-    .clk (tck),
-    .d   (mbist_done),
-    .q   (done_sync)
-  );
+  // BIST done crosses into tck through two stages that trst_n clears. TCK
+  // may stand still from power-up until the first scan, and stages without
+  // a reset would hold what they came up with until then: a 1 there set
+  // result_seen at the first TCK edge, before any run.
+  logic [1:0] done_stage;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) done_stage <= 2'b00;
+    else         done_stage <= {done_stage[0], mbist_done};
+  end
+
+  assign done_sync = done_stage[1];
 
   // The BIST result register has no reset, so MBIST_STATUS shows zeros in
   // its place until a run has finished since trst_n.
