@@ -29,9 +29,13 @@ set extra_layer_rc {
 # placements since the slice's tree was rebuilt, with the clock pin on
 # either edge, the detailed route stalled at 7,000 to 100,000 faults, most
 # of them there (x 400 to 750 um, y 160 to 190 um). With 40% of the band's
-# capacity taken off on M2 to M6 it converged (run 26). Every global route,
-# the ECO's incremental ones included, must take the same cut: the ECO's
-# touch-ups routed without it and left 5,443 to 9,322 faults there (run 27).
+# capacity taken off on M2 to M6 it converged (runs 26 to 28), but in run
+# 29's placement the first global route then overflowed 2,145 gcells in the
+# band above u_slice_3 (x 480 to 700 um), and 100 rounds in place of 50 did
+# not clear it; with 30% it routed with 1 gcell edge over and the detailed
+# route ended with 0 violations. Every global route, the ECO's incremental
+# ones included, must take the same cut: the ECO's touch-ups routed without
+# it and left 5,443 to 9,322 faults there (run 27).
 proc cut_pin_band {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -40,6 +44,6 @@ proc cut_pin_band {} {
   set band [list [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $dbu}] [expr {$pin_edge - 3.6}] \
     [expr {double([[$block getDieArea] xMax]) / $dbu}] [expr {$pin_edge + 26.4}]]
   foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment $band -layer $layer -adjustment 0.4
+    set_global_routing_region_adjustment $band -layer $layer -adjustment 0.3
   }
 }
