@@ -4,12 +4,12 @@ Integration notes
 ``amo_top`` is an L-shaped hard block. The NIC's line cache sits in its
 north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
-scan chains and TAP in the Test chapter. The outline, the pins, the halo
-and the clock figures come from run 27, the clean build at commit
-``ddd5c4c``, in which ``clk`` moved to the notch. Every other figure comes
-from run 23, the clean build of release 1.0's layouts at commit
-``f8330b4`` (run 25 reproduced them bit for bit), unless another run is
-named, and has not been measured again on run 27's layouts.
+scan chains and TAP in the Test chapter. The outline and the halo come
+from run 27, the clean build at commit ``ddd5c4c``, in which ``clk`` moved
+to the notch, and the clock, pin and drop figures from run 29 (the slice at ``d26ddd5``, the top at
+``a7e5f02``). Every other figure comes from run 23, the clean build of
+release 1.0's layouts at commit ``f8330b4`` (run 25 reproduced them bit for
+bit), unless another run is named, and has not been measured again since.
 
 Outline
 -------
@@ -128,12 +128,12 @@ scaled linearly to 1.25 times the power of the analysis:
      - 1.30%
      - 1.42%
      - 1.6%
-     - top sign-off of run 28, each slice at its own 28.7 mW
+     - top sign-off of run 29, each slice at its own 28.7 mW
    * - slice, its pins to its cells
      - 0.38%
      - 0.38%
      - 0.8%
-     - slice sign-off of run 28
+     - slice sign-off of run 29
    * - block at peak power
      - 1.68%
      - 1.80%
@@ -162,7 +162,7 @@ The chip's clock tree must balance each clock pin against the block's own
 insertion delay. These figures come from the own clock tree check on the
 final database at SS, with propagated clocks, the sign-off's extracted
 wires of each level and each slice's registers counted at the arrival at
-its clock pin plus the slice's own 187 to 222 ps (run 27).
+its clock pin plus the slice's own 182 to 224 ps (run 29).
 
 .. list-table::
    :header-rows: 1
@@ -172,28 +172,28 @@ its clock pin plus the slice's own 187 to 222 ps (run 27).
      - Greatest (ps)
      - Skew (ps)
    * - ``clk``
-     - 413.6
-     - 473.6
-     - 60.0
+     - 428
+     - 481
+     - 53.3
    * - ``reg_clk``
-     - 474.9
-     - 477.7
-     - 2.8
+     - 494
+     - 499
+     - 5.0
    * - ``tck``
-     - 213.9
-     - 223.1
-     - 9.2
+     - 192
+     - 203
+     - 10.1
 
-The top's own registers on ``clk`` are reached after 413.6 to 447.7 ps
-(mean 435.5 ps), and the slices' clock pins after 236.4 to 251.5 ps, to
-which each slice adds its own insertion delay. The register of ``tdo_en``,
-on the inverted ``tck``, is reached 228 ps after the falling edge. ``clk``
+The slices' clock pins are reached from 245.9 ps, to which each slice
+adds its own insertion delay, and the top's latest register on ``clk``
+after 470.9 ps. The register of ``tdo_en``, on the inverted ``tck``, is
+reached 202 ps after the falling edge. ``clk``
 meets the project's own limit of 500 ps of insertion delay and fails its
 limit of 50 ps of skew (Own checks chapter; open, ``signoff/pending``).
-``reg_clk`` is delayed in the block to the mean arrival of ``clk``, so that
-the two are in phase at the registers in scan shift; the chip must
-therefore bring ``clk`` and ``reg_clk`` to their pins in phase when it
-shifts.
+``reg_clk`` is delayed in the block towards the mean arrival of ``clk``,
+short of the 500 ps limit, so that the two are nearly in phase at the
+registers in scan shift, where the rest is timed; the chip must therefore
+bring ``clk`` and ``reg_clk`` to their pins in phase when it shifts.
 
 Resets
 ------
@@ -302,7 +302,7 @@ These figures rest on the SRAM models and are estimates:
 
 - every timing figure of a path that starts or ends at an SRAM, among them
   the slice's setup and hold slack and the flat timing across both levels;
-- the slice's 28.7 mW, the 248.9 mW of the top's power figure and the
+- the slice's 28.7 mW, the 254.0 mW of the top's power figure (run 29) and the
   drops above, which
   count 3.0 mW for each 64x256, 1.5 mW for the 64x64 and 0.8 mW for each
   32x46;

@@ -308,3 +308,21 @@ standard-cell area in um2 without macros.
      - 
      - 0
      - 8,782 without slices
+   * - 29_signoff_run
+     - ``amo_slice``
+     - ``make signoff`` from an empty build at ``d26ddd5``: the same layout as run 28, SIGNOFF PASS
+     - +0.042
+     - 0
+     - +0.007
+     - 0 gcell edges
+     - 0
+     - 9,917
+   * - 29_signoff_run
+     - ``amo_top``
+     - the rest of ``make signoff`` by hand at ``a7e5f02``: TAP done synchronizer cleared by trst_n, reg_clk chain stops short of 470 ps, slice pins padded past the latest, pin band cut 30%; SIGNOFF PASS; own clock tree check fails on skew (53.3 ps)
+     - +0.014
+     - 0
+     - +0.005
+     - 1 gcell edge
+     - 0
+     - 8,391 without slices

@@ -9,7 +9,7 @@ SRAMs and an IEEE 1149.1 TAP, and is built in ASAP7 for 800 MHz at SS,
 0.63 V, 100 C. The top `amo_top` is an L around the line cache and places
 eight copies of the hardened slice `amo_slice`.
 
-![Routed top with its eight slices (run 28)](runs/28_top_route.png)
+![Routed top with its eight slices (run 29)](runs/29_top_route.png)
 
 ## Status
 
@@ -17,35 +17,32 @@ Release 1.0 (commit `70a72bf`, run 25) stays the latest release. Main now
 holds the flow towards release 1.1. Since run 27 the register port takes
 no acknowledge or request during a core reset and carries an interrupted
 access out once after it, the BIST result register keeps the run's result
-through a core reset, and the staging loop keeps a held copy of each
+through a core reset and the TAP shows zeros in its place until a run has
+finished since `trst_n`, and the staging loop keeps a held copy of each
 bank's last half-line so that reads go first, which holds the stream at
 996 beats per 1,000 cycles with each message's elements in random order.
 The top's drop analysis takes its bumps from one 50 um array shared by
-both rails. The figures below come from run 28: `make signoff` from an
-empty `build/` at commit `c9a1a50`, in a clean clone.
+both rails. The figures below come from run 29 (`runs/29_signoff_run.rst`):
+`make signoff` from an empty `build/` in a clean clone, the slice at commit
+`d26ddd5` and, after the top's first global route overflowed, the rest of
+the script's steps by hand in the same build at `a7e5f02`, which changes
+only the top's global-route capacity cut.
 
-The slice ends in SIGNOFF PASS (setup +41.5 ps, hold +7.3 ps, drop 0.38%,
-28.7 mW). The top passed 28 checks and failed one, crossings, on 75
-shift-mode crossings of `rst_n` into the register port's new reset copy,
-which had no entry; with the entry (commit `a82721b`) the crossing check
-passes alone on the same build (13 of 13), so every check of the top has
-passed, but not in a single run, and no SIGNOFF PASS of the top exists for
-this layout. The top's setup is +23.7 ps, hold +5.6 ps, drop 1.30% (VDD)
-and 1.42% (VSS) against its 1.6% share, and the block draws 254.3 mW.
-Flat timing passes (worst hold 5.578 ps at FF) and the hand-off views were
-written. `make release` has not been run, so no release 1.1 exists. The
-commits after `c9a1a50` add the crossing entry, two bench checks, the
-pipeline model of the new staging loop with its proof of a three-cycle
-engine wait, the
-tables that run 28 generated, its record and the status lines of the
-documents; they change no RTL, constraint or flow script.
+Both levels end in SIGNOFF PASS. The slice: setup +41.5 ps, hold +7.3 ps,
+drop 0.38%, 28.7 mW. The top: setup +13.9 ps, hold +5.3 ps, drop 1.30%
+(VDD) and 1.42% (VSS) against its 1.6% share, and the block draws
+254.0 mW. Flat timing passes (setup 12.401 ps at SS, hold 5.299 ps at FF)
+and the hand-off views were written. `make release` has not been run, so
+no release 1.1 exists. The commits after `a7e5f02` hold run 29's record,
+its generated tables and the status lines of the documents; they change no
+RTL, constraint or flow script.
 
 The own clock tree check of the top still fails on skew: `clk` reaches
-every register within 420 to 478 ps, under the 500 ps limit, but its skew
-is 58.2 ps against 50 ps, and `reg_clk` reaches its registers at 510 to
-515 ps, over the 500 ps limit (run 28, on the sign-off's parasitics).
+every register within 428 to 481 ps, under the 500 ps limit, but its skew
+is 53.3 ps against 50 ps; `reg_clk` reaches its registers at 494 to
+499 ps, within the limit (run 29, on the sign-off's parasitics).
 
-What changed since release 1.0 (`70a72bf`, runs 25 and 27; run 28 in its record, `runs/28_repair_run.rst`):
+What changed since release 1.0 (`70a72bf`, runs 25 and 27; runs 28 and 29 in their records):
 
 | Figure | Release 1.0 | Run 27 |
 |---|---|---|
@@ -71,8 +68,11 @@ Closed:
   cells to each slice); since release 1.0 the RTL changed in the register
   port, the BIST result register, the TAP and the staging loop, each with
   a bench check that fails on the RTL before the change
-- the slice signed off whole at `c9a1a50` (run 28): setup +41.5 ps, hold
-  +7.3 ps, drop 0.38%, 28.7 mW
+- both levels signed off whole in run 29: the slice at `d26ddd5` (setup
+  +41.5 ps, hold +7.3 ps, drop 0.38%, 28.7 mW) and the top at `a7e5f02`
+  (setup +13.9 ps, hold +5.3 ps, drop 1.30% and 1.42%, 254.0 mW), with flat
+  timing and the hand-off views passing; `reg_clk` within its 500 ps
+  (494 to 499 ps)
 - the clock entry at the notch's inner corner, the point of the notch's
   edges nearest the farthest slice pin (524.7 um against 796 um from the
   west edge), with the slice pins balanced at the clock stage and again on
@@ -105,15 +105,11 @@ Closed:
 
 Open (`signoff/pending` holds the one own check that fails):
 
-- a single top sign-off run that ends in SIGNOFF PASS: run 28 failed only
-  the crossing check, on an entry missing from the configuration, and the
-  check passed alone after it was added; the whole top sign-off has not
-  been run again at `a82721b`
-- the own clock tree check of the top: skew 58.2 ps against 50 ps at SS
-  (run 28), between a register behind `u_slice_6`'s pin and
-  `u_axi.r_ready_q` at 476.3 ps, and `reg_clk`, balanced to `clk`'s mean
-  arrival for shift, reaches 510 to 515 ps against the 500 ps limit; padding the slice-entry lockup latches on
-  the extracted wires in the ECO, as the slice pins are, has not been tried
+- the own clock tree check of the top: skew 53.3 ps against 50 ps at SS
+  (run 29), between a register behind `u_slice_1`'s pin and
+  `u_axi.rd_data[489]` at 470.9 ps; with the slice's own 42.0 ps the slice
+  pins would have to lie within about 8 ps of each other, and a slice tree
+  bounded at 15 ps gave a later, wider top tree (run 29's record)
 - the RMW engine can wait three cycles for a grant, not two, because the
   grant compares the idle park pick and an empty read buffer's head with
   the dirty held copies without their valid bits (protocol models,
@@ -122,7 +118,7 @@ Open (`signoff/pending` holds the one own check that fails):
 - the top's mutants 7, 22 and 108 survive, as in run 13 (slice BIST
   `running`, `bist_hop`, a constant in `hazard_lookup`), and the slice's
   13, 100 and 106
-- `make release`, once the top signs off
+- `make release` at the commit of run 29's sign-off
 - the notch's pins (`clk` and the AXI4 port) stand 0.1 um inside the
   outline: drawn on it they short with the notch's routing blockage in
   detailed route (run 26), and a blockage that stops short of them is not
@@ -138,32 +134,33 @@ Open (`signoff/pending` holds the one own check that fails):
   burst merges by cycle `7 + j` (design review, row T3)
 - slice mutant 99 changes the retire ring's rate, which the specification
   does not fix, so no bench check holds it (run 24)
-- the Integration notes' drop figures are run 28's; their port budget and
-  hand-off figures are run 23's and have not been measured again
+- the Integration notes' drop and clock figures are run 29's; their other
+  figures are run 23's and have not been measured again
 
 ## Targets and results
 
-Figures name the run that made them: run 28 is the clean build of both
-levels at commit `c9a1a50`, and bench figures are from its sign-off.
+Figures name the run that made them: run 29 is the clean build of both
+levels (the slice at `d26ddd5`, the top at `a7e5f02`), and bench figures
+are from its sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, SS, setup | 800 MHz, slack at least 0 | slice +41.5 ps, top +23.7 ps (sign-off); flat passes | run 28 |
-| hold, FF | slack at least 0 | slice +7.3 ps, top +5.6 ps (sign-off); flat 5.578 ps | run 28 |
-| stream beats per 1,000 cycles | at least 980 | 996, each message's elements in random order | run 28, bench `test=workload` |
-| line writes per 1,000 cycles | at least 980 | 999 | run 28, bench `test=portrate` |
+| core clock, SS, setup | 800 MHz, slack at least 0 | slice +41.5 ps, top +13.9 ps (sign-off); flat +12.401 ps | run 29 |
+| hold, FF | slack at least 0 | slice +7.3 ps, top +5.3 ps (sign-off); flat 5.299 ps | run 29 |
+| stream beats per 1,000 cycles | at least 980 | 996, each message's elements in random order | run 29, bench `test=workload` |
+| line writes per 1,000 cycles | at least 980 | 999 | run 29, bench `test=portrate` |
 | accept-to-merge latency | at most 9 cycles | 7 for a lone element, element j of a burst 7 + j | `tests/latency`, review case `latency` |
-| slice utilization | 53% | 54.57% routed, in the freeze outline | run 28 |
-| SLVT share | at most 28% | slice 7.0%, top 20.7%, block 8.5% (final) | run 28 |
-| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 28 |
-| channels between slices | at most 12 um | 9.936 um | run 28 |
-| router violations | none | slice 0; top 0 after the ECO's repair and each touch-up | run 28 |
-| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38%; top 1.30% and 1.42% (share 1.6%), block 2.10% and 2.25% at 1.25 times peak | run 28 |
-| power | | slice 28.7 mW (`test=slicepeak`), block 254.3 mW (`test=workload`) | run 28 |
-| clock skew, insertion (own limits) | 50 ps, 500 ps | top 58.2 ps (open), 420 to 478 ps | run 28, sign-off parasitics |
+| slice utilization | 53% | 54.57% routed, in the freeze outline | run 29 |
+| SLVT share | at most 28% | slice 7.0%, top 22.7%, block 8.5% (final) | run 29 |
+| chain lengths | within 2% | slice 0.06%, top 0.11% (final) | run 29 |
+| channels between slices | at most 12 um | 9.936 um | run 29 |
+| router violations | none | slice 0; top 0 after the ECO's repair and each touch-up | run 29 |
+| IR drop | 3% per rail at 1.25 times peak, slice share 0.8% | slice 0.38%; top 1.30% and 1.42% (share 1.6%), block 2.10% and 2.25% at 1.25 times peak | run 29 |
+| power | | slice 28.7 mW (`test=slicepeak`), block 254.0 mW (`test=workload`) | run 29 |
+| clock skew, insertion (own limits) | 50 ps, 500 ps | top `clk` 53.3 ps (open), 428 to 481 ps; `reg_clk` 494 to 499 ps | run 29, sign-off parasitics |
 | cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 47,563 synthesized; 526,696 in the final netlists of the block, eight slices and the top | run 27 |
 | coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
-| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 28 |
+| scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 29 |
 
 ## Contents
 
