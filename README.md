@@ -96,12 +96,12 @@ Closed:
 - the testbench and the design review's cases (`make review-cases`): the
   cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass, each
   with a mutant that it catches
-- the own checks on run 27's final products that need no sign-off
+- the own checks on run 29's final products that need no sign-off
   parasitics: scan shift through all 64 chains, BIST through the TAP, the
   reset check, SLVT share, chain balance, utilization and channels (7
   passed); the slice's clock tree on its sign-off parasitics
-- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 997 s on a
-  clean clone of `8eb3909`, with run 28's build beside it on the machine
+- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,162 s on
+  a clean clone of `877807f` with an empty home folder
 
 Open (`signoff/pending` holds the one own check that fails):
 
