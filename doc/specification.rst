@@ -596,7 +596,7 @@ this register holds when shifting starts. The TAP
 captures done through a two-stage synchronizer in ``tck``, which ``trst_n``
 clears, and the result register directly. The register has no reset and changes only while a run shifts, so
 a capture that reads done as 1 reads that run's result, also in the two
-``tck`` edges after a core reset has cleared done. Until a run has finished
+``tck`` edges after a core reset has cleared done. Until done has been 1
 since ``trst_n``, the TAP captures zeros in place of the result; since TCK
 may stand still from power-up until the first scan, the synchronizer is
 cleared by ``trst_n`` so that no value it came up with can count as a

@@ -858,8 +858,9 @@ Result register
 ~~~~~~~~~~~~~~~
 
 ``MBIST_STATUS`` is listed in shift order: bit 0 leaves ``tdo`` first.
-Until a run has finished since ``trst_n``, bits 280:1 read 0. After a core
-reset they keep the last run's result, with done 0.
+Until done has been 1 since ``trst_n``, bits 280:1 read 0. After a core
+reset done reads 0, and bits 280:1 keep the last run's result unless the
+reset came while a run shifted its result in.
 
 .. list-table::
    :header-rows: 1
