@@ -219,15 +219,15 @@ elements, and runs of 640 and 1,280 lines.
    * - 5
      - ``u_slice_2``
      - 222
-     - 208 to 250
+     - 200 to 250
    * - 6
      - ``u_slice_3``
      - 225
-     - 223 to 250
+     - 199 to 250
    * - 7
      - ``u_slice_4``
      - 230
-     - 220 to 250
+     - 199 to 250
 
 From position 2 on, the rate depends strongly on the latencies and the
 message size, by as much as 90 lines per 1,000 cycles at position 3 (160 to

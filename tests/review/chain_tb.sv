@@ -322,7 +322,7 @@ module chain_tb;
 
   // Every element on a line of its own, all lines in one slice: the rate is
   // bounded by the slice's read gap alone, wherever the slice sits.
-  task automatic busy_slice(input int slice, input int messages, output int rate);
+  task automatic busy_slice(input int slice, input int messages, input int elements, output int rate);
     int first;
     logic [41:0] lines [$];
     int words [$];
@@ -330,7 +330,7 @@ module chain_tb;
     for (int message = 0; message < messages; message++) begin
       lines.delete();
       words.delete();
-      for (int element = 0; element < 16; element++) begin
+      for (int element = 0; element < elements; element++) begin
         lines.push_back(new_line(slice));
         words.push_back(element % 8);
       end
@@ -348,13 +348,29 @@ module chain_tb;
     int rates [8];
     int best;
     int first_position;
+    int elements;
+    int lines;
+    int latency;
     if (!$value$plusargs("first=%d", first_position))
       first_position = 0;
+    // the message size and the line cache's latencies of the sweep column
+    if (!$value$plusargs("elements=%d", elements))
+      elements = 16;
+    if (!$value$plusargs("lines=%d", lines))
+      lines = 640;
+    if ($value$plusargs("read_latency=%d", latency)) begin
+      u_memory.r_latency_min = latency;
+      u_memory.r_latency_max = latency;
+    end
+    if ($value$plusargs("write_latency=%d", latency)) begin
+      u_memory.b_latency_min = latency;
+      u_memory.b_latency_max = latency;
+    end
     best = 0;
     for (int position = first_position; position < 8; position++) begin
       int slice;
       slice = SLICE_AT[position];
-      busy_slice(slice, 40, rates[slice]);
+      busy_slice(slice, lines / elements, elements, rates[slice]);
       $display("FIGURE busy_slice position %0d u_slice_%0d lines_per_kcycle %0d (one line in READ_GAP cycles is %0d)",
                position, slice, rates[slice], 1000 / READ_GAP);
       if (rates[slice] > best)
