@@ -28,6 +28,155 @@ foreach {corner tag} $corners {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# Sizes the pad that drives each block's clock pin, among the buffers below,
+# so that the pins lie as close together as these choices allow, on the
+# parasitics that the session holds (the routed pad nets included). Of the
+# windows within half a picosecond of the least spread, the earliest is
+# taken. Pins without a pad keep their arrival. The pads change only where
+# the pins lie more than spread ps apart and the change narrows them by more
+# than a picosecond. Returns the number of pads sized.
+proc trim_block_pads {blocks port prefix spread} {
+  set masters {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f} {
+    foreach flavor {SL R L} {
+      lappend masters ${size}_ASAP7_75t_$flavor
+    }
+  }
+  set options [dict create]
+  set pads [dict create]
+  set present {}
+  foreach name $blocks {
+    set pin $name/$port
+    set driver [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] instance]
+    set pad [get_name $driver]
+    set now [late_arrival $pin]
+    lappend present $now
+    if {![string match $prefix* $pad]} {
+      dict set options $pin [list [list $now ""]]
+      continue
+    }
+    set original [get_property $driver ref_name]
+    dict set pads $pin [list $pad $original]
+    set choices {}
+    foreach master $masters {
+      if {[catch {replace_cell $pad $master}]} continue
+      lappend choices [list [late_arrival $pin] $master]
+    }
+    replace_cell $pad $original
+    dict set options $pin $choices
+  }
+  set low_now [tcl::mathfunc::min {*}$present]
+  set high_now [tcl::mathfunc::max {*}$present]
+  set spread_now [expr {$high_now - $low_now}]
+
+  # each option's arrival as the earliest pin of the window: every other pin
+  # takes its earliest option that is not earlier
+  set best {}
+  dict for {pin choices} $options {
+    foreach choice $choices {
+      set low [lindex $choice 0]
+      set picks [dict create]
+      set high $low
+      set fits 1
+      dict for {other others} $options {
+        set pick {}
+        foreach candidate $others {
+          set arrival [lindex $candidate 0]
+          if {$arrival < $low - 1e-6} continue
+          if {$pick eq "" || $arrival < [lindex $pick 0]} {
+            set pick $candidate
+          }
+        }
+        if {$pick eq ""} {
+          set fits 0
+          break
+        }
+        dict set picks $other $pick
+        set high [expr {max($high, [lindex $pick 0])}]
+      }
+      if {!$fits} continue
+      set width [expr {$high - $low}]
+      if {$best eq "" || $width < [lindex $best 0] - 0.5 ||
+          ($width < [lindex $best 0] + 0.5 && $low < [lindex $best 1])} {
+        set best [list $width $low $picks]
+      }
+    }
+  }
+  if {$spread_now <= $spread || $best eq "" || [lindex $best 0] > $spread_now - 1.0} {
+    puts [format "trim: pins %.1f to %.1f ps, left as they are" $low_now $high_now]
+    return 0
+  }
+  set sized 0
+  dict for {pin pick} [lindex $best 2] {
+    if {![dict exists $pads $pin]} continue
+    lassign [dict get $pads $pin] pad original
+    set master [lindex $pick 1]
+    if {$master ne $original} {
+      replace_cell $pad $master
+      incr sized
+    }
+  }
+  set after [lmap name $blocks {late_arrival $name/$port}]
+  puts [format "trim: pins %.1f to %.1f ps, %d pads sized, then %.1f to %.1f ps" $low_now $high_now $sized \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  return $sized
+}
+
+# Leaf buffers of clock whose earliest register clock pin comes more than
+# early ps before the median of the level's own registers are sized, among
+# the buffers below, to bring that pin closest to this floor. Blocks and
+# macros are left out. Returns the number of buffers sized.
+proc trim_early_leaves {clock early} {
+  set masters {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f} {
+    foreach flavor {SL R L} {
+      lappend masters ${size}_ASAP7_75t_$flavor
+    }
+  }
+  set leaves [dict create]
+  set arrivals {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {$cell eq "amo_slice" || [string match fake* $cell]} continue
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend leaves $net $pin
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set floor [expr {$median - $early}]
+  set sized 0
+  dict for {net pins} $leaves {
+    set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$first >= $floor - 1.0} continue
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set original [get_property $cell ref_name]
+    if {![string match BUF* $original]} continue
+    set name [get_full_name $cell]
+    set best [list [expr {abs($floor - $first)}] $original $first]
+    foreach master $masters {
+      if {[catch {replace_cell $name $master}]} continue
+      set now [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      if {abs($floor - $now) < [lindex $best 0]} {
+        set best [list [expr {abs($floor - $now)}] $master $now]
+      }
+    }
+    replace_cell $name [lindex $best 1]
+    if {[lindex $best 1] ne $original} {
+      incr sized
+      puts [format "trim: %s %s -> %s, earliest register %.1f -> %.1f ps" $name $original [lindex $best 1] \
+        $first [lindex $best 2]]
+    }
+  }
+  puts [format "trim: %s registers' median %.1f ps, floor %.1f ps, earliest %.1f ps, %d leaf buffers sized" \
+    $clock $median $floor [lindex $sorted 0] $sized]
+  return $sized
+}
+
 set hook [env_or FLOW_ROUTE_HOOK ""]
 if {$hook ne ""} {
   source $hook
@@ -119,6 +268,22 @@ if {$step eq "repair"} {
   # touch-up
   cut_pin_band
   global_route -start_incremental
+
+  # The repair sized the slice pads on wires that were not yet routed, and
+  # the routed pins came 8 ps apart in run 29. On the extracted wires each
+  # pad is sized again to bring the pins within 3 ps. Trials on run 30's
+  # routed database: sized towards the least spread in every round, the pins
+  # came within 2 ps but 4 to 5 ps later each round; sized towards the
+  # repair's goal, the latest pin could not come nearer, since its lightest
+  # pad adds 17 ps.
+  set trimmed [trim_block_pads $slices clk clk_slice_pad 3.0]
+
+  # The slices' registers reach about 437 to 480 ps with the pins at 255 ps
+  # (182 to 224 ps in the slice, run 30), and the top's own about 433 to
+  # 470 ps, where ten registers on four leaves lie under 437 ps. A leaf
+  # buffer whose earliest register comes over 15 ps before the median is
+  # sized towards that floor.
+  incr trimmed [trim_early_leaves clk 15.0]
 
   # After the repair the final extraction still showed a few pins over the
   # slew limit (344 ps in run 11, where a BUFx3 drove 138 um of wire in the
@@ -284,7 +449,8 @@ if {$step eq "repair"} {
     puts "eco: $pin behind $driver gets [$inst getName] halfway"
   }
   puts "eco: [dict size $halve] wires halved for slew on the extracted wires"
-  if {[dict size $upsized] == 0 && [dict size $split] == 0 && [dict size $halve] == 0 && $hold >= $hold_goal} {
+  if {$trimmed == 0 && [dict size $upsized] == 0 && [dict size $split] == 0 && [dict size $halve] == 0 &&
+      $hold >= $hold_goal} {
     puts "eco: nothing to touch up"
     exit
   }
