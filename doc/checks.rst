@@ -294,10 +294,10 @@ must: the slice's parasitics named some 3,000 nets that its netlist lacked.
 Results on the final netlists
 -----------------------------
 
-The final netlists, DEFs and databases of run 23 (the clean build at
-commit ``f8330b4``, the current RTL) gave these figures, with flat timing
-on the parasitics of both levels' recorded sign-off. Only the top's clock
-tree fails, and it stands open in ``signoff/pending``.
+The final netlists, DEFs and databases of run 31 (one ``make signoff`` at
+commit ``c8b2bb1``) gave these figures, with the clock trees and flat
+timing on the parasitics of both levels' sign-off in the same run. Every
+check passes.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +306,10 @@ tree fails, and it stands open in ``signoff/pending``.
      - Figure
      - Verdict
    * - scan shift, slice
-     - 8 chains of 1,621 to 1,622 flops, 13,110 bits compared
+     - 8 chains of 1,687 to 1,688 flops, 13,634 bits compared
      - pass
    * - scan shift, top
-     - 64 chains of 1,790 to 1,792 flops, 115,768 bits compared
+     - 64 chains of 1,856 to 1,858 flops, 119,960 bits compared
      - pass
    * - BIST
      - 40 macros clean in two runs, 40 of 40 planted faults reported at
@@ -319,28 +319,28 @@ tree fails, and it stands open in ``signoff/pending``.
      - 9 of 9 controls known in 200 cycles
      - pass
    * - SLVT share
-     - slice 8.6% of 61,694 cells, top 22.1% of 66,582, block 10.2% of
-       560,134
+     - slice 7.0% of 61,474 cells, top 22.7% of 52,186, block 8.5% of
+       543,978
      - pass
    * - chain balance
      - slice 0.06%, top 0.11%
      - pass
    * - utilization
-     - 54.06%
+     - 54.57%
      - pass
    * - channels
      - 9.936 um
      - pass
    * - clock tree, slice
-     - ``clk`` insertion 239 to 265 ps, skew 25.9 ps
+     - ``clk`` insertion 182 to 224 ps, skew 42.0 ps
      - pass
    * - clock tree, top
-     - ``clk`` insertion 557 to 613 ps, skew 55.7 ps; ``reg_clk``
-       insertion 592 to 602 ps
-     - fail (open)
+     - ``clk`` insertion 439 to 486 ps, skew 47.4 ps; ``reg_clk``
+       insertion 494 to 499 ps, skew 5.0 ps; ``tck`` 193 to 203 ps
+     - pass
    * - flat timing
-     - setup +68.7 ps at SS; hold +6.0 ps at FF; crossings +118.5 ps and
-       +32.5 ps
+     - setup +12.990 ps at SS; hold +5.298 ps at FF; crossings +33.648 ps
+       and +31.417 ps
      - pass
 
 Flat timing first ran in the build with the source constraints and failed

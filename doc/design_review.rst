@@ -294,8 +294,8 @@ not yet run says so.
        rule were withdrawn (run 26), so the flow keeps the platform's
        clock wire values, and the clock tree check now reads the
        sign-off's extracted wires of both levels.
-     - Clock tree check of run 27 on the sign-off's parasitics; it stays
-       open in ``signoff/pending`` where it fails.
+     - Clock tree check on the sign-off's parasitics: failed in runs 27
+       to 29, passes in run 31 (skew 47.4 ps).
    * - C4
      - Chains stitched in clock-leaf order no longer follow placement as
        requirement 7 asks, and the spine's track rule, checked only at

@@ -369,8 +369,16 @@ closest, or takes it out if it overshoots by more than the pin was early.
 At the clock stage the goal is the latest pin. In the ECO it lies 12 ps
 past the latest pin, so that every pin takes a pad: a pad adds at least
 about 15 ps, and a pin less early than that would otherwise stay where it
-is, as five of eight did in run 28 (233.6 to 250.1 ps). The trunk's delay
-per 100 um at the three stages is in the run record of run 27.
+is, as five of eight did in run 28 (233.6 to 250.1 ps). Each touch-up
+round of the ECO then sizes the pads again on the extracted wires, among
+BUFx2, BUFx3, BUFx4 and BUFx6f in SLVT, LVT and RVT, to the earliest window
+in which the pins lie within 3 ps, and sizes each leaf buffer of ``clk``
+whose earliest register comes more than 15 ps before the median of the
+top's registers towards that floor. In run 31 the pins came within 258.0
+to 262.7 ps and the top's registers within 439.1 to 470.7 ps on the
+sign-off's parasitics, which with the slice's own 182 to 224 ps gives
+439 to 486 ps and a skew of 47.4 ps. The trunk's delay per 100 um at the
+three stages is in the run record of run 27.
 
 The check counts each slice's fastest and slowest register, so the top's
 skew is at least the slice's own plus the spread of the slice pins, and the

@@ -6,8 +6,9 @@ north-east notch and takes the AXI4 port on the notch's south edge. The
 ports and registers are defined in the Interface chapter and the test pins,
 scan chains and TAP in the Test chapter. The outline and the halo come
 from run 27, the clean build at commit ``ddd5c4c``, in which ``clk`` moved
-to the notch, and the clock, pin and drop figures from run 29 (the slice at ``d26ddd5``, the top at
-``a7e5f02``). Every other figure comes from run 23, the clean build of
+to the notch, the pin and drop figures from run 29 (the slice at
+``d26ddd5``, the top at ``a7e5f02``) and the clock figures from run 31
+(commit ``c8b2bb1``). Every other figure comes from run 23, the clean build of
 release 1.0's layouts at commit ``f8330b4`` (run 25 reproduced them bit for
 bit), unless another run is named, and has not been measured again since.
 
@@ -162,7 +163,7 @@ The chip's clock tree must balance each clock pin against the block's own
 insertion delay. These figures come from the own clock tree check on the
 final database at SS, with propagated clocks, the sign-off's extracted
 wires of each level and each slice's registers counted at the arrival at
-its clock pin plus the slice's own 182 to 224 ps (run 29).
+its clock pin plus the slice's own 182 to 224 ps (run 31).
 
 .. list-table::
    :header-rows: 1
@@ -172,24 +173,24 @@ its clock pin plus the slice's own 182 to 224 ps (run 29).
      - Greatest (ps)
      - Skew (ps)
    * - ``clk``
-     - 428
-     - 481
-     - 53.3
+     - 439
+     - 486
+     - 47.4
    * - ``reg_clk``
      - 494
      - 499
      - 5.0
    * - ``tck``
-     - 192
+     - 193
      - 203
      - 10.1
 
-The slices' clock pins are reached from 245.9 ps, to which each slice
-adds its own insertion delay, and the top's latest register on ``clk``
-after 470.9 ps. The register of ``tdo_en``, on the inverted ``tck``, is
-reached 202 ps after the falling edge. ``clk``
-meets the project's own limit of 500 ps of insertion delay and fails its
-limit of 50 ps of skew (Own checks chapter; open, ``signoff/pending``).
+The slices' clock pins are reached within 258.0 to 262.7 ps, to which each
+slice adds its own insertion delay, and the top's own registers on ``clk``
+within 439.1 to 470.7 ps. The register of ``tdo_en``, on the inverted
+``tck``, is reached 203 ps after the falling edge. ``clk`` meets the
+project's own limits of 500 ps of insertion delay and 50 ps of skew (Own
+checks chapter).
 ``reg_clk`` is delayed in the block towards the mean arrival of ``clk``,
 short of the 500 ps limit, so that the two are nearly in phase at the
 registers in scan shift, where the rest is timed; the chip must therefore
@@ -396,8 +397,6 @@ typical-only models and are estimates.
 Not checked
 -----------
 
-- The top fails the own clock tree check on skew (open,
-  ``signoff/pending``).
 - The block has not been timed against a real line cache or a chip clock
   tree.
 - The halo above is the block's statement; it has not been checked against

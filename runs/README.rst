@@ -326,3 +326,21 @@ standard-cell area in um2 without macros.
      - 1 gcell edge
      - 0
      - 8,391 without slices
+   * - 31_signoff_run
+     - ``amo_slice``
+     - ``make signoff`` from an empty build at ``c8b2bb1``, every step in the script: the same layout as runs 28 to 30, SIGNOFF PASS (run 30 at ``59f9c1a``: the same)
+     - +0.042
+     - 0
+     - +0.007
+     - 0 gcell edges
+     - 0
+     - 9,917
+   * - 31_signoff_run
+     - ``amo_top``
+     - the same ``make signoff``: ECO touch-up sizes the slice clock pads and the early clock leaves; SIGNOFF PASS; every own check passes, clock tree skew 47.4 ps (run 30 at ``59f9c1a``: sign-off stopped for memory, skew 53.3 ps)
+     - +0.015
+     - 0
+     - +0.005
+     - 1 gcell edge
+     - 0
+     - 8,391 without slices

@@ -17,16 +17,16 @@ amo_slice,wire_length_um,691547
 amo_top,bench_beats_per_kcycle,996
 amo_top,bench_rmw_per_kcycle,999
 amo_top,bench_slice_elements_per_kcycle,875
-amo_top,cell_area_um2,8390.83
+amo_top,cell_area_um2,8390.62
 amo_top,core_area_um2,67281.2
 amo_top,die_area_um2,355602
 amo_top,excepted_endpoints,2572
 amo_top,exceptions,12
-amo_top,hold_slack_ns,0.005306
+amo_top,hold_slack_ns,0.005305
 amo_top,max_delays_ns,1.25
 amo_top,period_ns,1.25
-amo_top,power_mw,253.979
-amo_top,setup_slack_ns,0.013928
+amo_top,power_mw,253.971
+amo_top,setup_slack_ns,0.014515
 amo_top,synth_cells,22859
 amo_top,timed_endpoints,120055
-amo_top,wire_length_um,2.62925e+06
+amo_top,wire_length_um,2.62921e+06
