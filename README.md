@@ -98,8 +98,8 @@ Closed:
   chains, BIST through the TAP, the reset check, SLVT share, chain
   balance, utilization and channels (7 passed), and the clock trees of
   both levels and flat timing on the sign-off's parasitics
-- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,162 s on
-  a clean clone of `877807f` with an empty home folder
+- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,120 s on
+  a clean clone of `4898ef7` with an empty home folder
 
 Open (`signoff/pending` is empty: no check of the sign-off or own check
 fails):
@@ -126,6 +126,9 @@ fails):
 - requirement 8's nine cycles from accept to merge hold for a lone element
   and the first three elements of a burst into one slice; element `j` of a
   burst merges by cycle `7 + j` (design review, row T3)
+- the review bench's `busy_slice` stops on its watchdog when the
+  simulator starts every register from random values; it runs, as the RTL
+  bench does, from zero, and the cause has not been looked into
 - slice mutant 99 changes the retire ring's rate, which the specification
   does not fix, so no bench check holds it (run 24)
 - the Integration notes' clock figures are run 31's and their pin and drop
