@@ -226,7 +226,12 @@ not yet run says so.
        cycle of its close and the close age exactly, and that the writes
        of ``u_slice_5``, ``u_slice_0`` and ``u_slice_6`` that follow their
        last within 16 cycles take only the waves of their own position
-       and those ahead.
+       and those ahead. Bench run ``test=portrate`` checks that every
+       read and write that the AXI4 port issues, from lone and close
+       requests of all eight slices, travels in a wave open to its
+       slice's position, with one port offset for each chain; review case
+       ``chain_position`` runs it with ``u_slice_7`` given the position of
+       ``u_slice_1``, and the run fails.
    * - T3
      - Requirement 8 bounds the latency from element accept to staging
        merge at nine cycles, and the Specification defines accept as issue,

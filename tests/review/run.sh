@@ -28,6 +28,10 @@ file_list() {
       json_files designs/amo_slice.json | grep '^rtl/'
       printf '%s\n' "${models[@]}" tests/review/slot_order_tb.sv
       ;;
+    amo_tb)
+      json_files design.json
+      printf '%s\n' "${models[@]}" tb/msg_driver.sv tb/axi_responder.sv tb/reg_host.sv tb/tap_driver.sv tb/amo_tb.sv
+      ;;
     chain_slices_tb)
       json_files designs/amo_slice.json | grep '^rtl/'
       printf '%s\n' "${models[@]}" tests/model_cases/line_cache.sv tests/review/chain_slices_tb.sv
@@ -62,8 +66,8 @@ while read -r name bench expected plusargs; do
   file_list "$bench" "$root" > "$out/$name.f"
   # shellcheck disable=SC2086
   $simulate --top "$bench" -f "$out/$name.f" $plusargs < /dev/null > "$out/$name.log" 2>&1
-  verdict=$(grep -m1 -E '^CASE (PASS|FAIL)' "$out/$name.log" | awk '{print $2}')
-  first_fail=$(grep -m1 '^FAIL' "$out/$name.log")
+  verdict=$(grep -m1 -E '^(CASE|BENCH) (PASS|FAIL)' "$out/$name.log" | awk '{print $2}' | tr -d :)
+  first_fail=$(grep -m1 -E '^(FAIL|ERROR)' "$out/$name.log")
   grep '^FIGURE' "$out/$name.log" | sed "s/^/  $name: /"
 
   case $expected:$verdict in
