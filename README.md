@@ -35,7 +35,12 @@ at SS, hold 5.298 ps at FF), the own clock tree check passes (`clk` 439
 to 486 ps, skew 47.4 ps; `reg_clk` 494 to 499 ps) and the hand-off views
 were written. `make release` has not been run, so no release 1.1 exists.
 The commits after `c8b2bb1` hold run 31's record, its generated tables and
-the documents; they change no RTL, constraint, flow script or bench.
+the documents, and add to the sign-off bench a check of the request
+chains' wave rule at the AXI4 port (run `test=portrate`) with a review
+case that runs it on a mutant; they change no RTL, constraint or flow
+script. At `2a1b6de` the bench, coverage and mutants passed at both
+levels with the new check; the bench's runs on the netlists, which only
+`make signoff` makes, were not run again.
 
 What changed since release 1.0 (`70a72bf`, runs 25 and 27; runs 28 to 31 in their records):
 
@@ -94,6 +99,11 @@ Closed:
 - the testbench and the design review's cases (`make review-cases`): the
   cases of T2, T3, T4 and T5 and the uniform-traffic case of T1 pass, each
   with a mutant that it catches
+- the wave rule of both request chains, checked at the AXI4 port on every
+  read and write of 240 messages to random slices (bench run
+  `test=portrate`); review case `chain_position` gives `u_slice_7` the
+  chain position of `u_slice_1` in the RMW engine, a fault that every
+  earlier test passed, and the run fails
 - the own checks on run 31's final products: scan shift through all 64
   chains, BIST through the TAP, the reset check, SLVT share, chain
   balance, utilization and channels (7 passed), and the clock trees of
@@ -156,7 +166,7 @@ levels at `c8b2bb1`, and bench figures are from its sign-off.
 | power | | slice 28.7 mW (`test=slicepeak`), block 254.0 mW (`test=workload`) | run 31 |
 | clock skew, insertion (own limits) | 50 ps, 500 ps | top `clk` 47.4 ps, 439 to 486 ps; slice 42.0 ps, 182 to 224 ps; `reg_clk` 494 to 499 ps | run 31, sign-off parasitics |
 | cells | slice 25,000, top 14,000, about 214,000 placed (estimates) | slice 50,868 synthesized; 543,978 in the final netlists of the block, eight slices and the top | run 31 |
-| coverage, lines and branches | at least 90% | slice 99.8% and 99.6%; top 99.0% and 96.7% | bench |
+| coverage, lines and branches | at least 90% | slice 100% and 100%; top 99.2% and 96.9% | bench at `2a1b6de` |
 | scan shift, BIST through the TAP | pass on the final netlist | pass (64 chains, 40 macros) | run 31 |
 
 ## Contents
