@@ -108,8 +108,8 @@ Closed:
   chains, BIST through the TAP, the reset check, SLVT share, chain
   balance, utilization and channels (7 passed), and the clock trees of
   both levels and flat timing on the sign-off's parasitics
-- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,120 s on
-  a clean clone of `4898ef7` with an empty home folder
+- CI: `make ci`, in three lanes side by side; 8 of 8 passed in 1,151 s on
+  a clean clone of `ed570f2` with an empty home folder
 
 Open (`signoff/pending` is empty: no check of the sign-off or own check
 fails):
@@ -139,6 +139,10 @@ fails):
 - the review bench's `busy_slice` stops on its watchdog when the
   simulator starts every register from random values; it runs, as the RTL
   bench does, from zero, and the cause has not been looked into
+- the wave check of `test=portrate` finds a request in a wave closed to
+  its slice, not a slice that leaves open waves unused: that is checked
+  only through a lone read's delay (within one cycle, `test=regs`) and the
+  rates of the review cases
 - slice mutant 99 changes the retire ring's rate, which the specification
   does not fix, so no bench check holds it (run 24)
 - the Integration notes' clock figures are run 31's and their pin and drop
